@@ -1,0 +1,32 @@
+{
+  "top": "lhe_partition",
+  "files": [
+    "rtl/lhe_pkg.sv",
+    "rtl/lhe_sync.sv",
+    "rtl/lhe_clock_gate.sv",
+    "rtl/lhe_sram_sp.sv",
+    "rtl/lhe_sram_2p.sv",
+    "rtl/lhe_front_skid.sv",
+    "rtl/lhe_front_screen.sv",
+    "rtl/lhe_front_counter.sv",
+    "rtl/lhe_front.sv",
+    "rtl/lhe_octable.sv",
+    "rtl/lhe_lane.sv",
+    "rtl/lhe_xbar.sv",
+    "rtl/lhe_bank.sv",
+    "rtl/lhe_sweep_port.sv",
+    "rtl/lhe_bist_dist.sv",
+    "rtl/lhe_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/lhe_ref_pkg.sv",
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/lhe_partition.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

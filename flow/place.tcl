@@ -1,0 +1,37 @@
+# PLACEMENT STAGE
+set level $::env(LHE_LEVEL)
+set out $::env(LHE_OUT)
+set_thread_count $::env(LHE_THREADS)
+source flow/platform.tcl
+read_db $out/2_floorplan.odb
+set ::LHE_MODE func
+read_sdc constraints/$level.sdc
+source flow/wires.tcl
+source flow/dont_use.tcl
+
+# GLOBAL PLACEMENT
+# Placement is timing-driven and routability-driven from the start, since the bank row and the table blocks
+# leave narrow channels.
+global_placement -timing_driven -routability_driven -density $::env(LHE_DENSITY) -random_seed 1
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+write_db $out/3_place.odb
+write_def $out/3_place.def

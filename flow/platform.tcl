@@ -1,0 +1,31 @@
+# KIT VIEWS
+set platform $::env(PLATFORM_DIR)
+set corner [expr {[info exists ::env(LHE_CORNER)] ? $::env(LHE_CORNER) : "SS"}]
+set macro_names {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_256x256}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+}
+
+foreach flavor {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*] {
+            read_liberty $file
+        }
+    }
+}
+foreach macro $macro_names {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Hardened partitions at the top
+if {[info exists ::env(LHE_BLOCK_LEF)]} {
+    read_lef $::env(LHE_BLOCK_LEF)
+}
+if {[info exists ::env(LHE_BLOCK_LIB)]} {
+    read_liberty $::env(LHE_BLOCK_LIB)
+}

@@ -1,0 +1,24 @@
+# PARTITION VIEWS
+# One corner a session, since with several corners loaded the fast view takes the slow clock-to-output. The
+# constraints are read without their driving cells, which write_timing_model would count into every arc.
+set level $::env(LHE_LEVEL)
+set out $::env(LHE_OUT)
+set stage $::env(LHE_VIEW_STAGE)
+set_thread_count $::env(LHE_THREADS)
+source flow/platform.tcl
+read_db $out/$stage.odb
+set ::LHE_MODE func
+set ::LHE_NO_DRIVER 1
+read_sdc constraints/$level.sdc
+source flow/wires.tcl
+if {[string match *place* $stage]} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
+file mkdir $out/views
+write_timing_model -library_name ${level}_$corner $out/views/${level}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+}
