@@ -94,7 +94,7 @@ package lhe_pkg;
     for (int i = 0; i < 11; i++) begin
       r[i] = q[10 - i];
     end
-    return r ^ {q[11], 10'h0};
+    return r ^ {10'h0, q[11]};
   endfunction
 
   // LATENCY BINS
