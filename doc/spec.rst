@@ -1,0 +1,794 @@
+Patna-LHE specification
+=======================
+
+The latency histogram engine watches the command and completion streams of
+four 800GbE storage links. For each link it matches every completion to its
+command, turns the latency into one of 32 logarithmic bins and counts it in a
+per-flow histogram, one for reads and one for writes. Once an interval the top
+reads and clears every counter and streams the non-zero bins to the telemetry
+DMA. The engine is built in ASAP7 at 1.4 GHz (714 ps) as four identical
+hardened partitions under a top that holds the shared logic.
+
+The engine observes iSCSI and NVMe-oF traffic and implements none of their
+ordering or replay rules.
+
+Ports and registers are listed in *Patna-LHE ports and registers*. This note
+gives the behaviour behind them.
+
+Levels and sizes
+----------------
+
+========== ================== ========================== ============================ =========================
+level      module             instances                  macros                       planned cells
+========== ================== ========================== ============================ =========================
+partition  ``lhe_partition``  ``u_part0`` to ``u_part3`` 1 fakeram7_64x256,            72,000 at ``LANES`` = 4
+                                                         8 fakeram_256x64,
+                                                         16 fakeregfile_128x64
+top        ``lhe_top``        one                        2 fakeram7_256x256           28,000 of its own
+========== ================== ========================== ============================ =========================
+
+The whole engine is about 316,000 cells and 102 macros. The macros are the
+platform's fakeram models, with pins on the west edge on M4, a clock-to-output
+of 218 ps, 50 ps setup and hold, and a typical view only. Timing that rests on
+them is an estimate, and we derate the macros by 10%.
+
+================== =========================== ============= ==================================
+macro              use                         size (um)     ports
+================== =========================== ============= ==================================
+fakeram7_64x256    flow table                  33.25 x 46.80 one read/write
+fakeram_256x64     outstanding-command table   16.72 x 42.00 one read/write
+fakeregfile_128x64 histogram bank              8.36 x 33.60  one read, one write, write mask
+fakeram7_256x256   export buffer               33.25 x 84.00 one read/write
+================== =========================== ============= ==================================
+
+The sizing parameter is ``LANES``, the number of context lanes in a partition.
+We support 2 and 4, because lanes own outstanding-table SRAMs by index bits and
+eight SRAMs do not divide among three. Its default is set inside
+``lhe_partition``, since a hardened block is instantiated without overrides.
+After the first synthesis ``LANES`` takes the value whose cell count comes
+nearest 72,000. Software reads it back from the partition's ``LANES``
+register.
+
+Timing convention
+-----------------
+
+All partition and top behaviour is on ``core_clk``. Edge 0 is the rising edge
+at which a request is sampled (for a stream, the edge at which valid and ready
+are both high). Edge n is the n-th rising edge after it. A stage "at edge n"
+is a register loaded at edge n. A response "n cycles after" a request is
+loaded into its output register at edge n, so a receiver samples it at edge
+n + 1.
+
+A partition's clock is the top's ``core_clk`` through a root gate, so while the
+gate is open the two have the same edges, and edge numbers are shared between
+the levels.
+
+Event record
+------------
+
+Both streams of a link carry the same 192-bit record. The source holds valid
+and the record until ready is high.
+
+=============== ========== ==========================================================
+field           bits       content
+=============== ========== ==========================================================
+arrival time    [47:0]     ns, free-running, wraps at 2^48
+tag             [63:48]    iSCSI initiator task tag or NVMe command identifier
+opcode class    [67:64]    4'h1 read, 4'h2 write, any other value is class other
+queue ``qid``   [79:68]    NVMe submission queue number, zero for iSCSI
+LUN             [95:80]    LUN or namespace, low 16 bits
+target          [143:96]   target identifier
+initiator       [191:144]  initiator identifier
+=============== ========== ==========================================================
+
+The flow key is ``key = {initiator, target, LUN}`` (112 bits). The queue number
+is part of the command's identity but not of the flow key, because an NVMe
+command identifier is unique only within its queue. A completion's opcode
+class is ignored.
+
+Arrival times are compared as a wrap-free 48-bit difference: *a* is older than
+*b* when (b - a) mod 2^48 < 2^47.
+
+Partition
+---------
+
+Events flow from the south edge to the banks at the north edge through the
+front end, the context lanes, the crossbar and the banks. A partition takes up
+to one command and one completion every cycle, and it sustains 1.7 events a
+cycle on a minimum-frame link when tags are spread.
+
+Hashes
+~~~~~~
+
+One set of definitions is used by the RTL (package ``lhe_pkg``), the reference
+model and the testbench. ``rotl32(x, n)`` rotates a 32-bit word left by n.
+
+- ``fold32(key)``. The key is padded to 128 bits with zeros at the top and cut
+  into words ``w0 = k[31:0]``, ``w1 = k[63:32]``, ``w2 = k[95:64]``,
+  ``w3 = k[127:96]``. ``fold32 = w0 ^ rotl32(w1, 7) ^ rotl32(w2, 13) ^
+  rotl32(w3, 19)``.
+- Seeded hash ``h16(key, seed)``. With ``f = fold32(key)``, bit i (i = 0 to 15)
+  is ``parity(f & rotl32(seed, 2*i))``. The flow-table set is ``h16[5:0]``, and
+  the completion screen compares all 16 bits. The seed is the partition's
+  ``SEED`` register.
+- Index hash ``hidx = f[10:0] ^ f[21:11] ^ {1'b0, f[31:22]}`` (11 bits).
+- Check hash ``hchk = f[31:21] ^ {f[9:0], f[20]} ^ {f[0], f[10:1]}`` (11 bits).
+  As a map of f, (hidx, hchk) has rank 22, so the two hashes are independent.
+- Queue folds, with ``q = qid[11:0]``: ``qidx = q[10:0] ^ {10'b0, q[11]}`` and
+  ``qchk`` is the bit reverse of ``q[10:0]`` XOR ``{q[11], 10'b0}``.
+- Outstanding-table index ``idx = tag[10:0] ^ hidx ^ qidx``. The SRAM is
+  ``idx[2:0]`` and the word ``idx[10:3]``.
+- Check bits ``chk = {tag[15:11], hchk ^ qchk}`` (16 bits).
+
+Note that queues q and q ^ 12'h801 give equal ``qidx`` and ``qchk``, so two
+commands with one key and one tag on such a pair of queues share an entry.
+Only hosts with 2,048 or more queues on one controller can meet this. It is
+listed in *Patna-LHE design review* (S6).
+
+Front end
+~~~~~~~~~
+
+Each stream enters a two-entry skid register. Every cycle the front end takes
+events from the heads of the two skids in arrival order:
+
+- If only one skid holds an event, its head is taken.
+- If both hold events, the older head is taken first (the command on a tie).
+  The other head is taken in the same cycle only if it is older than the entry
+  behind the first one in its own skid, or that skid holds nothing behind it.
+  It is otherwise taken in a later cycle.
+
+The second rule keeps the merge in arrival order when a skid holds two events.
+The front end never waits for an empty stream, so an older event that is
+accepted later at the ports can be taken after a younger event of the other
+stream.
+
+Events leave the front end in the order taken. Each event's key is hashed in
+the cycle it is taken.
+
+- A command looks up the flow table, a fakeram7_64x256 whose word holds two
+  128-bit ways at set ``h16[5:0]``. A way is ``{valid[118], flow[117:112],
+  key[111:0]}`` with the other bits zero, way 0 in word bits [127:0] and way 1
+  in [255:128]. A way hits when it is valid and its key equals the event's. If
+  both ways hit, way 0 is used.
+- A command of class read or write that hits is dispatched with histogram
+  index ``{flow, cls}`` (cls 0 read, 1 write). A command of class other that
+  hits is dispatched as uncounted with index ``{flow, 1'b0}``. A command that
+  misses is counted in ``CMD_MISS`` and dropped.
+- A completion is screened against a 64-entry register copy of the installed
+  keys, ``screen[flow] = {valid, h16}``. A completion whose h16 matches no valid
+  entry is counted in ``CPL_MISS`` and dropped. Otherwise it carries the
+  matching entry's flow number to its lane. The seed search keeps the 64 h16
+  values distinct, so at most one entry matches.
+- Every event is sent to the lane that owns SRAM ``idx[2:0]``, which is lane
+  ``idx[2:0] mod LANES``. Up to one command and one completion go into the
+  lane FIFOs each cycle.
+
+A lane raises ``lane_stop`` (registered) when its FIFO has fewer than 10 free
+entries. While any ``lane_stop`` is high, the front end takes nothing from its
+skids. The skids then fill and the ready outputs fall. The events taken in the
+four cycles before the stop takes effect, at most 8, still fit, because the
+FIFO had at least 8 free entries when the stop was raised.
+
+Context lanes and the outstanding table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2,048-entry outstanding-command table is eight fakeram_256x64. Lane l owns
+the SRAMs whose number s has s mod ``LANES`` = l. An entry is 64 bits:
+
+========= ===========================================================
+bits      content
+========= ===========================================================
+[6:0]     histogram index ``{flow, cls}``
+[46:7]    start time, ``arrival[39:0]`` of the command
+[62:47]   check bits ``chk``
+[63]      uncounted (command of class other)
+========= ===========================================================
+
+The valid bit of each entry is a flip-flop beside the table, so every event
+costs one SRAM access.
+
+- A command writes its entry and sets the valid bit. Writing over a valid
+  entry, uncounted ones included, counts ``OVERWRITE``.
+- A completion reads its entry. It matches when the valid bit is set, the
+  check bits are equal and the entry's flow equals the flow from the screen.
+  A match clears the valid bit. An uncounted entry then ends there. Otherwise
+  the latency ``L = (arrival[39:0] - start) mod 2^40`` (ns, about 18 minutes)
+  goes to the bin rule, and the update ``{histogram index, bin}`` is sent to
+  bank ``bin >> 1``.
+- A completion that does not match counts ``ORPHAN`` and is dropped. The entry
+  stays as it is.
+
+Bin rule: bin 0 holds L < 2, bin k holds 2^k <= L < 2^(k+1) for k = 1 to 30,
+and bin 31 holds every L >= 2^31.
+
+Each lane has one FIFO of 16 entries that holds both kinds of event. It takes
+two writes and gives up to two reads a cycle. The second head goes in the same
+cycle as the first only if it uses a different SRAM, so the events of one
+index are executed in the order taken. A completion waiting for a bank credit
+stalls its lane, and the events behind it wait too. A command still in flight
+in the lane is forwarded to a later completion of the same index.
+
+Crossbar and banks
+~~~~~~~~~~~~~~~~~~
+
+The crossbar is registered at both ends. Each lane's output register feeds a
+four-entry FIFO per (lane, bank) at the bank end. Credits return through a
+register, so no grant reaches a lane in the cycle it is made. Each bank has a
+round-robin arbiter over the lanes, and a sweep operation takes priority at
+its bank.
+
+Bank b (0 to 15) is a fakeregfile_128x64 with its own read-modify-write unit.
+Word ``{flow, cls}`` holds bin 2b in bits [31:0] and bin 2b + 1 in bits
+[63:32]. The unit takes one operation every cycle, repeated updates of the
+same counter included, by forwarding the newest in-flight value of the word.
+Counters saturate at 2^32 - 1. The operations are increment, sweep
+read-and-clear of a whole word and the initialization clear.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Without contention a completion's counter is written at edge 13 after its
+acceptance. The stages are:
+
+===== ========================================= =========================================
+edge  command                                   completion
+===== ========================================= =========================================
+0     skid register                             skid register
+1     order and hashes                          order and hashes
+2     flow-table wrapper input flop             screen compare
+3     flow-table macro read                     held to stay in order
+4     way compare, into the lane FIFO           into the lane FIFO
+5     table wrapper input flop                  table wrapper input flop
+6     table macro write                         table macro read
+7                                               check and latency
+8                                               bin, lane output register
+9                                               crossbar FIFO
+10                                              bank wrapper read-address flop
+11                                              bank macro read
+12                                              increment into the write-data flop
+13                                              bank macro write
+===== ========================================= =========================================
+
+A unit may not add a stage to this path. The testbench reports the figure
+``completion_latency_cycles`` (K, 13 at most) from a run without contention, as
+described under *Observing a completion through a sweep*.
+
+Sweep port
+~~~~~~~~~~
+
+A sweep beat reads and clears word ``swp_word`` of the four banks of group
+``swp_group`` (banks 4g to 4g + 3) and returns 256 bits. Counter j of the
+response, ``swp_rdata[32j+31:32j]``, is bin 8g + j of that word.
+
+For a beat sampled at edge s, the response is loaded into the output register
+at edge s + 4 (``SWP_LAT`` = 4), with ``swp_rvalid`` high for that one cycle.
+The updates that a beat includes are set out in *Patna-LHE ports and
+registers*, section *Requests that meet*.
+
+The top sends one beat every 8 cycles with the groups interleaved, so a bank
+gives up one cycle in 32 to the sweep.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+The top reaches the partition's registers through a request and acknowledge
+bus. One request is outstanding at a time, and it is answered 2 to 8 cycles
+later. The register map is in *Patna-LHE ports and registers*, section
+*Partition configuration space*.
+
+Software fills the flow table one way at a time. It writes ``SEED`` first,
+then for each way stages the key in ``KEY0`` to ``KEY3`` and writes
+``FT_WRITE`` with set, way, flow and valid. Software keeps one way per key and
+one key per flow.
+
+Initialization walk
+~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` rises, and when ``bist_active`` falls, the partition walks
+addresses 0 to 255 in 256 cycles. The walk clears every valid bit of the
+outstanding table, every bank word and every flow-table word. During the walk
+both ready outputs are low and configuration accesses end with ``cfg_err``.
+
+The screen, ``SEED``, the staged key and the counters are reset by ``rst_n``
+only. After MBIST the flow table is therefore empty while the screen keeps its
+entries, and completions of screened keys count as orphans until software
+reloads the table.
+
+Sleep handshake
+~~~~~~~~~~~~~~~
+
+When ``pwr_sleep`` is 1, the partition drops both ready outputs and lets every
+pipeline drain (skids, front end, lane FIFOs, crossbar and banks). It then
+raises ``pwr_idle``. It does not raise ``pwr_idle`` while the walk runs. When
+``pwr_sleep`` falls, ``pwr_idle`` falls, and the ready outputs may rise the
+next cycle. The top sends configuration and sweep requests only while
+``pwr_sleep`` and ``pwr_idle`` are both 0.
+
+MBIST collars
+~~~~~~~~~~~~~
+
+Every SRAM sits in a wrapper (``lhe_sram_sp``, ``lhe_sram_2p``) whose macro pins
+are driven only from flops inside the wrapper. The BIST multiplexer is placed
+ahead of those flops, and the read data is compared in the wrapper. A
+distributor pipelines the top's ``bist_*`` operations by two registers to all
+25 collars of the partition and ORs their sticky failure flags into
+``bist_fail``.
+
+The march data of word a is the background XOR ``bist_invert``. The solid
+background is all zeros. The checkerboard has bit j of word a equal to
+``(a ^ j) & 1``. A collar with fewer than 256 words ignores the addresses above
+its depth. The flags are cleared when ``bist_active`` rises.
+
+While ``bist_active`` is 1 the collars own every macro. How MBIST meets traffic
+and configuration is set out in *Patna-LHE ports and registers*, section
+*Requests that meet*.
+
+Flow-table seed search
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software, and the reference model, choose the seed before filling the table.
+It tries seeds ``s_i = (0x9E3779B9 * (i + 1)) mod 2^32`` for i = 0, 1, 2 and
+so on, so the first seed tried is the reset value. A seed is taken when every
+set holds at most two of the keys to be installed and their h16 values are all
+distinct.
+
+- Before the search, software compares the keys' fold32 values. A key whose
+  fold32 equals that of a key already chosen cannot be separated by any seed,
+  so it is refused.
+- With 64 random keys only about one seed in 2,000 passes, because a two-way
+  table with as many keys as sets rarely leaves every set at two or fewer.
+  Keys that differ only in a few fields pass far more often.
+- Software gives up after 65,536 seeds and installs fewer keys. With 64 random
+  keys the chance of reaching that limit is below 10^-10.
+
+Top
+---
+
+The top holds the clock and reset control, the AXI4-Lite registers, the
+sweep, the packer with its two export buffers, the MBIST controller and the
+TAP.
+
+- ``lhe_clock_ctrl`` holds the divider gate for ``axil_clk`` and one root gate
+  per partition, placed at that partition's clock pin, with the sleep and wake
+  logic.
+- ``lhe_reset_ctrl`` synchronizes ``rst_core_n`` and ``rst_axil_n`` with two
+  flops each, drives a registered reset into each partition and drives
+  ``axil_rst_n_out``.
+- ``lhe_axil`` is the AXI4-Lite slave on ``axil_clk``. The registers that the
+  partitions and the sweep use are in the core domain.
+- ``lhe_sweep`` holds the interval counter and issues the sweep beats.
+- ``lhe_packer`` compacts the non-zero counters into records and sends them on
+  the export port.
+- Two fakeram7_256x256 export buffers hold one partition's counters.
+- ``lhe_mbist`` runs March C- on all 102 macros.
+- ``lhe_tap`` is the IEEE 1149.1 TAP.
+
+Root gates and wake
+~~~~~~~~~~~~~~~~~~~
+
+A partition's root gate is open while any of these holds: the partition is
+awake, ``test_mode`` is 1, ``bist_active`` is 1, or the partition's reset is
+active. The wake causes of partition p are:
+
+- ``evN_cmd_valid`` or ``evN_cpl_valid`` of link N = p high at the top's port,
+  sampled by wake flops in the south strip,
+- a sweep of p due or running,
+- a configuration request to p waiting or in flight,
+- ``CTRL.awake[p]`` set by software.
+
+After ``IDLE_TIME`` cycles without any wake cause, the top raises
+``pwr_sleep[p]``, waits for ``pwr_idle[p]`` and closes the gate. A wake cause
+at any point opens the gate, clears ``pwr_sleep[p]`` and waits for
+``pwr_idle[p]`` to fall before it sends a sweep or configuration request. When an
+event is held valid at a port of a sleeping partition, the ready output rises
+within 16 cycles of valid rising. ``STATUS.asleep[p]`` is 1 while the gate is closed.
+
+Sweep schedule
+~~~~~~~~~~~~~~
+
+A tick starts one sweep of each partition. Ticks come every ``INTERVAL``
+cycles while ``CTRL.sweep_enable`` is 1, counted from the previous tick or from
+the write that set the enable, and a write of 1 to ``CTRL.sweep_now`` makes a
+tick at once. Values of ``INTERVAL`` below 4 x ``SLOT`` act as 4 x ``SLOT``.
+Each tick increments ``INTERVALS``. A tick that falls due while a sweep
+sequence is still running waits for it to end, and ticks merged that way count
+once. A periodic tick and a ``sweep_now`` write in the same cycle are one tick.
+Clearing the enable lets a running sequence finish.
+
+Partition p's sweep is scheduled at tick + p x ``SLOT``. It starts at that
+time, or later if one of these holds:
+
+- The packer has not finished the previous partition. The sweep starts when it
+  has, and ``LATE_SWEEPS`` counts one.
+- The partition is asleep. The sweep wakes it and starts when ``pwr_idle[p]``
+  is low. This does not count as late.
+- The partition is initializing or MBIST is running. The sweep starts after
+  the walk ends and does not count as late.
+
+A sweep that starts at edge S issues beat n = 0 to 511 at edge S + 8n, and the
+partition samples it at S + 8n + 1. Beat n reads group ``n[1:0]`` and word
+``n[8:2]``, so one sweep takes 4,096 cycles. The beat's response goes to buffer
+``n[1]`` at address ``{n[8:2], n[0]}``. Buffer 0 thus holds bins 0 to 15 and
+buffer 1 bins 16 to 31.
+
+``STATUS.sweep_busy`` is 1 from a tick until the last response of partition 3
+is in the buffers. ``STATUS.packer_busy`` is 1 while the packer holds records
+of a partition that the export port has not yet taken.
+
+The reset value of ``SLOT`` is 4,096, the length of one sweep. That leaves no
+time for the packer, so with it every partition after the first waits and
+counts as late. In normal operation software sets ``SLOT`` to at least 5,200:
+
+- 4,096 cycles for the 512 beats,
+- 16 cycles for the last response to reach the buffer,
+- 1,025 cycles for the header and up to 1,024 record beats at full
+  ``exp_tready``,
+- 16 cycles for the packer's own pipeline,
+
+which adds up to 5,153.
+
+Export records
+~~~~~~~~~~~~~~
+
+After partition p's sweep the packer sends a header beat, then the partition's
+non-zero counters in the order of buffer word (n = 0 to 511) and bin, which is
+the order of histogram word ``{flow, cls}`` and then bin. Four 64-bit records
+fill each beat, the first in ``exp_tdata[63:0]``, the next in [127:64] and so
+on. Unused record slots of the last beat are zero. ``exp_tlast`` marks the last
+beat of the partition, which is the header itself when no counter is
+non-zero. The partitions of one tick follow in order 0 to 3.
+
+The export port follows AXI4-Stream. Once ``exp_tvalid`` is high, the beat is
+held until ``exp_tready`` is high. The first beat after reset, and the first
+beat after a beat with ``exp_tlast``, is a header.
+
+============ ================ ===========================================================
+beat         bits             content
+============ ================ ===========================================================
+header       [63:0]           cycle count at the sweep's start edge S
+header       [95:64]          interval number, the value of ``INTERVALS`` after its tick
+header       [97:96]          partition p
+header       [255:98]         zero
+record slot  [31:0]           count
+record slot  [36:32]          bin
+record slot  [37]             cls
+record slot  [43:38]          flow
+record slot  [45:44]          partition
+record slot  [62:46]          zero
+record slot  [63]             1
+============ ================ ===========================================================
+
+The cycle counter is 64 bits and counts ``core_clk`` edges. Edge
+R + ``T_RESET`` after a release of ``rst_core_n`` (*Resets*) has count 0, and
+edge R + ``T_RESET`` + k has count k. The counts are those since the previous sweep of the same word, so a
+software total over the intervals is exact.
+
+Observing a completion through a sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion of histogram word w (``{flow, cls}``) that falls into bin b is
+read by beat ``n = 4w + (b >> 3)``. Let the completion be accepted at edge c at
+the partition's port, which is also the edge at the top's ``evN_cpl`` port,
+and let its counter be written at edge c + K, so that its increment is in the
+write-data flop at c + K - 1. The beat sampled at edge s counts it when
+
+    s >= c + K - 2
+
+and the next sweep counts it otherwise. Without contention K = 13, so a beat
+sampled at c + 11 or later includes it. A testbench measures K by placing
+completions at several distances d = s - c before one beat and taking
+K = d_min + 2, where d_min is the smallest distance whose count is in this
+sweep. Near that boundary no other sweep operation is at the completion's
+bank, so the measurement sees no contention from the sweep itself.
+
+At the top, with every partition awake and no late sweep, a ``sweep_now``
+write gives partition 0's start at S_0 = W + ``T_SWEEP``, and partition p
+starts at S_0 + p x ``SLOT``. W is the
+``axil_clk_out`` rising edge at which the later of the write's AW and W
+handshakes takes place.
+
+========== ====================================================================
+offset     value
+========== ====================================================================
+T_SWEEP    placeholder, not yet known: set from the top's RTL
+T_RESET    placeholder, not yet known: set from the top's RTL, at most 32
+========== ====================================================================
+
+``T_RESET`` is the offset from R, the first edge that samples ``rst_core_n``
+high, to the first edge of the top's core domain after reset.
+
+MBIST run
+~~~~~~~~~
+
+MBIST starts only when the TAP's ``MBIST_CTRL`` register is updated with bit 0
+set, and the same register aborts it with bit 1. The controller runs March C-
+on all 102 macros in parallel at ``core_clk``:
+
+    {up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0}
+
+over addresses 0 to 255, first with the solid background and then with the
+checkerboard. That is 10 operations a word, 5,120 operation cycles, plus the
+pipeline drain of at most 16 cycles. The limit is 40,000.
+
+- ``bist_active`` rises when the start reaches the controller, forces every
+  root gate open and clears the failure flags.
+- Each partition's ``bist_fail`` is ORed into one flag per partition. The two
+  export buffers have their own collars and flags.
+- At the end ``bist_active`` falls, ``done`` is set, and ``MBIST_CYCLES`` holds
+  the cycles from the rise of ``bist_active`` to ``done``. It changes only when
+  a run ends, so it reads coherently through the TAP.
+- An abort ends the run at once. ``done`` stays 0, the flags keep what was
+  found, and ``MBIST_CYCLES`` holds the cycles up to the abort.
+- A start while a run is in progress is ignored. A start and an abort in one
+  update are an abort.
+- When ``bist_active`` falls, every partition runs its walk, and software
+  reloads the flow tables. The export buffers need no clearing, since every
+  sweep writes all 512 words before the packer reads them.
+
+The testbench reports ``mbist_cycles`` from ``MBIST_CYCLES``.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
+instructions and data registers are listed in *Patna-LHE ports and
+registers*, section *TAP instructions*. Test-Logic-Reset, reached through
+``trst_n`` or by five TCK cycles with TMS high, loads IDCODE into the
+instruction register. ``trst_n`` also clears the MBIST control register. Neither
+starts, stops or aborts a test. The TAP controller, instruction register and
+MBIST control register are cleared asynchronously and sit outside the scan
+chains. Every crossing between ``tck`` and ``core_clk`` goes through a two-flop
+synchronizer. The boundary register belongs to the chip's pad ring, so EXTEST
+and SAMPLE are not part of this block.
+
+Clocks and modes
+----------------
+
+================ ============================================ =========== ==================================
+clock            source                                       period      domain
+================ ============================================ =========== ==================================
+``core_clk``     port ``core_clk``                            714 ps      partitions, sweep, packer, MBIST,
+                                                                          clock and reset control
+``axil_clk``     divider gate output, edges {1 2 5} of        1.428 ns    AXI4-Lite slave
+                 ``core_clk``
+``axil_clk_out`` generated on the port ``axil_clk_out``       1.428 ns    reference of the AXI4-Lite ports
+``tck``          port ``tck``                                 40 ns       TAP
+================ ============================================ =========== ==================================
+
+The divider is a toggle register that opens the gate on every other
+``core_clk`` cycle. ``core_clk`` and ``axil_clk`` are timed together and need no
+synchronizer. ``axil_clk_out`` clocks the AXI4-Lite master, so the master sees
+the divider's phase whatever the reset history. ``tck`` is asynchronous to both,
+and its crossings are bounded by ``set_max_delay``.
+
+========== ============== ============================================================
+mode       ``core_clk``   held
+========== ============== ============================================================
+func       714 ps         ``test_mode`` = 0, ``scan_en`` = 0
+shift      10 ns          ``test_mode`` = 1, ``scan_en`` = 1, the divider passes every edge
+capture    714 ps         ``test_mode`` = 1, ``scan_en`` = 0
+mbist      714 ps         ``test_mode`` = 0, ``scan_en`` = 0, MBIST running
+========== ============== ============================================================
+
+In functional runs ``test_mode`` and ``scan_en`` are 0. Scan ports are declared
+in the RTL with their outputs tied low, and every chain's input and output is
+gated by ``scan_en``.
+
+Resets
+------
+
+The resets are ``rst_core_n``, ``rst_axil_n`` and ``trst_n``, all asynchronous
+inputs. All functional flops reset synchronously, the TAP aside. No port
+accepts a transfer while the logic behind it is in reset.
+
+rst_core_n
+~~~~~~~~~~
+
+``rst_core_n`` resets the whole engine, the AXI4-Lite slave included. It holds
+the divider, so ``axil_clk_out`` stops and no AXI4-Lite transfer can take place.
+The master must use ``axil_rst_n_out`` as its reset.
+
+The AXI4-Lite ports keep one rule under either reset. The slave's ready and
+valid outputs are low at every ``axil_clk_out`` rising edge from the second
+edge after ``axil_rst_n_out`` falls until ``axil_rst_n_out`` rises, and the slave
+completes no transfer at those edges.
+
+On assertion, counted in ``core_clk`` cycles from the fall:
+
+- The synchronized reset is active after at most 3 cycles, and ``exp_tvalid``
+  is low after at most 6.
+- ``axil_rst_n_out`` falls, and ``axil_clk_out`` gives at least one more rising
+  edge after that before it stops, so a master with a synchronous reset takes
+  it. The clock then stays low until the release.
+- Each partition's registered reset falls, its root gate opens, and its ready
+  outputs are low at every edge from at most 10 cycles after the fall. Events
+  accepted before that are discarded.
+
+On release, let R be the first edge that samples ``rst_core_n`` high. The
+steps follow in this order:
+
+1. The divider restarts.
+2. After at least two ``axil_clk`` edges with the divider running, the top's
+   core domain and the partitions leave reset together. The cycle counter
+   starts, and the partitions start their walk.
+3. The AXI4-Lite slave leaves reset.
+4. ``axil_rst_n_out`` rises, at least one ``axil_clk`` cycle after the slave
+   and within 32 cycles of R. The master's first transfer can be at the next
+   ``axil_clk_out`` rising edge.
+5. When the walk ends, at most 300 cycles after R, ``STATUS.init`` clears and
+   the event ready outputs may rise.
+
+The minimum low time of ``rst_core_n`` is 12 ``core_clk`` cycles (8.6 ns). It is
+the sum of the chain that the reset passes through:
+
+- 1 cycle for the asynchronous edge to reach the first synchronizer flop,
+- 2 cycles for the two synchronizer flops,
+- 2 cycles for the divider to stop or restart (toggle register and gate latch),
+- 4 cycles for the two ``axil_clk`` edges that the AXI4-Lite domain needs in
+  reset,
+- 2 cycles for the registered partition reset and a closed root gate opening,
+- 1 cycle for the asynchronous edge at the release.
+
+The testbench applies it at exactly this length, from a random state and in
+each cycle of an AXI4-Lite transfer.
+
+After ``rst_core_n`` every register has its reset value and the flow tables are
+empty. The cycle counter and ``INTERVALS`` start from 0.
+
+rst_axil_n
+~~~~~~~~~~
+
+``rst_axil_n`` alone resets only the AXI4-Lite domain, while the divider runs.
+Every register keeps its value, because the registers live in the core
+domain. The partitions, the sweep and the export run on.
+
+- ``axil_rst_n_out`` falls within 4 ``axil_clk`` cycles of the fall, and the
+  rule on the slave's outputs above applies.
+- A transaction in progress is abandoned and no response is sent for it. A
+  write whose data had been accepted may or may not have taken effect. A
+  partition access already sent to the partition completes there and its
+  answer is discarded, so a read of a clear-on-read counter in flight loses
+  the value it cleared.
+- On release the slave leaves reset first. ``axil_rst_n_out`` rises at least
+  one ``axil_clk`` cycle later and within 16 ``axil_clk`` cycles of the rise.
+
+The minimum low time of ``rst_axil_n`` is 8 ``axil_clk`` cycles (11.4 ns):
+
+- 1 cycle for the asynchronous edge,
+- 2 cycles for the synchronizer flops, counted in ``axil_clk`` cycles although
+  they may run on ``core_clk``,
+- 1 cycle for the slave's flops to take the reset,
+- 1 cycle for the ``axil_rst_n_out`` register,
+- 2 cycles for the two ``axil_clk_out`` edges that the master needs in reset,
+- 1 cycle for the asynchronous edge at the release.
+
+Both together
+~~~~~~~~~~~~~
+
+When the two resets overlap, the AXI4-Lite domain and ``axil_rst_n_out`` are
+released at the later of the two release points above, and the order of the
+steps is kept. The core domain follows ``rst_core_n`` alone.
+
+trst_n
+~~~~~~
+
+``trst_n`` is asynchronous and acts with ``tck`` stopped. It clears the TAP
+controller to Test-Logic-Reset, the instruction register to IDCODE and the
+MBIST control register. Its minimum low time is 20 ns, half a TCK period, which
+is far above the minimum pulse width of the clearing flops and the spread of
+their reset net. It rises no later than 16 ns after a rising edge of ``tck``, as
+the other TAP inputs do, or while ``tck`` is stopped. It does not touch the core
+domain, so a running MBIST goes on.
+
+Floorplan
+---------
+
+The top is 4:1. The four partitions sit in a row along the south edge, each
+over its link's event pins, with channels of 12 um at most. Under them a strip
+of top rows, 15 um tall so that its rows get taps, holds the event port
+buffers, hold buffers and wake flops. The spine runs along the north edge and
+holds both export buffers at its centre with the packer between them, and the
+sweep, AXI4-Lite, TAP, MBIST and clock control around them.
+
+Partition size
+~~~~~~~~~~~~~~
+
+We define utilization as placed standard-cell and macro area over core area,
+with a target of 63%.
+
+================================ ===========
+item                             area (um2)
+================================ ===========
+1 x fakeram7_64x256              1,556
+8 x fakeram_256x64               5,618
+16 x fakeregfile_128x64          4,494
+macros                           11,670
+72,000 cells at 0.13 um2         9,360
+placed area                      21,030
+core at 63%                      33,380
+================================ ===========
+
+The die is W = 4 Wp + 3c + 2e wide and H = Hp + 15 + 94 + 2e tall, with
+partition width Wp and height Hp, channel c = 12 um and edge margin e = 2 um.
+The spine is 94 um tall, the export buffer's 84 um and a 5 um halo on each
+side. A 4:1 die needs W = 4H, which gives Wp - Hp = 103 um. With
+Wp x Hp = 33,380 um2 this gives Hp = 138.3 um and Wp = 241.3 um. We take a
+partition of 242 x 138 um (33,396 um2) and a die of 1,008 x 251 um. These
+figures are redone from the placed area at RTL freeze.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+- The event pins are on the south edge in bit order. The front end and the
+  flow table sit at the south centre.
+- The outstanding-table SRAMs form two 2 x 2 blocks below the bank row, at the
+  west and east edges. Each block is two facing pairs that share a pin channel,
+  about 44 x 84 um, and the lanes sit between the blocks. A single column of
+  four would be 168 um tall, more than the partition.
+- The 16 banks form one row along the north edge in eight facing pairs. Each
+  pair's pins face a shared channel, with its two read-modify-write units in
+  and just below that channel. Eight pairs of 2 x 8.36 um plus a 12 um channel
+  take 230 um of the 242 um width.
+- The sweep, configuration, BIST, power, clock and scan pins are on the north
+  edge.
+- fakeram pins need about 50 ps of hold buffering, so each pin side keeps a
+  channel for it.
+
+At the top the event pins sit on the south edge under their partition. Export
+is at the centre of the north edge, AXI4-Lite to its west, TAP and test to its
+east, and each partition's scan pins above that partition.
+
+Power
+~~~~~
+
+Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating. M9
+(vertical) and M8 (horizontal) form the bump mesh. The top adds M7 straps, and
+the partitions' grid ends at M6 straps, which are their supply pins.
+Partitions route signals on M1 to M6 and the top on M1 to M7.
+
+Peak power is the higher of full traffic and MBIST on every macro, counting
+2.5 mW per macro. Static drop scales with current, so 3% at 1.25 times peak is
+2.4% at peak. We give 0.5% to each partition and 1.9% to the top, since the
+drops of the two levels add.
+
+Clocking
+--------
+
+``core_clk`` enters at the north centre, and a balanced trunk feeds the four
+root gates, each placed at its partition's clock pin. The divider gate sits in
+the spine, and ``axil_clk_out`` is forwarded from its output. Test mode, MBIST
+and any reset force every root gate open.
+
+Each level counts its port budgets from its own mean clock arrival. On a
+registered path between levels each side gets 45% of the period, 321 ps, which
+leaves 71 ps for clock skew between the levels. The top's tree balances each
+partition's internal registers to the top's registers, using the insertion
+delay in the partition's timing view, so the root gate and trunk are charged
+to neither side.
+
+============== ======================================================
+port group     budget
+============== ======================================================
+events         285 ps at the top, and the partition adds the top's port
+               buffer and wire to it
+export         390 ps
+AXI4-Lite      714 ps against ``axil_clk_out``
+TAP            16 ns against ``tck``
+scan           4 ns, and every port in shift mode
+between levels 45% of the period on each side
+============== ======================================================
+
+Ports are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. Setup uncertainty
+is 21 ps and hold 8 ps, with 5% OCV, at SS and FF in every mode.
+
+Figures from the testbench
+--------------------------
+
+============================= =========== ===================================================
+figure                        limit       measured on
+============================= =========== ===================================================
+``link_events_per_kcycle``    1,700 min   accepted events per 1,000 cycles on the slowest
+                                          link, full offered load, spread tags
+``completion_latency_cycles`` 13 max      K from a run without contention
+``mbist_cycles``              39,999 max  ``MBIST_CYCLES`` after a run
+============================= =========== ===================================================
