@@ -1,0 +1,410 @@
+// Export buffers and the packer that streams the non-zero counters of one partition.
+module lhe_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // SWEEP SIDE
+  input  logic         start,
+  input  logic [1:0]   part,
+  input  logic [63:0]  cycle,
+  input  logic [31:0]  interval,
+  input  logic         wr_valid,
+  input  logic [8:0]   wr_index,
+  input  logic [255:0] wr_data,
+  output logic         busy,
+
+  // AXI4-STREAM
+  output logic         exp_tvalid,
+  input  logic         exp_tready,
+  output logic [255:0] exp_tdata,
+  output logic         exp_tlast,
+
+  // MBIST COLLARS
+  input  logic         bist_active,
+  input  logic         bist_valid,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_invert,
+  input  logic         bist_checker,
+  output logic [1:0]   bist_fail
+);
+
+  localparam int WORDS = 512;
+
+  typedef enum logic [2:0] {
+    P_IDLE,
+    P_FILL,
+    P_HEADER,
+    P_SCAN,
+    P_FLUSH,
+    P_DRAIN
+  } packer_state_t;
+
+  packer_state_t state;
+  logic [1:0]    head_part;
+  logic [63:0]   head_cycle;
+  logic [31:0]   head_interval;
+  logic [12:0]   total;             // non-zero counters written by the sweep
+  logic [12:0]   sent;              // records in beats already pushed
+  logic          scanning;          // copy of state == P_SCAN for the word and fetch enables
+
+  // OUTPUT QUEUE
+  // The output register drives exp_tdata, exp_tvalid and exp_tlast straight from flops, and a skid
+  // register behind it takes the beat pushed while the output stalls. The skid loads whenever it is
+  // empty and the producer looks at its registered valid alone, so exp_tready reaches only the output
+  // register's load enable.
+  logic         push;
+  logic [255:0] push_data;
+  logic         push_last;
+  logic         out_load;
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic         skid_last;
+  logic         space;
+  logic         queue_empty;
+
+  assign out_load = !exp_tvalid || exp_tready;
+  assign space = !skid_valid;
+  assign queue_empty = !exp_tvalid && !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_load) begin
+      exp_tvalid <= skid_valid || push;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      exp_tdata <= skid_valid ? skid_data : push_data;
+      exp_tlast <= skid_valid ? skid_last : push_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= push_data;
+      skid_last <= push_last;
+    end
+  end
+
+  // BUFFERS
+  logic [1:0]       buf_ce;
+  logic             buf_we;
+  logic [7:0]       buf_addr;
+  logic [1:0][255:0] buf_rdata;
+  logic             fetch;
+  logic [9:0]       fetch_index;
+
+  always_comb begin
+    buf_ce = 2'b00;
+    buf_we = 1'b0;
+    buf_addr = {fetch_index[8:2], fetch_index[0]};
+    if (state == P_FILL && wr_valid) begin
+      buf_ce[wr_index[1]] = 1'b1;
+      buf_we = 1'b1;
+      buf_addr = {wr_index[8:2], wr_index[0]};
+    end else if (fetch) begin
+      buf_ce[fetch_index[1]] = 1'b1;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    lhe_sram_sp #(
+      .DEPTH(256),
+      .WIDTH(256)
+    ) u_sram (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .ce          (buf_ce[b]),
+      .we          (buf_we),
+      .addr        (buf_addr),
+      .wdata       (wr_data),
+      .rdata       (buf_rdata[b]),
+      .bist_active (bist_active),
+      .bist_valid  (bist_valid),
+      .bist_write  (bist_write),
+      .bist_addr   (bist_addr),
+      .bist_invert (bist_invert),
+      .bist_checker(bist_checker),
+      .bist_fail   (bist_fail[b])
+    );
+  end
+
+  // NON-ZERO COUNT
+  // Counted one cycle after the write, so the header waits for the last count to land.
+  logic [3:0] word_nonzero;
+  logic [3:0] count_value;
+  logic       count_valid;
+
+  always_comb begin
+    word_nonzero = '0;
+    for (int j = 0; j < 8; j++) begin
+      word_nonzero = word_nonzero + {3'd0, wr_data[32*j +: 32] != 32'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= (state == P_FILL) && wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_value <= word_nonzero;
+  end
+
+  // FETCH
+  // A read loaded at edge e returns data after e+1, which stays on rdata until that buffer's next
+  // read, so a fetched word may wait there while the word register is still in use.
+  logic         fetch_issued;
+  logic         fetch_ready;
+  logic         fetch_buffer;
+  logic         word_valid;
+  logic         word_half;
+  logic [8:0]   word_index;
+  logic [255:0] word_data;
+  logic         consume;
+  logic         assemble;
+  logic         half_valid;
+  logic         word_free;
+  logic         capture;
+
+  assign assemble = scanning && half_valid && space;
+  assign consume = scanning && word_valid && (!half_valid || space);
+  assign word_free = !word_valid || (consume && word_half);
+  assign capture = fetch_ready && word_free;
+  assign fetch = scanning && (fetch_index != 10'(WORDS)) && !fetch_issued &&
+                 (!fetch_ready || capture);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_issued <= 1'b0;
+      fetch_ready <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      fetch_issued <= fetch;
+      if (fetch_issued) begin
+        fetch_ready <= 1'b1;
+      end else if (capture) begin
+        fetch_ready <= 1'b0;
+      end
+      if (capture) begin
+        word_valid <= 1'b1;
+      end else if (word_free) begin
+        word_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == P_HEADER) begin
+      fetch_index <= '0;
+    end else if (fetch) begin
+      fetch_index <= fetch_index + 10'd1;
+      fetch_buffer <= fetch_index[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      word_data <= buf_rdata[fetch_buffer];
+      word_index <= fetch_index[8:0] - 9'd1;
+      word_half <= 1'b0;
+    end else if (consume) begin
+      word_half <= 1'b1;
+    end
+  end
+
+  // RECORDS OF ONE HALF WORD
+  // Half h of word n holds the counters of bins {n[1:0], h, j} for j = 0..3 of histogram word n[8:2].
+  // The half is selected here rather than shifted down in the word register, which keeps consume off
+  // the word register's load enable.
+  logic [127:0]     half_data;
+  logic [3:0][63:0] record;
+
+  assign half_data = word_half ? word_data[255:128] : word_data[127:0];
+
+  logic [3:0][63:0] compact;
+  logic [2:0]       found;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      record[j] = {1'b1, 17'd0, head_part, word_index[8:2], word_index[1:0], word_half, 2'(j),
+                   half_data[32*j +: 32]};
+    end
+  end
+
+  always_comb begin
+    compact = '0;
+    found = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (record[j][31:0] != 32'd0) begin
+        compact[found[1:0]] = record[j];
+        found = found + 3'd1;
+      end
+    end
+  end
+
+  logic [3:0][63:0] half_records;
+  logic [2:0]       half_found;
+  logic             half_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+    end else if (consume) begin
+      half_valid <= 1'b1;
+    end else if (assemble) begin
+      half_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      half_records <= compact;
+      half_found <= found;
+      half_last <= word_half && (word_index == 9'(WORDS - 1));
+    end
+  end
+
+  // BEAT ASSEMBLY
+  logic [2:0][63:0] stage;
+  logic [1:0]       fill;
+  logic [6:0][63:0] combined;
+  logic [2:0]       joined;
+
+  always_comb begin
+    combined = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (k < 32'(fill)) begin
+        combined[k] = stage[k];
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (m < 32'(half_found)) begin
+        combined[3'(fill) + 3'(m)] = half_records[m];
+      end
+    end
+  end
+
+  assign joined = {1'b0, fill} + half_found;
+
+  always_comb begin
+    push = 1'b0;
+    push_data = '0;
+    push_last = 1'b0;
+    case (state)
+      P_HEADER: begin
+        push = space && !count_valid;
+        push_data = {158'd0, head_part, head_interval, head_cycle};
+        push_last = (total == 13'd0);
+      end
+      P_SCAN: begin
+        push = assemble && (joined >= 3'd4);
+        push_data = {combined[3], combined[2], combined[1], combined[0]};
+        push_last = (sent + 13'd4 == total);
+      end
+      P_FLUSH: begin
+        push = space;
+        push_data = {64'd0, stage[2], stage[1], stage[0]};
+        for (int k = 0; k < 3; k++) begin
+          if (k >= 32'(fill)) begin
+            push_data[64*k +: 64] = '0;
+          end
+        end
+        push_last = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == P_HEADER) begin
+      fill <= '0;
+      sent <= '0;
+    end else if (assemble) begin
+      if (joined >= 3'd4) begin
+        fill <= 2'(joined - 3'd4);
+        sent <= sent + 13'd4;
+        stage <= {combined[6], combined[5], combined[4]};
+      end else begin
+        fill <= joined[1:0];
+        stage <= {combined[2], combined[1], combined[0]};
+      end
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= P_IDLE;
+      total <= '0;
+      scanning <= 1'b0;
+    end else begin
+      case (state)
+        P_IDLE: begin
+          if (start) begin
+            total <= '0;
+            state <= P_FILL;
+          end
+        end
+        P_FILL: begin
+          if (count_valid) begin
+            total <= total + {9'd0, count_value};
+          end
+          if (wr_valid && wr_index == 9'(WORDS - 1)) begin
+            state <= P_HEADER;
+          end
+        end
+        P_HEADER: begin
+          if (count_valid) begin
+            total <= total + {9'd0, count_value};
+          end else if (space) begin
+            state <= (total == 13'd0) ? P_DRAIN : P_SCAN;
+            scanning <= (total != 13'd0);
+          end
+        end
+        P_SCAN: begin
+          if (assemble && half_last) begin
+            scanning <= 1'b0;
+            if (joined == 3'd0 || joined == 3'd4) begin
+              state <= P_DRAIN;
+            end else begin
+              state <= P_FLUSH;
+            end
+          end
+        end
+        P_FLUSH: begin
+          if (space) begin
+            state <= P_DRAIN;
+          end
+        end
+        default: begin
+          if (queue_empty) begin
+            state <= P_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == P_IDLE && start) begin
+      head_part <= part;
+      head_cycle <= cycle;
+      head_interval <= interval;
+    end
+  end
+
+  assign busy = (state != P_IDLE);
+
+endmodule
