@@ -4,9 +4,10 @@ Patna-LHE design review
 The architecture was checked against the requirements before any RTL, by
 working concrete cases through it and recomputing its budgets. Every row below
 is a fault shown by such a case. Rows R1 to R12 come from the first review of
-the plan, rows Q1 to Q5 from a second review, and rows S1 to S6 were found
-while writing *Patna-LHE specification*. Every Q and S fix is in the
-specification before the RTL, except S6, which is still open.
+the plan, rows Q1 to Q5 from a second review, and rows S1 to S7 were found
+while writing *Patna-LHE specification*, the reference model and the RTL.
+Every Q and S fix is in the specification, and S4 and S6 are also fixed in
+the RTL.
 
 A test named ``+test=...`` is a run of the top-level testbench. None of them is
 written yet, so each is marked planned.
@@ -116,7 +117,7 @@ edge.
        sweep's start.
      - ``+test=review`` (planned): ``exp_tready`` stalled across a slot
    * - R11
-     - A column of four 256x64 SRAMs is 168 um tall against a 138 um
+     - A column of four 256x64 SRAMs is 168 um tall against a 143 um
        partition.
      - serious
      - Two 2 x 2 blocks of facing pairs, about 44 x 84 um, below the bank
@@ -188,8 +189,9 @@ edge.
        heads takes C0 and K2 together, K2 overwrites C1's entry, C1 becomes an
        orphan and OVERWRITE counts one.
      - minor
-     - The second head is taken in the same cycle only if it is older than the
-       entry behind the first head in its skid.
+     - The second head is taken in the same cycle only if it goes ahead of the
+       next waiting entry of the first head's stream. The reference model
+       takes the same rule.
      - ``+test=review`` (planned): the case as written, skids filled by a lane
        stop
    * - S2
@@ -216,9 +218,11 @@ edge.
        packer needs up to 1,025 more beats, so at every tick partitions 1 to 3
        wait and ``LATE_SWEEPS`` counts three with the DMA always ready.
      - minor
-     - Software sets ``SLOT`` to at least 5,200, derived in the specification.
-       The reset value is kept, and the count it gives is as specified.
-     - ``+test=workload`` (planned): ``LATE_SWEEPS`` 0 at ``SLOT`` 5,200
+     - Fixed. ``SLOT`` resets to 8,192 (minimum 4,096). A partition's sweep
+       takes 4,096 cycles plus its lead and the packer about 1,030 more, so
+       no sweep is late at the reset value with the DMA always ready.
+     - ``+test=workload`` (planned): ``LATE_SWEEPS`` 0 at the reset value of
+       ``SLOT``
    * - S5
      - If a lane stop only closed the input ports, events accepted in the five
        cycles before the ready outputs fall, up to 10, would still reach a
@@ -233,6 +237,17 @@ edge.
        ``qchk``, so the two commands of one key and tag on these queues share
        an entry as in Q1.
      - minor
-     - Open. Moving q[11] to bit 0 of ``qchk`` would leave no such pair with
-       equal tags. It needs hosts with 2,048 queues on one controller.
-     - directed case in ``+test=review`` (planned) once the fold is settled
+     - Fixed. ``qchk = rev(q[10:0]) ^ {10'b0, q[11]}`` puts q[11] at bit 0,
+       so q and q ^ 12'h801 differ in ``qchk`` bits 10 and 0, and no two
+       queues share an entry with equal tags.
+     - directed case in ``+test=review`` (planned): queues 1 and 2,048 with
+       one key and one tag
+   * - S7
+     - The seed search checked only the set loads and distinct h16 values. For
+       about one seed in four the 16 masks ``rotl32(seed, 2i)`` have rank 15
+       or less over GF(2), so h16 takes at most 2^15 values and at rank 15
+       twice the expected number of unmonitored completions pass the screen.
+     - minor
+     - The search also requires the 16 masks to have rank 16.
+     - model seed search (planned): every accepted seed has rank 16, and the
+       screen's false-pass rate at half the traffic unmonitored

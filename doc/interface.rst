@@ -74,6 +74,22 @@ AXI4-Lite master rules
 - Response latency is not fixed. A partition access takes longer than a top
   register access, and longer still when the partition has to wake.
 
+Counted in ``core_clk`` edges from the ``axil_clk_out`` edge k at which the AR
+handshake, or the AW and W handshakes together, take place:
+
+============================================ ================
+step                                         edge
+============================================ ================
+top register: response loaded in the core    k + 4
+domain
+top register: ``axil_bvalid`` or             k + 6
+``axil_rvalid`` loaded
+partition window: ``cfg_valid`` sampled by   k + 5
+an awake partition
+============================================ ================
+
+A write to a top register takes effect at k + 3.
+
 Partition ports
 ---------------
 
@@ -95,7 +111,7 @@ port                dir   width  description
 ``swp_valid``       in    1      one sweep beat, at most one every 8 cycles
 ``swp_group``       in    2      banks 4g to 4g + 3
 ``swp_word``        in    7      word ``{flow, cls}``
-``swp_rvalid``      out   1      loaded at edge s + 4 for a beat sampled at edge s
+``swp_rvalid``      out   1      loaded at edge s + 3 for a beat sampled at edge s
 ``swp_rdata``       out   256    ``[32j+31:32j]`` is bin 8g + j, with ``swp_rvalid``
 ``cfg_valid``       in    1      one-cycle request, no new one before ``cfg_ack``
 ``cfg_write``       in    1      1 write, 0 read
@@ -136,7 +152,7 @@ address                name         access reset           content
                                                            makes a tick, reads 0), [7:4] ``awake[3:0]``
 0x0008                 INTERVAL     RW     1,400,000,000   cycles between ticks, values below 4 x SLOT act
                                                            as 4 x SLOT and read back as written
-0x000C                 SLOT         RW     4,096           cycles between partitions' sweep starts, writes
+0x000C                 SLOT         RW     8,192           cycles between partitions' sweep starts, writes
                                                            below 4,096 are taken as 4,096
 0x0010                 IDLE_TIME    RW     1,024           cycles without a wake cause before a root gate
                                                            closes
@@ -218,9 +234,11 @@ IR     instruction    DR     capture                            update
 ====== ============== ====== ================================== ================================================
 
 The fail flags are, from bit 2 up: partitions 0 to 3 (any bit of their
-``bist_fail``), export buffer 0 and export buffer 1. The status is
-synchronized to ``tck`` before the capture. IDCODE is the register selected
-after Test-Logic-Reset.
+``bist_fail``), export buffer 0 and export buffer 1. The status reaches
+``tck`` through per-bit synchronizers, so it is read after ``done`` = 1, when
+it no longer changes. IDCODE is the register selected after Test-Logic-Reset.
+The instruction register and ``MBIST_CTRL`` are updated on the falling edge
+of ``tck``.
 
 Requests that meet
 ------------------
@@ -238,9 +256,11 @@ Flow-table write against lookup
   not changed by a flow-table write.
 
 Sweep against update on one word
-  An update whose increment is in the bank's write-data flop at edge s + 1 or
-  earlier is counted and cleared by the beat sampled at edge s. A later update
-  is counted by the next sweep. Every update is counted exactly once.
+  Let s be the edge at which the sweep port's request register samples
+  ``swp_valid``. The beat counts and clears exactly the updates whose
+  increment is in the bank's write-data flop at edge s + 2 or earlier. The
+  bank takes no increment at s + 1, and a later update is counted by the next
+  sweep. Every update is counted exactly once.
 
 Command against completion on one table index
   Events of one index are executed in the order taken. Of two events on

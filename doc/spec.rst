@@ -18,16 +18,16 @@ gives the behaviour behind them.
 Levels and sizes
 ----------------
 
-========== ================== ========================== ============================ =========================
-level      module             instances                  macros                       planned cells
-========== ================== ========================== ============================ =========================
-partition  ``lhe_partition``  ``u_part0`` to ``u_part3`` 1 fakeram7_64x256,            72,000 at ``LANES`` = 4
+========== ================== ========================== ============================ ===========================
+level      module             instances                  macros                       cells at first synthesis
+========== ================== ========================== ============================ ===========================
+partition  ``lhe_partition``  ``u_part0`` to ``u_part3`` 1 fakeram7_64x256,            68,969 at ``LANES`` = 2
                                                          8 fakeram_256x64,
                                                          16 fakeregfile_128x64
-top        ``lhe_top``        one                        2 fakeram7_256x256           28,000 of its own
-========== ================== ========================== ============================ =========================
+top        ``lhe_top``        one                        2 fakeram7_256x256           about 13,900 of its own
+========== ================== ========================== ============================ ===========================
 
-The whole engine is about 316,000 cells and 102 macros. The macros are the
+The whole engine is about 290,000 cells and 102 macros. The macros are the
 platform's fakeram models, with pins on the west edge on M4, a clock-to-output
 of 218 ps, 50 ps setup and hold, and a typical view only. Timing that rests on
 them is an estimate, and we derate the macros by 10%.
@@ -45,9 +45,10 @@ The sizing parameter is ``LANES``, the number of context lanes in a partition.
 We support 2 and 4, because lanes own outstanding-table SRAMs by index bits and
 eight SRAMs do not divide among three. Its default is set inside
 ``lhe_partition``, since a hardened block is instantiated without overrides.
-After the first synthesis ``LANES`` takes the value whose cell count comes
-nearest 72,000. Software reads it back from the partition's ``LANES``
-register.
+The plan sized the partition at 72,000 cells. The first synthesis gave
+87,962 cells at ``LANES`` = 4 and 68,969 at ``LANES`` = 2, so the default is
+``LANES`` = 2, the value nearest the plan. Software reads it back from the
+partition's ``LANES`` register.
 
 Timing convention
 -----------------
@@ -115,15 +116,16 @@ model and the testbench. ``rotl32(x, n)`` rotates a 32-bit word left by n.
 - Check hash ``hchk = f[31:21] ^ {f[9:0], f[20]} ^ {f[0], f[10:1]}`` (11 bits).
   As a map of f, (hidx, hchk) has rank 22, so the two hashes are independent.
 - Queue folds, with ``q = qid[11:0]``: ``qidx = q[10:0] ^ {10'b0, q[11]}`` and
-  ``qchk`` is the bit reverse of ``q[10:0]`` XOR ``{q[11], 10'b0}``.
+  ``qchk = rev(q[10:0]) ^ {10'b0, q[11]}``, where ``rev`` reverses the 11 bits
+  (q[0] goes to bit 10) and q[11] lands on bit 0.
 - Outstanding-table index ``idx = tag[10:0] ^ hidx ^ qidx``. The SRAM is
   ``idx[2:0]`` and the word ``idx[10:3]``.
 - Check bits ``chk = {tag[15:11], hchk ^ qchk}`` (16 bits).
 
-Note that queues q and q ^ 12'h801 give equal ``qidx`` and ``qchk``, so two
-commands with one key and one tag on such a pair of queues share an entry.
-Only hosts with 2,048 or more queues on one controller can meet this. It is
-listed in *Patna-LHE design review* (S6).
+As a map of q, (``qidx``, ``qchk``) is one to one. The only queue pair with
+equal ``qidx`` is q and q ^ 12'h801, and its ``qchk`` values differ in bits 10
+and 0, so two commands with one key and one tag on different queues never
+share an entry.
 
 Front end
 ~~~~~~~~~
@@ -133,9 +135,9 @@ events from the heads of the two skids in arrival order:
 
 - If only one skid holds an event, its head is taken.
 - If both hold events, the older head is taken first (the command on a tie).
-  The other head is taken in the same cycle only if it is older than the entry
-  behind the first one in its own skid, or that skid holds nothing behind it.
-  It is otherwise taken in a later cycle.
+  The other head is taken in the same cycle only if it goes ahead of the next
+  waiting entry of the first head's skid by the same order, or that skid holds
+  nothing behind its head. It is otherwise taken in a later cycle.
 
 The second rule keeps the merge in arrival order when a skid holds two events.
 The front end never waits for an empty stream, so an older event that is
@@ -249,9 +251,9 @@ edge  command                                   completion
 13                                              bank macro write
 ===== ========================================= =========================================
 
-A unit may not add a stage to this path. The testbench reports the figure
-``completion_latency_cycles`` (K, 13 at most) from a run without contention, as
-described under *Observing a completion through a sweep*.
+A unit may not add a stage to this path. The testbench measures the latency
+from the export records alone, as described under *Observing a completion
+through a sweep*.
 
 Sweep port
 ~~~~~~~~~~
@@ -260,8 +262,11 @@ A sweep beat reads and clears word ``swp_word`` of the four banks of group
 ``swp_group`` (banks 4g to 4g + 3) and returns 256 bits. Counter j of the
 response, ``swp_rdata[32j+31:32j]``, is bin 8g + j of that word.
 
-For a beat sampled at edge s, the response is loaded into the output register
-at edge s + 4 (``SWP_LAT`` = 4), with ``swp_rvalid`` high for that one cycle.
+Let s be the edge at which the sweep port's request register samples
+``swp_valid``. The bank's read-address flop loads at s + 1 and the macro reads
+at s + 2. ``swp_rvalid`` and ``swp_rdata`` are loaded into the output register
+at s + 3 and sampled by the top at s + 4 (``SWP_LAT`` = 4), with
+``swp_rvalid`` high for that one cycle.
 The updates that a beat includes are set out in *Patna-LHE ports and
 registers*, section *Requests that meet*.
 
@@ -301,8 +306,10 @@ When ``pwr_sleep`` is 1, the partition drops both ready outputs and lets every
 pipeline drain (skids, front end, lane FIFOs, crossbar and banks). It then
 raises ``pwr_idle``. It does not raise ``pwr_idle`` while the walk runs. When
 ``pwr_sleep`` falls, ``pwr_idle`` falls, and the ready outputs may rise the
-next cycle. The top sends configuration and sweep requests only while
-``pwr_sleep`` and ``pwr_idle`` are both 0.
+next cycle. The top sends configuration requests only while ``pwr_sleep`` and
+``pwr_idle`` are both 0. Sweep beats do not wait for the handshake, because
+the sweep port and banks take them in any power state once the root gate is
+open.
 
 MBIST collars
 ~~~~~~~~~~~~~
@@ -328,9 +335,16 @@ Flow-table seed search
 
 Software, and the reference model, choose the seed before filling the table.
 It tries seeds ``s_i = (0x9E3779B9 * (i + 1)) mod 2^32`` for i = 0, 1, 2 and
-so on, so the first seed tried is the reset value. A seed is taken when every
-set holds at most two of the keys to be installed and their h16 values are all
-distinct.
+so on, so the first seed tried is the reset value. A seed is taken when all
+three of these hold:
+
+- every set holds at most two of the keys to be installed,
+- the keys' h16 values are all distinct,
+- the 16 masks ``rotl32(seed, 2*i)`` (i = 0 to 15) have rank 16 over GF(2).
+
+About one seed in four fails the rank test, the reset value 0x9E3779B9 among
+them (its masks have rank 15). With rank 15, h16 takes only 2^15 values, so
+twice the expected number of unmonitored completions pass the screen.
 
 - Before the search, software compares the keys' fold32 values. A key whose
   fold32 equals that of a key already chosen cannot be separated by any seed,
@@ -400,32 +414,35 @@ time, or later if one of these holds:
 
 - The packer has not finished the previous partition. The sweep starts when it
   has, and ``LATE_SWEEPS`` counts one.
-- The partition is asleep. The sweep wakes it and starts when ``pwr_idle[p]``
-  is low. This does not count as late.
+- The partition is asleep. This does not delay the sweep. Its wake request
+  opens the root gate during the lead cycles before the first beat, and it
+  does not count as late.
 - The partition is initializing or MBIST is running. The sweep starts after
   the walk ends and does not count as late.
 
-A sweep that starts at edge S issues beat n = 0 to 511 at edge S + 8n, and the
-partition samples it at S + 8n + 1. Beat n reads group ``n[1:0]`` and word
-``n[8:2]``, so one sweep takes 4,096 cycles. The beat's response goes to buffer
-``n[1]`` at address ``{n[8:2], n[0]}``. Buffer 0 thus holds bins 0 to 15 and
-buffer 1 bins 16 to 31.
+A sweep starts when the top's sweep sequencer takes partition p. After 4
+lead cycles it issues beat n = 0 to 511 at edge S + 8n, where S is the edge at
+which beat 0 is loaded into the top's ``swp_valid`` register, and the
+partition samples beat n at S + 8n + 1. Beat n reads group ``n[1:0]`` and word
+``n[8:2]``, so one sweep takes 4,096 cycles plus the lead. The beat's
+response goes to buffer ``n[1]`` at address ``{n[8:2], n[0]}``. Buffer 0 thus
+holds bins 0 to 15 and buffer 1 bins 16 to 31.
 
 ``STATUS.sweep_busy`` is 1 from a tick until the last response of partition 3
 is in the buffers. ``STATUS.packer_busy`` is 1 while the packer holds records
 of a partition that the export port has not yet taken.
 
-The reset value of ``SLOT`` is 4,096, the length of one sweep. That leaves no
-time for the packer, so with it every partition after the first waits and
-counts as late. In normal operation software sets ``SLOT`` to at least 5,200:
+The reset value of ``SLOT`` is 8,192 and its minimum is 4,096. Partition
+p + 1 cannot start before the packer has finished partition p, which takes,
+at full ``exp_tready``:
 
-- 4,096 cycles for the 512 beats,
-- 16 cycles for the last response to reach the buffer,
-- 1,025 cycles for the header and up to 1,024 record beats at full
-  ``exp_tready``,
-- 16 cycles for the packer's own pipeline,
+- 4,096 cycles for the 512 beats plus the lead of the sweep,
+- about 1,030 cycles for the packer to send the header and up to 1,024 record
+  beats after the last response,
 
-which adds up to 5,153.
+or about 5,130 cycles in all. The reset value leaves margin for this, so at
+the reset value no sweep is late unless the export port stalls. At the
+minimum of 4,096 every partition after the first is late.
 
 Export records
 ~~~~~~~~~~~~~~
@@ -445,8 +462,9 @@ beat after a beat with ``exp_tlast``, is a header.
 ============ ================ ===========================================================
 beat         bits             content
 ============ ================ ===========================================================
-header       [63:0]           cycle count at the sweep's start edge S
+header       [63:0]           cycle count of edge S - 5
 header       [95:64]          interval number, the value of ``INTERVALS`` after its tick
+                              (the first tick after reset is interval 1)
 header       [97:96]          partition p
 header       [255:98]         zero
 record slot  [31:0]           count
@@ -458,44 +476,50 @@ record slot  [62:46]          zero
 record slot  [63]             1
 ============ ================ ===========================================================
 
-The cycle counter is 64 bits and counts ``core_clk`` edges. Edge
-R + ``T_RESET`` after a release of ``rst_core_n`` (*Resets*) has count 0, and
-edge R + ``T_RESET`` + k has count k. The counts are those since the previous sweep of the same word, so a
+The cycle counter is 64 bits and counts ``core_clk`` edges. The count of an
+edge is the value loaded into the counter at that edge. Edge R + ``T_RESET``
+after a release of ``rst_core_n`` (*Resets*) has count 0, and edge
+R + ``T_RESET`` + k has count k. The header's count is that of the edge 5
+cycles before S, whether the sweep was late or not.
+
+The record counts are those since the previous sweep of the same word, so a
 software total over the intervals is exact.
 
 Observing a completion through a sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A completion of histogram word w (``{flow, cls}``) that falls into bin b is
-read by beat ``n = 4w + (b >> 3)``. Let the completion be accepted at edge c at
-the partition's port, which is also the edge at the top's ``evN_cpl`` port,
-and let its counter be written at edge c + K, so that its increment is in the
-write-data flop at c + K - 1. The beat sampled at edge s counts it when
+read by beat ``n = 4w + (b >> 3)``. Let a be the edge at which the completion
+is accepted, which is the same edge at the partition's port and at the top's
+``evN_cpl`` port. Without contention its increment is in the bank's
+write-data flop at a + 12. By the rule in *Patna-LHE ports and registers*,
+section *Requests that meet*, it is therefore included in a beat that the
+partition samples at edge s >= a + 10, and in no earlier one.
 
-    s >= c + K - 2
+The testbench measures ``completion_latency_cycles`` from the export records
+alone. It places completions at several distances d = s - a before their
+beat, finds the smallest d whose count is in this sweep, and reports
+d + 2. That is the number of cycles from acceptance to the edge at which the
+new count is loaded for the counter write (edge 12 of the pipeline table, 12
+without contention). The limit is 13. Near that boundary no other sweep
+operation is at the completion's bank, so the measurement sees no contention
+from the sweep itself.
 
-and the next sweep counts it otherwise. Without contention K = 13, so a beat
-sampled at c + 11 or later includes it. A testbench measures K by placing
-completions at several distances d = s - c before one beat and taking
-K = d_min + 2, where d_min is the smallest distance whose count is in this
-sweep. Near that boundary no other sweep operation is at the completion's
-bank, so the measurement sees no contention from the sweep itself.
+The testbench finds s from a ``sweep_now`` write. Let W be the
+``axil_clk_out`` rising edge at which the write's AW and W handshakes take
+place (the slave takes both at one edge). The tick register loads at W + 4.
+With every partition idle in the sweep and no late sweep, partition p's beat 0
+is loaded at S = W + ``T_SWEEP`` + p x ``SLOT``, and the partition samples
+beat n at W + ``T_SWEEP`` + 1 + p x ``SLOT`` + 8n.
 
-At the top, with every partition awake and no late sweep, a ``sweep_now``
-write gives partition 0's start at S_0 = W + ``T_SWEEP``, and partition p
-starts at S_0 + p x ``SLOT``. W is the
-``axil_clk_out`` rising edge at which the later of the write's AW and W
-handshakes takes place.
+========== ======= ===========================================================
+offset     value   edges
+========== ======= ===========================================================
+T_SWEEP    10      from W to S of partition 0 (tick at W + 4, 6 more to beat 0)
+T_RESET    9       from R to the edge at which the core domain's reset rises
+========== ======= ===========================================================
 
-========== ====================================================================
-offset     value
-========== ====================================================================
-T_SWEEP    placeholder, not yet known: set from the top's RTL
-T_RESET    placeholder, not yet known: set from the top's RTL, at most 32
-========== ====================================================================
-
-``T_RESET`` is the offset from R, the first edge that samples ``rst_core_n``
-high, to the first edge of the top's core domain after reset.
+R is the first edge that samples ``rst_core_n`` high (*Resets*).
 
 MBIST run
 ~~~~~~~~~
@@ -507,16 +531,23 @@ on all 102 macros in parallel at ``core_clk``:
     {up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0}
 
 over addresses 0 to 255, first with the solid background and then with the
-checkerboard. That is 10 operations a word, 5,120 operation cycles, plus the
-pipeline drain of at most 16 cycles. The limit is 40,000.
+checkerboard. That is 10 operations a word and 5,120 operation cycles. A run
+takes 5,133 ``core_clk`` cycles, against a limit of 40,000:
+
+- 4 lead cycles, so that the root gate of a sleeping partition is open before
+  the first operation,
+- 5,120 march cycles,
+- 9 drain cycles for the two distribution registers, the collars' read and
+  compare stages and the failure flags.
 
 - ``bist_active`` rises when the start reaches the controller, forces every
   root gate open and clears the failure flags.
 - Each partition's ``bist_fail`` is ORed into one flag per partition. The two
   export buffers have their own collars and flags.
 - At the end ``bist_active`` falls, ``done`` is set, and ``MBIST_CYCLES`` holds
-  the cycles from the rise of ``bist_active`` to ``done``. It changes only when
-  a run ends, so it reads coherently through the TAP.
+  the run's cycles (5,133). The count and the flags settle at least one cycle
+  before ``done`` rises. They reach ``tck`` through per-bit synchronizers, so
+  software reads them once ``done`` = 1.
 - An abort ends the run at once. ``done`` stays 0, the flags keep what was
   found, and ``MBIST_CYCLES`` holds the cycles up to the abort.
 - A start while a run is in progress is ignored. A start and an abort in one
@@ -532,10 +563,11 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
 instructions and data registers are listed in *Patna-LHE ports and
-registers*, section *TAP instructions*. Test-Logic-Reset, reached through
-``trst_n`` or by five TCK cycles with TMS high, loads IDCODE into the
-instruction register. ``trst_n`` also clears the MBIST control register. Neither
-starts, stops or aborts a test. The TAP controller, instruction register and
+registers*, section *TAP instructions*. The instruction register and the
+MBIST control register are updated on the falling edge of TCK.
+Test-Logic-Reset, reached through ``trst_n`` or by five TCK cycles with TMS
+high, loads IDCODE into the instruction register and clears the MBIST control
+register. Neither starts, stops or aborts a test. The TAP controller, instruction register and
 MBIST control register are cleared asynchronously and sit outside the scan
 chains. Every crossing between ``tck`` and ``core_clk`` goes through a two-flop
 synchronizer. The boundary register belongs to the chip's pad ring, so EXTEST
@@ -595,42 +627,55 @@ completes no transfer at those edges.
 
 On assertion, counted in ``core_clk`` cycles from the fall:
 
-- The synchronized reset is active after at most 3 cycles, and ``exp_tvalid``
+- The synchronized reset is active after at most 4 cycles, and ``exp_tvalid``
   is low after at most 6.
-- ``axil_rst_n_out`` falls, and ``axil_clk_out`` gives at least one more rising
-  edge after that before it stops, so a master with a synchronous reset takes
-  it. The clock then stays low until the release.
+- The divider runs 8 more cycles after the synchronizer output falls, so
+  ``axil_rst_n_out`` is clocked low and ``axil_clk_out`` gives at least one
+  more rising edge after that, so a master with a synchronous reset takes it.
+  The divider then stops, and the clock stays low until the release.
 - Each partition's registered reset falls, its root gate opens, and its ready
   outputs are low at every edge from at most 10 cycles after the fall. Events
   accepted before that are discarded.
 
-On release, let R be the first edge that samples ``rst_core_n`` high. The
-steps follow in this order:
+On release, let R be the first ``core_clk`` edge that samples ``rst_core_n``
+high. The steps follow at fixed edges:
 
-1. The divider restarts.
-2. After at least two ``axil_clk`` edges with the divider running, the top's
-   core domain and the partitions leave reset together. The cycle counter
-   starts, and the partitions start their walk.
-3. The AXI4-Lite slave leaves reset.
-4. ``axil_rst_n_out`` rises, at least one ``axil_clk`` cycle after the slave
-   and within 32 cycles of R. The master's first transfer can be at the next
-   ``axil_clk_out`` rising edge.
-5. When the walk ends, at most 300 cycles after R, ``STATUS.init`` clears and
-   the event ready outputs may rise.
+============ ==================================================================
+edge         step
+============ ==================================================================
+R + 4        first ``axil_clk`` edge, then one every 2 cycles
+R + 9        the top's core domain and the registered partition resets rise,
+             and the cycle counter has count 0 (``T_RESET``)
+R + 10       each partition's own reset register rises, and the walk starts
+R + 14       the AXI4-Lite slave leaves reset
+R + 16       ``axil_rst_n_out`` rises, so the master's first transfer can be at
+             the ``axil_clk_out`` edge R + 18
+R + 273      ``STATUS.init`` clears, after the walk has ended, and the event
+             ready outputs may rise
+============ ==================================================================
 
-The minimum low time of ``rst_core_n`` is 12 ``core_clk`` cycles (8.6 ns). It is
+The core domain thus leaves reset after three ``axil_clk`` edges with the
+divider running, and ``axil_rst_n_out`` rises one ``axil_clk`` cycle after the
+slave.
+
+The minimum low time of ``rst_core_n`` is 16 ``core_clk`` cycles (11.4 ns). It is
 the sum of the chain that the reset passes through:
 
-- 1 cycle for the asynchronous edge to reach the first synchronizer flop,
-- 2 cycles for the two synchronizer flops,
-- 2 cycles for the divider to stop or restart (toggle register and gate latch),
-- 4 cycles for the two ``axil_clk`` edges that the AXI4-Lite domain needs in
-  reset,
-- 2 cycles for the registered partition reset and a closed root gate opening,
-- 1 cycle for the asynchronous edge at the release.
+- 3 cycles for the asynchronous edge to reach the first synchronizer flop and
+  pass the two flops,
+- 8 cycles of the divider hold, in which the AXI4-Lite domain and
+  ``axil_rst_n_out`` are clocked low,
+- 2 cycles for the divider's toggle register and gate latch to stop
+  ``axil_clk``,
+- 3 cycles for the asynchronous edge at the release to pass the synchronizer.
 
-The testbench applies it at exactly this length, from a random state and in
-each cycle of an AXI4-Lite transfer.
+The chain itself needs less. Once the first synchronizer flop has sampled the
+reset low at 8 edges the divider hold is empty, every other reset register has
+been cleared, and the release follows the table above exactly, so 10 cycles
+would do. The sum leaves margin over that, and with it ``axil_clk`` has stopped
+before the release reaches the divider. The testbench applies the minimum at
+exactly this length, from a random state and in each cycle of an AXI4-Lite
+transfer.
 
 After ``rst_core_n`` every register has its reset value and the flow tables are
 empty. The cycle counter and ``INTERVALS`` start from 0.
@@ -652,15 +697,17 @@ domain. The partitions, the sweep and the export run on.
 - On release the slave leaves reset first. ``axil_rst_n_out`` rises at least
   one ``axil_clk`` cycle later and within 16 ``axil_clk`` cycles of the rise.
 
-The minimum low time of ``rst_axil_n`` is 8 ``axil_clk`` cycles (11.4 ns):
+The minimum low time of ``rst_axil_n`` is 4 ``axil_clk`` cycles (8 ``core_clk``
+cycles, 5.7 ns). Its synchronizer runs on ``core_clk``:
 
-- 1 cycle for the asynchronous edge,
-- 2 cycles for the synchronizer flops, counted in ``axil_clk`` cycles although
-  they may run on ``core_clk``,
-- 1 cycle for the slave's flops to take the reset,
-- 1 cycle for the ``axil_rst_n_out`` register,
-- 2 cycles for the two ``axil_clk_out`` edges that the master needs in reset,
+- 3 cycles for the asynchronous edge to reach the first synchronizer flop and
+  pass the two flops,
+- 4 cycles of the release pipeline, which holds the slave's reset and
+  ``axil_rst_n_out`` low for at least two ``axil_clk`` edges,
 - 1 cycle for the asynchronous edge at the release.
+
+A single low sample of the synchronizer clears the release pipeline, so the
+chain itself needs only that sample, and the sum is the margin we keep.
 
 Both together
 ~~~~~~~~~~~~~
@@ -684,7 +731,7 @@ Floorplan
 ---------
 
 The top is 4:1. The four partitions sit in a row along the south edge, each
-over its link's event pins, with channels of 12 um at most. Under them a strip
+over its link's event pins, with 10 um channels between them. Under them a strip
 of top rows, 15 um tall so that its rows get taps, holds the event port
 buffers, hold buffers and wake flops. The spine runs along the north edge and
 holds both export buffers at its centre with the packer between them, and the
@@ -694,27 +741,42 @@ Partition size
 ~~~~~~~~~~~~~~
 
 We define utilization as placed standard-cell and macro area over core area,
-with a target of 63%.
+with a target of 63%. The plan sized the core from 72,000 cells. It is now
+sized from the first synthesis at ``LANES`` = 2 with the scan flops added.
 
-================================ ===========
-item                             area (um2)
-================================ ===========
-1 x fakeram7_64x256              1,556
-8 x fakeram_256x64               5,618
-16 x fakeregfile_128x64          4,494
-macros                           11,670
-72,000 cells at 0.13 um2         9,360
-placed area                      21,030
-core at 63%                      33,380
-================================ ===========
+==================================== ===========
+item                                 area (um2)
+==================================== ===========
+1 x fakeram7_64x256                  1,556
+8 x fakeram_256x64                   5,618
+16 x fakeregfile_128x64              4,494
+macros                               11,668
+standard cells and scan, up to       10,779
+placed area                          22,448
+core, 248.994 x 143.1 um             35,631
+==================================== ===========
 
-The die is W = 4 Wp + 3c + 2e wide and H = Hp + 15 + 94 + 2e tall, with
-partition width Wp and height Hp, channel c = 12 um and edge margin e = 2 um.
-The spine is 94 um tall, the export buffer's 84 um and a 5 um halo on each
-side. A 4:1 die needs W = 4H, which gives Wp - Hp = 103 um. With
-Wp x Hp = 33,380 um2 this gives Hp = 138.3 um and Wp = 241.3 um. We take a
-partition of 242 x 138 um (33,396 um2) and a die of 1,008 x 251 um. These
-figures are redone from the placed area at RTL freeze.
+The top die is W = 4 Wp + 3c + 2e wide and H = Hp + 15 + 94 + 2e tall, with
+partition die width Wp and height Hp, channel c = 10 um and edge margin
+e = 3 um. The strip under the partitions is 15 um tall and the spine 94 um
+(the export buffer's 84 um and a 5 um halo on each side). A 4:1 die needs
+W = 4H, which gives Wp - Hp = 106 um. The partition's edge margin of 0.54 um
+is the same on all sides, so the core also has a width 106 um above its
+height. With the core area above and whole rows and sites, that gives a core
+of 530 rows of 0.27 um (143.1 um) and 4,611 sites of 0.054 um (248.994 um),
+105.894 um apart.
+
+======================== ======================= ================ =====================
+level                    die (um)                core (um)        ``die_area_um2``
+======================== ======================= ================ =====================
+partition                250.074 x 144.18        248.994 x 143.1  36,056
+top                      1,036.3 x 259.18        1,030.3 x 253.18 268,587
+======================== ======================= ================ =====================
+
+The partition die is the core plus 2 x 0.54 um each way. The top is
+4 x 250.074 + 3 x 10 + 2 x 3 = 1,036.3 um wide and
+144.18 + 15 + 94 + 6 = 259.18 um tall, which is 4:1 within 0.1%. These
+figures are from before RTL freeze and are redone from the placed area then.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -728,7 +790,7 @@ Inside a partition
 - The 16 banks form one row along the north edge in eight facing pairs. Each
   pair's pins face a shared channel, with its two read-modify-write units in
   and just below that channel. Eight pairs of 2 x 8.36 um plus a 12 um channel
-  take 230 um of the 242 um width.
+  take 230 um of the 249 um width.
 - The sweep, configuration, BIST, power, clock and scan pins are on the north
   edge.
 - fakeram pins need about 50 ps of hold buffering, so each pin side keeps a
@@ -789,6 +851,6 @@ figure                        limit       measured on
 ============================= =========== ===================================================
 ``link_events_per_kcycle``    1,700 min   accepted events per 1,000 cycles on the slowest
                                           link, full offered load, spread tags
-``completion_latency_cycles`` 13 max      K from a run without contention
+``completion_latency_cycles`` 13 max      smallest d + 2 at the sweep boundary
 ``mbist_cycles``              39,999 max  ``MBIST_CYCLES`` after a run
 ============================= =========== ===================================================
