@@ -43,8 +43,30 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/place.inputs
 	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) \
 	$(LAYOUT) flow/place.tcl > $(BUILD)/$*/3_place.log 2>&1
 
-LEVEL_ENV_$(PARTITION) = LHE_SCAN_CHAINS=12 LHE_DENSITY=0.66
-LEVEL_ENV_$(TOP) = LHE_SCAN_CHAINS=4 LHE_DENSITY=0.60 \
+# CLOCK TREE, ROUTING, FINAL
+$(BUILD)/%/cts.inputs: FORCE
+	@scripts/stamp.sh $@ flow/cts.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/cts.inputs
+	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) \
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/$*/4_cts.log 2>&1
+
+$(BUILD)/%/route.inputs: FORCE
+	@scripts/stamp.sh $@ flow/route.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/route.inputs
+	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) \
+	$(LAYOUT) flow/route.tcl > $(BUILD)/$*/5_route.log 2>&1
+
+$(BUILD)/%/final.inputs: FORCE
+	@scripts/stamp.sh $@ flow/final.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/final.inputs
+	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) \
+	$(LAYOUT) flow/final.tcl > $(BUILD)/$*/6_final.log 2>&1
+
+LEVEL_ENV_$(PARTITION) = LHE_SCAN_CHAINS=12 LHE_DENSITY=0.66 LHE_TOP_LAYER=M6
+LEVEL_ENV_$(TOP) = LHE_SCAN_CHAINS=4 LHE_DENSITY=0.60 LHE_TOP_LAYER=M7 \
 	LHE_BLOCK_LEF=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
 	LHE_BLOCK_LIB=$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib
 
@@ -55,9 +77,28 @@ clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
 # PARTITION VIEWS
-$(BUILD)/$(PARTITION)/views.stamp: $(BUILD)/$(PARTITION)/3_place.odb flow/views.tcl
-	for corner in SS FF; do \
-	  LHE_LEVEL=$(PARTITION) LHE_OUT=$(BUILD)/$(PARTITION) LHE_VIEW_STAGE=3_place LHE_CORNER=$$corner \
+$(BUILD)/$(PARTITION)/views.stamp: $(BUILD)/$(PARTITION)/6_final.odb flow/views.tcl
+	for corner in SS TT FF; do \
+	  LHE_LEVEL=$(PARTITION) LHE_OUT=$(BUILD)/$(PARTITION) LHE_VIEW_STAGE=6_final LHE_CORNER=$$corner \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/$(PARTITION)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	touch $@
+
+# CHECKS
+# The README's test command: the sign-off command's lock, design and bench checks at each level.
+test:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench --out $(BUILD)/signoff/test_$(PARTITION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/test_$(TOP)
+
+# Floorplan and scan targets on the placed and routed layouts; the bad case must fail.
+check-layout: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/3_place.odb
+	python3 scripts/check_layout.py --level $(PARTITION) $(BUILD)/$(PARTITION)/3_place.def
+	python3 scripts/check_layout.py --level $(PARTITION) --routed $(BUILD)/$(PARTITION)/6_final.def
+	python3 scripts/check_layout.py --level $(TOP) --lef $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
+	    $(BUILD)/$(TOP)/3_place.def
+	! python3 scripts/check_layout.py --level $(PARTITION) tests/cases/bad_partition.def > $(BUILD)/bad_case.log
+	grep -q "FAIL pin_sides" $(BUILD)/bad_case.log
+
+signoff-early: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def --out $(BUILD)/signoff/early_$(PARTITION)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def --out $(BUILD)/signoff/early_$(TOP)

@@ -14,8 +14,11 @@ source flow/wires.tcl
 if {[string match *place* $stage]} {
     estimate_parasitics -placement
 } else {
+    set ::clock_tree_built 1
+    read_sdc constraints/$level.sdc
     set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing
 }
 file mkdir $out/views
 write_timing_model -library_name ${level}_$corner $out/views/${level}_$corner.lib

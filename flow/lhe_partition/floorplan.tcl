@@ -2,8 +2,8 @@
 # The core comes from 63% utilization of cells and macros, 0.54 um of edge margin, rows of 0.27 um and sites
 # of 0.054 um; the derivation is in the plan.
 set site asap7sc7p5t
-set core_width 248.994
-set core_height 143.1
+set core_width 256.176
+set core_height 150.12
 set margin 0.54
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -30,7 +30,7 @@ proc macros_of {master} {
 }
 
 proc put_macro {inst x y orient} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -42,7 +42,7 @@ proc put_macro {inst x y orient} {
 set bank_width 8.36
 set bank_height 33.60
 set pair_pitch [expr {$core_width / 8.0}]
-set pair_margin 2.0
+set pair_margin 0.5
 set bank_y [expr {$core_top - $bank_height}]
 foreach inst [macros_of fakeregfile_128x64] {
     if {![regexp {g_bank\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bank]} {
@@ -57,12 +57,33 @@ foreach inst [macros_of fakeregfile_128x64] {
     }
 }
 
+# BANK PIN STRIPS
+# The bank's M4 obstruction starts 0.1 um inside its pin edge and its supply stripes start at 0.048 um, so a
+# via dropped from M5 into that strip lands within spacing of a stripe end. An M5 blockage over the strip
+# makes every bank pin leave on M4 into the channel.
+set pin_strip 0.1
+foreach inst [macros_of fakeregfile_128x64] {
+    set box [$inst getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    if {[$inst getOrient] eq "MY"} {
+        set left [expr {$right - $pin_strip}]
+    } else {
+        set right [expr {$left + $pin_strip}]
+    }
+    create_obstruction -layer M5 \
+        -region [list $left [ord::dbu_to_microns [$box yMin]] $right [ord::dbu_to_microns [$box yMax]]]
+}
+
 # OUTSTANDING-COMMAND TABLE
 # Two 2 x 2 blocks, the west one for the lanes in the lower half and the east one for the others. In a block
-# each row is a facing pair; rows stack upwards from 10 um above the south edge.
+# each row is a facing pair; rows stack upwards from 10 um above the south edge. The rows are 0.48 um apart
+# because a macro's lowest pin sits 0.048 um above its edge, inside the 0.072 um spacing that the M4
+# obstruction of an abutting macro asks for.
 set table_width 16.72
 set table_height 42.00
 set table_channel 10.5
+set table_gap 0.48
 set table_bottom [expr {$core_bottom + 10.0}]
 set lanes [llength [lsort -unique [lmap inst [macros_of fakeram_256x64] {
     regexp {g_lane\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> lane
@@ -85,7 +106,7 @@ foreach side {west east} block_left [list $core_left [expr {$core_right - $block
     set slot 0
     foreach inst [set $side] {
         set row [expr {$slot / 2}]
-        set y [expr {$table_bottom + $row * $table_height}]
+        set y [expr {$table_bottom + $row * ($table_height + $table_gap)}]
         if {$slot % 2 == 0} {
             put_macro $inst $block_left $y MY
         } else {
@@ -103,9 +124,10 @@ foreach inst [macros_of fakeram7_64x256] {
 }
 
 # ROWS AND TAPS
-# Rows stop 1.08 um short of each macro, which keeps the pin edge reachable.
+# Rows stop 2.5 um short of each macro's sides and 1.08 um short of its ends, which leaves the 210 pins of a
+# bank room to escape on M4 before they meet cell pins and rails.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.08 -halo_width_y 1.08
+    -halo_width_x 2.5 -halo_width_y 1.08
 
 # PINS
 # Events in bit order along the south edge, commands in the west half and completions in the east half,

@@ -1,0 +1,78 @@
+{
+  "top": "lhe_top",
+  "files": [
+    "rtl/lhe_pkg.sv",
+    "rtl/lhe_sync.sv",
+    "rtl/lhe_clock_gate.sv",
+    "rtl/lhe_sram_sp.sv",
+    "rtl/lhe_sram_2p.sv",
+    "rtl/lhe_front_skid.sv",
+    "rtl/lhe_front_screen.sv",
+    "rtl/lhe_front_counter.sv",
+    "rtl/lhe_front.sv",
+    "rtl/lhe_octable.sv",
+    "rtl/lhe_lane.sv",
+    "rtl/lhe_xbar.sv",
+    "rtl/lhe_bank.sv",
+    "rtl/lhe_sweep_port.sv",
+    "rtl/lhe_bist_dist.sv",
+    "rtl/lhe_partition.sv",
+    "rtl/lhe_clock_ctrl.sv",
+    "rtl/lhe_reset_ctrl.sv",
+    "rtl/lhe_axil.sv",
+    "rtl/lhe_sweep.sv",
+    "rtl/lhe_packer.sv",
+    "rtl/lhe_mbist.sv",
+    "rtl/lhe_tap.sv",
+    "rtl/lhe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axil_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/lhe_ref_pkg.sv",
+  "macros": [
+    "fakeram7_256x256",
+    "lhe_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lhe_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,41 @@
+# CLOCK TREE STAGE
+set level $::env(LHE_LEVEL)
+set out $::env(LHE_OUT)
+set_thread_count $::env(LHE_THREADS)
+source flow/platform.tcl
+read_db $out/3_place.odb
+set ::LHE_MODE func
+read_sdc constraints/$level.sdc
+source flow/wires.tcl
+source flow/dont_use.tcl
+
+# CLOCK TREE
+# LVT buffers keep the insertion delay short at SS. Skew is bounded, because port budgets count from the mean
+# arrival and registers on port paths must lie within 30 ps of it.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree: the constraints are read again with the tree built.
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_db $out/4_cts.odb
+write_def $out/4_cts.def
