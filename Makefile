@@ -102,3 +102,12 @@ check-layout: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/3_place.odb
 signoff-early: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def --out $(BUILD)/signoff/early_$(PARTITION)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def --out $(BUILD)/signoff/early_$(TOP)
+
+# CI
+# The flow at full size as far as each level goes today, its gates, equivalence and the early sign-off.
+ci-flow: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/3_place.odb
+	python3 scripts/flow_gate.py --level $(PARTITION) --stage final
+	python3 scripts/flow_gate.py --level $(TOP) --stage place
+	$(MAKE) check-layout
+	$(MAKE) equiv-$(PARTITION) equiv-$(TOP)
+	$(MAKE) signoff-early
