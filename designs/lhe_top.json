@@ -24,6 +24,7 @@
     "rtl/lhe_packer.sv",
     "rtl/lhe_mbist.sv",
     "rtl/lhe_tap.sv",
+    "rtl/lhe_top_link.sv",
     "rtl/lhe_top.sv"
   ],
   "inc": [],

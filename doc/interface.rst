@@ -160,7 +160,8 @@ address                name         access reset           content
                                                            MBIST), [7:4] ``asleep`` (root gate closed),
                                                            [8] ``sweep_busy``, [9] ``packer_busy``
 0x0018                 LATE_SWEEPS  RC     0               sweeps that waited for the packer
-0x001C                 INTERVALS    RO     0               ticks since reset, wraps at 2^32
+0x001C                 INTERVALS    RO     0               ticks that started a sweep sequence since reset,
+                                                           wraps at 2^32
 0x1000 + 0x400p + 4a   PART[p][a]   as a   as a            register a of partition p
 ====================== ============ ====== =============== ======================================================
 

@@ -376,6 +376,11 @@ TAP.
 - Two fakeram7_256x256 export buffers hold one partition's counters.
 - ``lhe_mbist`` runs March C- on all 102 macros.
 - ``lhe_tap`` is the IEEE 1149.1 TAP.
+- One ``lhe_top_link`` per partition holds the top's registers at that
+  partition's sweep, configuration and MBIST ports. Together with the
+  partition's own registers they make every such path registered at both
+  levels. ``pwr_sleep``, ``pwr_idle`` and the partition reset have their
+  per-partition registers in the clock and reset control.
 
 Root gates and wake
 ~~~~~~~~~~~~~~~~~~~
@@ -403,11 +408,13 @@ Sweep schedule
 A tick starts one sweep of each partition. Ticks come every ``INTERVAL``
 cycles while ``CTRL.sweep_enable`` is 1, counted from the previous tick or from
 the write that set the enable, and a write of 1 to ``CTRL.sweep_now`` makes a
-tick at once. Values of ``INTERVAL`` below 4 x ``SLOT`` act as 4 x ``SLOT``.
-Each tick increments ``INTERVALS``. A tick that falls due while a sweep
-sequence is still running waits for it to end, and ticks merged that way count
-once. A periodic tick and a ``sweep_now`` write in the same cycle are one tick.
-Clearing the enable lets a running sequence finish.
+tick at once. Values of ``INTERVAL`` below 4 x ``SLOT`` act as 4 x ``SLOT``,
+and the register reads back the value written. A tick that falls due while a
+sweep sequence is still running waits for it to end. All ticks that wait that
+way start one sequence, and ``INTERVALS`` counts the ticks that start a
+sequence, so merged ticks count once. A periodic tick and a ``sweep_now``
+write in the same cycle are one tick. Clearing the enable lets a running
+sequence finish.
 
 Partition p's sweep is scheduled at tick + p x ``SLOT``. It starts at that
 time, or later if one of these holds:
@@ -422,11 +429,12 @@ time, or later if one of these holds:
 
 A sweep starts when the top's sweep sequencer takes partition p. After 4
 lead cycles it issues beat n = 0 to 511 at edge S + 8n, where S is the edge at
-which beat 0 is loaded into the top's ``swp_valid`` register, and the
-partition samples beat n at S + 8n + 1. Beat n reads group ``n[1:0]`` and word
-``n[8:2]``, so one sweep takes 4,096 cycles plus the lead. The beat's
-response goes to buffer ``n[1]`` at address ``{n[8:2], n[0]}``. Buffer 0 thus
-holds bins 0 to 15 and buffer 1 bins 16 to 31.
+which beat 0 is loaded into the ``swp_valid`` register that the top keeps for
+partition p, and the partition samples beat n at S + 8n + 1. Beat n reads
+group ``n[1:0]`` and word ``n[8:2]``, so one sweep takes 4,096 cycles plus the
+lead. The beat's response goes to buffer ``n[1]`` at address
+``{n[8:2], n[0]}``. Buffer 0 thus holds bins 0 to 15 and buffer 1 bins 16 to
+31.
 
 ``STATUS.sweep_busy`` is 1 from a tick until the last response of partition 3
 is in the buffers. ``STATUS.packer_busy`` is 1 while the packer holds records
@@ -463,8 +471,8 @@ beat after a beat with ``exp_tlast``, is a header.
 beat         bits             content
 ============ ================ ===========================================================
 header       [63:0]           cycle count of edge S - 5
-header       [95:64]          interval number, the value of ``INTERVALS`` after its tick
-                              (the first tick after reset is interval 1)
+header       [95:64]          interval number, the value of ``INTERVALS`` after the tick
+                              that started the sequence (the first is interval 1)
 header       [97:96]          partition p
 header       [255:98]         zero
 record slot  [31:0]           count
@@ -537,8 +545,9 @@ takes 5,133 ``core_clk`` cycles, against a limit of 40,000:
 - 4 lead cycles, so that the root gate of a sleeping partition is open before
   the first operation,
 - 5,120 march cycles,
-- 9 drain cycles for the two distribution registers, the collars' read and
-  compare stages and the failure flags.
+- 9 drain cycles for the top's registers on the bus and on the flags at each
+  partition, the two distribution registers, the collars' read and compare
+  stages and the failure flags.
 
 - ``bist_active`` rises when the start reaches the controller, forces every
   root gate open and clears the failure flags.

@@ -187,6 +187,10 @@ module lhe_axil #(
 
   core_state_t core_state;
   logic        exec;             // copy of core_state == C_EXEC for the wide load enables
+  logic        write_ctrl;       // write strobes of the local registers, high with exec
+  logic        write_interval;
+  logic        write_slot;
+  logic        write_idle_time;
   logic        op_toggle;
   logic        op_write;
   logic [15:0] op_addr;
@@ -213,8 +217,10 @@ module lhe_axil #(
   endfunction
 
   logic start_op;
+  logic take_op;
 
   assign start_op = axil_edge && link_up && (cmd_toggle != rsp_toggle);
+  assign take_op = (core_state == C_IDLE) && start_op;
   assign local_index = op_addr[4:2];
   assign part_sel = op_addr[11:10];
 
@@ -245,13 +251,23 @@ module lhe_axil #(
       core_state <= C_IDLE;
       exec <= 1'b0;
       discard <= 1'b0;
+      write_ctrl <= 1'b0;
+      write_interval <= 1'b0;
+      write_slot <= 1'b0;
+      write_idle_time <= 1'b0;
       cfg_valid <= '0;
       rsp_toggle <= 1'b0;
       rsp_err <= 1'b0;
       rsp_data <= '0;
     end else begin
       cfg_valid <= '0;
-      exec <= (core_state == C_IDLE) && start_op;
+      exec <= take_op;
+
+      // Decoded from the command, so each register's load enable is a flop of its own.
+      write_ctrl <= take_op && cmd_write && (cmd_addr[15:2] == 14'd1);
+      write_interval <= take_op && cmd_write && (cmd_addr[15:2] == 14'd2);
+      write_slot <= take_op && cmd_write && (cmd_addr[15:2] == 14'd3);
+      write_idle_time <= take_op && cmd_write && (cmd_addr[15:2] == 14'd4);
 
       if (!link_up && core_state != C_IDLE) begin
         discard <= 1'b1;
@@ -268,11 +284,16 @@ module lhe_axil #(
             core_state <= C_EXEC;
           end
         end
+        // An awake partition gets the request straight away. cfg_wake rose with exec, so the partition
+        // cannot start to sleep before its wake cause is seen.
         C_EXEC: begin
-          if (op_window && !(op_write && op_strb == 4'h0)) begin
-            core_state <= C_WAKE;
-          end else begin
+          if (!op_window) begin
             core_state <= C_RESPOND;
+          end else if (part_awake[part_sel]) begin
+            cfg_valid[part_sel] <= 1'b1;
+            core_state <= C_ACK;
+          end else begin
+            core_state <= C_WAKE;
           end
         end
         C_WAKE: begin
@@ -306,7 +327,7 @@ module lhe_axil #(
 
   // ACCESS DATA
   always_ff @(posedge core_clk) begin
-    if (core_state == C_IDLE && start_op) begin
+    if (take_op) begin
       op_toggle <= cmd_toggle;
       op_write <= cmd_write;
       op_addr <= cmd_addr;
@@ -351,8 +372,9 @@ module lhe_axil #(
       cfg_wake <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
-        cfg_wake[p] <= op_window && (part_sel == 2'(p)) &&
-                       (core_state == C_EXEC || core_state == C_WAKE || (core_state == C_ACK && !cfg_ack[p]));
+        cfg_wake[p] <= (take_op && (cmd_addr[15:12] == 4'h1) && (cmd_addr[11:10] == 2'(p))) ||
+                       (op_window && (part_sel == 2'(p)) &&
+                        (core_state == C_EXEC || core_state == C_WAKE || (core_state == C_ACK && !cfg_ack[p])));
       end
     end
   end
@@ -374,19 +396,19 @@ module lhe_axil #(
       idle_time <= IDLE_TIME_RESET;
     end else begin
       sweep_now <= 1'b0;
-      if (exec && op_local && op_write) begin
-        case (local_index)
-          3'd1: begin
-            sweep_enable <= ctrl_merged[0];
-            sweep_now <= op_strb[0] && op_wdata[1];
-            soft_awake <= ctrl_merged[7:4];
-          end
-          3'd2: interval <= merge(interval, op_wdata, strobe_mask);
-          3'd3: slot <= (slot_merged < SLOT_MIN) ? SLOT_MIN : slot_merged;
-          3'd4: idle_time <= merge(idle_time, op_wdata, strobe_mask);
-          default: begin
-          end
-        endcase
+      if (write_ctrl) begin
+        sweep_enable <= ctrl_merged[0];
+        sweep_now <= op_strb[0] && op_wdata[1];
+        soft_awake <= ctrl_merged[7:4];
+      end
+      if (write_interval) begin
+        interval <= merge(interval, op_wdata, strobe_mask);
+      end
+      if (write_slot) begin
+        slot <= (slot_merged < SLOT_MIN) ? SLOT_MIN : slot_merged;
+      end
+      if (write_idle_time) begin
+        idle_time <= merge(idle_time, op_wdata, strobe_mask);
       end
     end
   end

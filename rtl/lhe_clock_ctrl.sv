@@ -62,6 +62,7 @@ module lhe_clock_ctrl #(
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     power_state_t state;
     logic [31:0]  idle_left;
+    logic         idle_zero;     // idle_left is zero, set with each load of the count
     logic [2:0]   settle_count;
     logic         idle_q;
     logic         gate_open;
@@ -71,6 +72,7 @@ module lhe_clock_ctrl #(
       if (!rst_n) begin
         state <= AWAKE;
         idle_left <= idle_time;
+        idle_zero <= (idle_time == 32'd0);
         settle_count <= '0;
         idle_q <= 1'b0;
         gate_open <= 1'b1;
@@ -81,11 +83,13 @@ module lhe_clock_ctrl #(
           AWAKE: begin
             if (wake[p]) begin
               idle_left <= idle_time;
-            end else if (idle_left == 32'd0) begin
+              idle_zero <= (idle_time == 32'd0);
+            end else if (idle_zero) begin
               state <= DRAIN;
               sleep_q <= 1'b1;
             end else begin
               idle_left <= idle_left - 32'd1;
+              idle_zero <= (idle_left == 32'd1);
             end
           end
           DRAIN: begin
@@ -112,6 +116,7 @@ module lhe_clock_ctrl #(
             end else if (!idle_q) begin
               state <= AWAKE;
               idle_left <= idle_time;
+              idle_zero <= (idle_time == 32'd0);
             end
           end
         endcase

@@ -29,8 +29,8 @@ module lhe_mbist
   localparam int LEAD = 4;
 
   // Fail flags are sampled until the last compare is back. That takes the distributor stages, three
-  // edges in the collar, the registered partition flag and the sticky flag here, plus two spare stages
-  // for registers the top may add on the way.
+  // edges in the collar, the registered partition flag and the sticky flag here, plus the top's own
+  // registers on the bus and on the flags at each partition.
   localparam int DRAIN = BIST_LAT + 7;
 
   typedef enum logic [2:0] {
@@ -83,8 +83,9 @@ module lhe_mbist
       sampling <= 1'b0;
     end else begin
       case (state)
+        // A start and an abort in one update are an abort, which leaves an idle controller idle.
         IDLE: begin
-          if (start) begin
+          if (start && !abort) begin
             state <= WAKE;
             element <= '0;
             second <= 1'b0;
@@ -171,7 +172,7 @@ module lhe_mbist
       fail <= '0;
       cycles <= '0;
     end else begin
-      if (state == IDLE && start) begin
+      if (state == IDLE && start && !abort) begin
         done <= 1'b0;
         running <= 1'b1;
         fail <= '0;

@@ -52,7 +52,8 @@ module lhe_packer (
   // The output register drives exp_tdata, exp_tvalid and exp_tlast straight from flops, and a skid
   // register behind it takes the beat pushed while the output stalls. The skid loads whenever it is
   // empty and the producer looks at its registered valid alone, so exp_tready reaches only the output
-  // register's load enable.
+  // register. There it is the last select in front of each flop, and the hold value is formed
+  // without it, from a copy of exp_tvalid so that the port's flop drives little besides the port.
   logic         push;
   logic [255:0] push_data;
   logic         push_last;
@@ -62,6 +63,11 @@ module lhe_packer (
   logic         skid_last;
   logic         space;
   logic         queue_empty;
+  logic         out_full;         // copy of exp_tvalid for the hold selects
+  logic [255:0] next_data;
+  logic         next_last;
+  logic [255:0] hold_data;
+  logic         hold_last;
 
   assign out_load = !exp_tvalid || exp_tready;
   assign space = !skid_valid;
@@ -70,20 +76,25 @@ module lhe_packer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_tvalid <= 1'b0;
+      out_full <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_load) begin
       exp_tvalid <= skid_valid || push;
+      out_full <= skid_valid || push;
       skid_valid <= 1'b0;
     end else if (push) begin
       skid_valid <= 1'b1;
     end
   end
 
+  assign next_data = skid_valid ? skid_data : push_data;
+  assign next_last = skid_valid ? skid_last : push_last;
+  assign hold_data = out_full ? exp_tdata : next_data;
+  assign hold_last = out_full ? exp_tlast : next_last;
+
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      exp_tdata <= skid_valid ? skid_data : push_data;
-      exp_tlast <= skid_valid ? skid_last : push_last;
-    end
+    exp_tdata <= exp_tready ? next_data : hold_data;
+    exp_tlast <= exp_tready ? next_last : hold_last;
   end
 
   always_ff @(posedge clk) begin
@@ -225,30 +236,47 @@ module lhe_packer (
 
   // RECORDS OF ONE HALF WORD
   // Half h of word n holds the counters of bins {n[1:0], h, j} for j = 0..3 of histogram word n[8:2].
-  // The half is selected here rather than shifted down in the word register, which keeps consume off
-  // the word register's load enable.
-  logic [127:0]     half_data;
-  logic [3:0][63:0] record;
-
-  assign half_data = word_half ? word_data[255:128] : word_data[127:0];
-
-  logic [3:0][63:0] compact;
-  logic [2:0]       found;
+  // Both halves are compacted side by side and word_half picks one at the record register, so its
+  // fan-out stays off the compaction. This also keeps consume off the word register's load enable.
+  logic [1:0][3:0][63:0] record;
+  logic [1:0][3:0]       nonzero;
+  logic [1:0][3:0][3:0]  take;     // slot k of half h takes record j: take[h][k][j]
+  logic [1:0][3:0][63:0] compact;
+  logic [1:0][2:0]       found;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      record[j] = {1'b1, 17'd0, head_part, word_index[8:2], word_index[1:0], word_half, 2'(j),
-                   half_data[32*j +: 32]};
+    for (int h = 0; h < 2; h++) begin
+      for (int j = 0; j < 4; j++) begin
+        record[h][j] = {1'b1, 17'd0, head_part, word_index[8:2], word_index[1:0], 1'(h), 2'(j),
+                        word_data[128*h + 32*j +: 32]};
+        nonzero[h][j] = (word_data[128*h + 32*j +: 32] != 32'd0);
+      end
+    end
+  end
+
+  // Slot k takes the record that has exactly k non-zero records below it, so every select is a
+  // function of the four flags alone.
+  always_comb begin
+    logic [2:0] below;
+    for (int h = 0; h < 2; h++) begin
+      found[h] = '0;
+      for (int j = 0; j < 4; j++) begin
+        below = found[h];
+        for (int k = 0; k < 4; k++) begin
+          take[h][k][j] = nonzero[h][j] && (below == 3'(k));
+        end
+        found[h] = found[h] + {2'd0, nonzero[h][j]};
+      end
     end
   end
 
   always_comb begin
-    compact = '0;
-    found = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (record[j][31:0] != 32'd0) begin
-        compact[found[1:0]] = record[j];
-        found = found + 3'd1;
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 4; k++) begin
+        compact[h][k] = '0;
+        for (int j = 0; j < 4; j++) begin
+          compact[h][k] = compact[h][k] | ({64{take[h][k][j]}} & record[h][j]);
+        end
       end
     end
   end
@@ -269,8 +297,8 @@ module lhe_packer (
 
   always_ff @(posedge clk) begin
     if (consume) begin
-      half_records <= compact;
-      half_found <= found;
+      half_records <= compact[word_half];
+      half_found <= found[word_half];
       half_last <= word_half && (word_index == 9'(WORDS - 1));
     end
   end

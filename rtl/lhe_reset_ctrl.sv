@@ -114,16 +114,21 @@ module lhe_reset_ctrl #(
   assign axil_rst_n_out = master_rst_q;
 
   // CLEARING WALK
+  // The walk flag is a flop set from the count's next value, so the wake logic and the sweep see no
+  // compare on the count.
   logic [8:0] init_count;
+  logic       init_busy;         // init_count is not zero
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || bist_active) begin
       init_count <= INIT_CYCLES;
+      init_busy <= 1'b1;
     end else if (init_count != 9'd0) begin
       init_count <= init_count - 9'd1;
+      init_busy <= (init_count != 9'd1);
     end
   end
 
-  assign part_init = {PARTS{init_count != 9'd0}};
+  assign part_init = {PARTS{init_busy}};
 
 endmodule

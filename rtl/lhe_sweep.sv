@@ -16,6 +16,10 @@ module lhe_sweep #(
   output logic                    busy,
   input  logic [63:0]             cycle_count,
 
+  // PARTITION STATE
+  input  logic [PARTS-1:0]        part_init,
+  input  logic                    bist_active,
+
   // PARTITION SWEEP PORTS
   output logic [PARTS-1:0]        wake,
   output logic [PARTS-1:0]        swp_valid,
@@ -37,42 +41,46 @@ module lhe_sweep #(
 
   localparam int BEATS = 512;
 
-  // The first beat waits LEAD_CYCLES after the start, which is enough for a closed root gate to open
-  // on the wake request.
-  localparam logic [2:0] LEAD_CYCLES = 3'd4;
+  // Beat 0 leaves here LEAD_CYCLES after the start and reaches the partition's own swp_valid flop at
+  // the top one cycle later. Those 4 cycles let a closed root gate open on the wake request.
+  localparam logic [2:0] LEAD_CYCLES = 3'd3;
 
-  // INTERVAL TIMER
-  logic [31:0] interval_left;
-  logic [31:0] interval_last;
-  logic        tick;
+  // REGISTER COPIES
+  // INTERVAL and SLOT sit in the AXI4-Lite slave, so they are copied here first. The copies lag the
+  // registers by a few cycles, which is less than the time between two AXI4-Lite writes.
+  logic [31:0] interval_copy;
+  logic [31:0] slot_copy;
+  logic [33:0] interval_span;    // INTERVAL, at least 4 x SLOT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      interval_last <= '0;
+      interval_copy <= '0;
+      slot_copy <= '0;
+      interval_span <= '0;
     end else begin
-      interval_last <= (interval == 32'd0) ? 32'd0 : interval - 32'd1;
+      interval_copy <= interval;
+      slot_copy <= slot;
+      interval_span <= (34'(interval_copy) < {slot_copy, 2'b00}) ? {slot_copy, 2'b00} : 34'(interval_copy);
     end
   end
+
+  // INTERVAL TIMER
+  // The timer and the slot counter load the full count and end at 1, which keeps a decrement off
+  // their reload values.
+  logic [33:0] interval_left;
+  logic        tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       interval_left <= '0;
       tick <= 1'b0;
     end else begin
-      tick <= sweep_now || (enable && interval_left == 32'd0);
-      if (!enable || sweep_now || interval_left == 32'd0) begin
-        interval_left <= interval_last;
+      tick <= sweep_now || (enable && interval_left == 34'd1);
+      if (!enable || sweep_now || interval_left == 34'd1) begin
+        interval_left <= interval_span;
       end else begin
-        interval_left <= interval_left - 32'd1;
+        interval_left <= interval_left - 34'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      intervals <= '0;
-    end else if (tick) begin
-      intervals <= intervals + 32'd1;
     end
   end
 
@@ -88,24 +96,20 @@ module lhe_sweep #(
   logic [1:0]   part;
   logic [1:0]   due;              // partitions 0..due have reached their start time
   logic [31:0]  slot_left;
-  logic [31:0]  slot_last;
   logic         late_seen;
   logic [2:0]   beat_timer;
   logic [9:0]   beat;
   logic [9:0]   response;
+  logic         round_start;
   logic         may_start;
+  logic         late_event;
   logic         run_done;
 
-  assign may_start = (due >= part) && !packer_busy;
+  // A partition in its clearing walk, or under MBIST, is not swept and is not late for it.
+  assign round_start = (state == S_IDLE) && (tick || tick_pending);
+  assign may_start = (due >= part) && !packer_busy && !part_init[part] && !bist_active;
+  assign late_event = (state == S_WAIT) && (due >= part) && packer_busy && !late_seen;
   assign run_done = (response == 10'(BEATS));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_last <= '0;
-    end else begin
-      slot_last <= slot - 32'd1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,10 +127,10 @@ module lhe_sweep #(
       end
 
       if (state == S_IDLE) begin
-        slot_left <= slot_last;
+        slot_left <= slot_copy;
         due <= '0;
-      end else if (slot_left == 32'd0) begin
-        slot_left <= slot_last;
+      end else if (slot_left == 32'd1) begin
+        slot_left <= slot_copy;
         if (due != 2'd3) begin
           due <= due + 2'd1;
         end
@@ -138,7 +142,7 @@ module lhe_sweep #(
         S_IDLE: begin
           part <= '0;
           late_seen <= 1'b0;
-          if (tick || tick_pending) begin
+          if (round_start) begin
             tick_pending <= 1'b0;
             state <= S_WAIT;
           end
@@ -148,7 +152,7 @@ module lhe_sweep #(
             beat_timer <= LEAD_CYCLES - 3'd1;
             beat <= '0;
             state <= S_RUN;
-          end else if (due >= part) begin
+          end else if (late_event) begin
             late_seen <= 1'b1;
           end
         end
@@ -177,23 +181,49 @@ module lhe_sweep #(
 
   assign busy = (state != S_IDLE);
 
-  // LATE SWEEPS
-  // The event is registered before it is counted, to keep the 32-bit increment off the state decode.
-  logic late_event;
-  logic late_count;
+  // INTERVALS
+  // Ticks merged into a waiting round count once, because the count moves when a round starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intervals <= '0;
+    end else if (round_start) begin
+      intervals <= intervals + 32'd1;
+    end
+  end
 
-  assign late_event = (state == S_WAIT) && (due >= part) && packer_busy && !late_seen;
+  // LATE SWEEPS
+  // The event is registered before it is counted, to keep the increment off the state decode. The
+  // count is kept in two halves, and the flags for a full low half and a full count are set by the
+  // increment that fills them, so no compare on the count sits in front of an enable.
+  logic        late_count;
+  logic [15:0] late_low;
+  logic [15:0] late_high;
+  logic        late_low_full;    // late_low is all ones
+  logic        late_full;        // late_sweeps is all ones
+
+  assign late_sweeps = {late_high, late_low};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_count <= 1'b0;
-      late_sweeps <= '0;
+      late_low <= '0;
+      late_high <= '0;
+      late_low_full <= 1'b0;
+      late_full <= 1'b0;
     end else begin
       late_count <= late_event;
       if (late_clear) begin
-        late_sweeps <= {31'd0, late_count};
-      end else if (late_count && late_sweeps != 32'hFFFF_FFFF) begin
-        late_sweeps <= late_sweeps + 32'd1;
+        late_low <= {15'd0, late_count};
+        late_high <= '0;
+        late_low_full <= 1'b0;
+        late_full <= 1'b0;
+      end else if (late_count && !late_full) begin
+        late_low <= late_low + 16'd1;
+        late_low_full <= (late_low == 16'hFFFE);
+        if (late_low_full) begin
+          late_high <= late_high + 16'd1;
+        end
+        late_full <= (late_sweeps == 32'hFFFF_FFFE);
       end
     end
   end
@@ -208,10 +238,9 @@ module lhe_sweep #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_IDLE && (tick || tick_pending)) begin
-      pack_interval <= intervals + {31'd0, tick};
-    end
+    // INTERVALS moves only when a sequence starts, so it holds this sequence's number here.
     if (state == S_WAIT && may_start) begin
+      pack_interval <= intervals;
       pack_cycle <= cycle_count;
       pack_part <= part;
     end

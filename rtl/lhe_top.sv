@@ -101,6 +101,7 @@ module lhe_top (
   logic             bist_invert;
   logic             bist_checker;
   logic [PARTS-1:0][2:0] part_bist_fail;
+  logic [PARTS-1:0][2:0] link_bist_fail;
   logic [1:0]       buffer_bist_fail;
 
   lhe_reset_ctrl #(
@@ -121,22 +122,27 @@ module lhe_top (
   );
 
   // WAKE FLOPS
+  // The wake flops sit in the south strip at the event ports, and the root gates at the partitions'
+  // north edge. A second flop for each partition, placed at its root gate, gives that wire a full cycle.
   logic [PARTS-1:0] cmd_wake;
   logic [PARTS-1:0] cpl_wake;
+  logic [PARTS-1:0] event_wake;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cmd_wake <= '0;
       cpl_wake <= '0;
+      event_wake <= '0;
     end else begin
-    cmd_wake[0] <= ev0_cmd_valid;
-    cpl_wake[0] <= ev0_cpl_valid;
-    cmd_wake[1] <= ev1_cmd_valid;
-    cpl_wake[1] <= ev1_cpl_valid;
-    cmd_wake[2] <= ev2_cmd_valid;
-    cpl_wake[2] <= ev2_cpl_valid;
-    cmd_wake[3] <= ev3_cmd_valid;
-    cpl_wake[3] <= ev3_cpl_valid;
+      cmd_wake[0] <= ev0_cmd_valid;
+      cpl_wake[0] <= ev0_cpl_valid;
+      cmd_wake[1] <= ev1_cmd_valid;
+      cpl_wake[1] <= ev1_cpl_valid;
+      cmd_wake[2] <= ev2_cmd_valid;
+      cpl_wake[2] <= ev2_cpl_valid;
+      cmd_wake[3] <= ev3_cmd_valid;
+      cpl_wake[3] <= ev3_cpl_valid;
+      event_wake <= cmd_wake | cpl_wake;
     end
   end
 
@@ -167,7 +173,27 @@ module lhe_top (
   logic [PARTS-1:0]        cfg_err;
   logic [PARTS-1:0][31:0]  cfg_rdata;
 
-  assign wake = cmd_wake | cpl_wake | sweep_wake | cfg_wake | soft_awake | part_init | {PARTS{bist_active}};
+  // PARTITION PINS
+  logic [PARTS-1:0]        part_swp_valid;
+  logic [PARTS-1:0][1:0]   part_swp_group;
+  logic [PARTS-1:0][6:0]   part_swp_word;
+  logic [PARTS-1:0]        part_swp_rvalid;
+  logic [PARTS-1:0][255:0] part_swp_rdata;
+  logic [PARTS-1:0]        part_cfg_valid;
+  logic [PARTS-1:0]        part_cfg_write;
+  logic [PARTS-1:0][7:0]   part_cfg_addr;
+  logic [PARTS-1:0][31:0]  part_cfg_wdata;
+  logic [PARTS-1:0]        part_cfg_ack;
+  logic [PARTS-1:0]        part_cfg_err;
+  logic [PARTS-1:0][31:0]  part_cfg_rdata;
+  logic [PARTS-1:0]        part_bist_active;
+  logic [PARTS-1:0]        part_bist_valid;
+  logic [PARTS-1:0]        part_bist_write;
+  logic [PARTS-1:0][7:0]   part_bist_addr;
+  logic [PARTS-1:0]        part_bist_invert;
+  logic [PARTS-1:0]        part_bist_checker;
+
+  assign wake = event_wake | sweep_wake | cfg_wake | soft_awake | part_init | {PARTS{bist_active}};
 
   lhe_clock_ctrl #(
     .PARTS(PARTS)
@@ -242,16 +268,21 @@ module lhe_top (
   );
 
   // CYCLE COUNTER
+  // The carry into the high word is registered one cycle ahead, so the 32-bit compare stays off the
+  // high word's enable.
   logic [31:0] cycle_low;
   logic [31:0] cycle_high;
+  logic        low_wrap;       // cycle_low is all ones
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cycle_low <= '0;
       cycle_high <= '0;
+      low_wrap <= 1'b0;
     end else begin
       cycle_low <= cycle_low + 32'd1;
-      if (&cycle_low) begin
+      low_wrap <= (cycle_low == 32'hFFFF_FFFE);
+      if (low_wrap) begin
         cycle_high <= cycle_high + 32'd1;
       end
     end
@@ -280,6 +311,8 @@ module lhe_top (
     .intervals    (intervals),
     .busy         (sweep_busy),
     .cycle_count  ({cycle_high, cycle_low}),
+    .part_init    (part_init),
+    .bist_active  (bist_active),
     .wake         (sweep_wake),
     .swp_valid    (swp_valid),
     .swp_group    (swp_group),
@@ -329,7 +362,7 @@ module lhe_top (
   logic [15:0] mbist_cycles;
   logic [5:0]  mbist_fail_in;
 
-  assign mbist_fail_in = {buffer_bist_fail, |part_bist_fail[3], |part_bist_fail[2], |part_bist_fail[1], |part_bist_fail[0]};
+  assign mbist_fail_in = {buffer_bist_fail, |link_bist_fail[3], |link_bist_fail[2], |link_bist_fail[1], |link_bist_fail[0]};
 
   lhe_mbist u_mbist (
     .clk         (core_clk),
@@ -365,6 +398,54 @@ module lhe_top (
     .mbist_cycles (mbist_cycles)
   );
 
+  // PARTITION LINKS
+  // pwr_sleep, pwr_idle and the partition reset already have a flop of their own at the top, in the
+  // clock and reset control.
+  for (genvar p = 0; p < PARTS; p++) begin : g_link
+    lhe_top_link u_link (
+      .clk            (core_clk),
+      .rst_n          (core_rst_n),
+      .swp_valid_in   (swp_valid[p]),
+      .swp_group_in   (swp_group),
+      .swp_word_in    (swp_word),
+      .swp_rvalid_out (swp_rvalid[p]),
+      .swp_rdata_out  (swp_rdata[p]),
+      .cfg_valid_in   (cfg_valid[p]),
+      .cfg_write_in   (cfg_write),
+      .cfg_addr_in    (cfg_addr),
+      .cfg_wdata_in   (cfg_wdata),
+      .cfg_ack_out    (cfg_ack[p]),
+      .cfg_err_out    (cfg_err[p]),
+      .cfg_rdata_out  (cfg_rdata[p]),
+      .bist_active_in (bist_active),
+      .bist_valid_in  (bist_valid),
+      .bist_write_in  (bist_write),
+      .bist_addr_in   (bist_addr),
+      .bist_invert_in (bist_invert),
+      .bist_checker_in(bist_checker),
+      .bist_fail_out  (link_bist_fail[p]),
+      .swp_valid      (part_swp_valid[p]),
+      .swp_group      (part_swp_group[p]),
+      .swp_word       (part_swp_word[p]),
+      .swp_rvalid     (part_swp_rvalid[p]),
+      .swp_rdata      (part_swp_rdata[p]),
+      .cfg_valid      (part_cfg_valid[p]),
+      .cfg_write      (part_cfg_write[p]),
+      .cfg_addr       (part_cfg_addr[p]),
+      .cfg_wdata      (part_cfg_wdata[p]),
+      .cfg_ack        (part_cfg_ack[p]),
+      .cfg_err        (part_cfg_err[p]),
+      .cfg_rdata      (part_cfg_rdata[p]),
+      .bist_active    (part_bist_active[p]),
+      .bist_valid     (part_bist_valid[p]),
+      .bist_write     (part_bist_write[p]),
+      .bist_addr      (part_bist_addr[p]),
+      .bist_invert    (part_bist_invert[p]),
+      .bist_checker   (part_bist_checker[p]),
+      .bist_fail      (part_bist_fail[p])
+    );
+  end
+
   // PARTITIONS
   // The partitions' scan outputs pass straight to the top's pins above each partition. The top's own
   // four chains, scan_out[51:48], are tied low until scan insertion.
@@ -377,24 +458,24 @@ module lhe_top (
     .ev_cpl_valid(ev0_cpl_valid),
     .ev_cpl_ready(ev0_cpl_ready),
     .ev_cpl_data (ev0_cpl_data),
-    .swp_valid   (swp_valid[0]),
-    .swp_group   (swp_group),
-    .swp_word    (swp_word),
-    .swp_rvalid  (swp_rvalid[0]),
-    .swp_rdata   (swp_rdata[0]),
-    .cfg_valid   (cfg_valid[0]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack[0]),
-    .cfg_err     (cfg_err[0]),
-    .cfg_rdata   (cfg_rdata[0]),
-    .bist_active (bist_active),
-    .bist_valid  (bist_valid),
-    .bist_write  (bist_write),
-    .bist_addr   (bist_addr),
-    .bist_invert (bist_invert),
-    .bist_checker(bist_checker),
+    .swp_valid   (part_swp_valid[0]),
+    .swp_group   (part_swp_group[0]),
+    .swp_word    (part_swp_word[0]),
+    .swp_rvalid  (part_swp_rvalid[0]),
+    .swp_rdata   (part_swp_rdata[0]),
+    .cfg_valid   (part_cfg_valid[0]),
+    .cfg_write   (part_cfg_write[0]),
+    .cfg_addr    (part_cfg_addr[0]),
+    .cfg_wdata   (part_cfg_wdata[0]),
+    .cfg_ack     (part_cfg_ack[0]),
+    .cfg_err     (part_cfg_err[0]),
+    .cfg_rdata   (part_cfg_rdata[0]),
+    .bist_active (part_bist_active[0]),
+    .bist_valid  (part_bist_valid[0]),
+    .bist_write  (part_bist_write[0]),
+    .bist_addr   (part_bist_addr[0]),
+    .bist_invert (part_bist_invert[0]),
+    .bist_checker(part_bist_checker[0]),
     .bist_fail   (part_bist_fail[0]),
     .pwr_sleep   (pwr_sleep[0]),
     .pwr_idle    (pwr_idle[0]),
@@ -413,24 +494,24 @@ module lhe_top (
     .ev_cpl_valid(ev1_cpl_valid),
     .ev_cpl_ready(ev1_cpl_ready),
     .ev_cpl_data (ev1_cpl_data),
-    .swp_valid   (swp_valid[1]),
-    .swp_group   (swp_group),
-    .swp_word    (swp_word),
-    .swp_rvalid  (swp_rvalid[1]),
-    .swp_rdata   (swp_rdata[1]),
-    .cfg_valid   (cfg_valid[1]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack[1]),
-    .cfg_err     (cfg_err[1]),
-    .cfg_rdata   (cfg_rdata[1]),
-    .bist_active (bist_active),
-    .bist_valid  (bist_valid),
-    .bist_write  (bist_write),
-    .bist_addr   (bist_addr),
-    .bist_invert (bist_invert),
-    .bist_checker(bist_checker),
+    .swp_valid   (part_swp_valid[1]),
+    .swp_group   (part_swp_group[1]),
+    .swp_word    (part_swp_word[1]),
+    .swp_rvalid  (part_swp_rvalid[1]),
+    .swp_rdata   (part_swp_rdata[1]),
+    .cfg_valid   (part_cfg_valid[1]),
+    .cfg_write   (part_cfg_write[1]),
+    .cfg_addr    (part_cfg_addr[1]),
+    .cfg_wdata   (part_cfg_wdata[1]),
+    .cfg_ack     (part_cfg_ack[1]),
+    .cfg_err     (part_cfg_err[1]),
+    .cfg_rdata   (part_cfg_rdata[1]),
+    .bist_active (part_bist_active[1]),
+    .bist_valid  (part_bist_valid[1]),
+    .bist_write  (part_bist_write[1]),
+    .bist_addr   (part_bist_addr[1]),
+    .bist_invert (part_bist_invert[1]),
+    .bist_checker(part_bist_checker[1]),
     .bist_fail   (part_bist_fail[1]),
     .pwr_sleep   (pwr_sleep[1]),
     .pwr_idle    (pwr_idle[1]),
@@ -449,24 +530,24 @@ module lhe_top (
     .ev_cpl_valid(ev2_cpl_valid),
     .ev_cpl_ready(ev2_cpl_ready),
     .ev_cpl_data (ev2_cpl_data),
-    .swp_valid   (swp_valid[2]),
-    .swp_group   (swp_group),
-    .swp_word    (swp_word),
-    .swp_rvalid  (swp_rvalid[2]),
-    .swp_rdata   (swp_rdata[2]),
-    .cfg_valid   (cfg_valid[2]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack[2]),
-    .cfg_err     (cfg_err[2]),
-    .cfg_rdata   (cfg_rdata[2]),
-    .bist_active (bist_active),
-    .bist_valid  (bist_valid),
-    .bist_write  (bist_write),
-    .bist_addr   (bist_addr),
-    .bist_invert (bist_invert),
-    .bist_checker(bist_checker),
+    .swp_valid   (part_swp_valid[2]),
+    .swp_group   (part_swp_group[2]),
+    .swp_word    (part_swp_word[2]),
+    .swp_rvalid  (part_swp_rvalid[2]),
+    .swp_rdata   (part_swp_rdata[2]),
+    .cfg_valid   (part_cfg_valid[2]),
+    .cfg_write   (part_cfg_write[2]),
+    .cfg_addr    (part_cfg_addr[2]),
+    .cfg_wdata   (part_cfg_wdata[2]),
+    .cfg_ack     (part_cfg_ack[2]),
+    .cfg_err     (part_cfg_err[2]),
+    .cfg_rdata   (part_cfg_rdata[2]),
+    .bist_active (part_bist_active[2]),
+    .bist_valid  (part_bist_valid[2]),
+    .bist_write  (part_bist_write[2]),
+    .bist_addr   (part_bist_addr[2]),
+    .bist_invert (part_bist_invert[2]),
+    .bist_checker(part_bist_checker[2]),
     .bist_fail   (part_bist_fail[2]),
     .pwr_sleep   (pwr_sleep[2]),
     .pwr_idle    (pwr_idle[2]),
@@ -485,24 +566,24 @@ module lhe_top (
     .ev_cpl_valid(ev3_cpl_valid),
     .ev_cpl_ready(ev3_cpl_ready),
     .ev_cpl_data (ev3_cpl_data),
-    .swp_valid   (swp_valid[3]),
-    .swp_group   (swp_group),
-    .swp_word    (swp_word),
-    .swp_rvalid  (swp_rvalid[3]),
-    .swp_rdata   (swp_rdata[3]),
-    .cfg_valid   (cfg_valid[3]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack[3]),
-    .cfg_err     (cfg_err[3]),
-    .cfg_rdata   (cfg_rdata[3]),
-    .bist_active (bist_active),
-    .bist_valid  (bist_valid),
-    .bist_write  (bist_write),
-    .bist_addr   (bist_addr),
-    .bist_invert (bist_invert),
-    .bist_checker(bist_checker),
+    .swp_valid   (part_swp_valid[3]),
+    .swp_group   (part_swp_group[3]),
+    .swp_word    (part_swp_word[3]),
+    .swp_rvalid  (part_swp_rvalid[3]),
+    .swp_rdata   (part_swp_rdata[3]),
+    .cfg_valid   (part_cfg_valid[3]),
+    .cfg_write   (part_cfg_write[3]),
+    .cfg_addr    (part_cfg_addr[3]),
+    .cfg_wdata   (part_cfg_wdata[3]),
+    .cfg_ack     (part_cfg_ack[3]),
+    .cfg_err     (part_cfg_err[3]),
+    .cfg_rdata   (part_cfg_rdata[3]),
+    .bist_active (part_bist_active[3]),
+    .bist_valid  (part_bist_valid[3]),
+    .bist_write  (part_bist_write[3]),
+    .bist_addr   (part_bist_addr[3]),
+    .bist_invert (part_bist_invert[3]),
+    .bist_checker(part_bist_checker[3]),
     .bist_fail   (part_bist_fail[3]),
     .pwr_sleep   (pwr_sleep[3]),
     .pwr_idle    (pwr_idle[3]),

@@ -85,19 +85,34 @@ module top_units_tb;
   logic                    sweep_busy;
   logic                    packer_busy;
   logic [PARTS-1:0]        sweep_wake;
+  logic [PARTS-1:0]        spine_swp_valid;
+  logic [1:0]              spine_swp_group;
+  logic [6:0]              spine_swp_word;
+  logic [PARTS-1:0]        spine_swp_rvalid;
+  logic [PARTS-1:0][255:0] spine_swp_rdata;
+  logic [PARTS-1:0]        cfg_wake;
+  logic [PARTS-1:0]        spine_cfg_valid;
+  logic                    spine_cfg_write;
+  logic [7:0]              spine_cfg_addr;
+  logic [31:0]             spine_cfg_wdata;
+  logic [PARTS-1:0]        spine_cfg_ack;
+  logic [PARTS-1:0]        spine_cfg_err;
+  logic [PARTS-1:0][31:0]  spine_cfg_rdata;
+
+  // Partition pins, behind the top's link registers
   logic [PARTS-1:0]        swp_valid;
-  logic [1:0]              swp_group;
-  logic [6:0]              swp_word;
+  logic [PARTS-1:0][1:0]   swp_group;
+  logic [PARTS-1:0][6:0]   swp_word;
   logic [PARTS-1:0]        swp_rvalid;
   logic [PARTS-1:0][255:0] swp_rdata;
-  logic [PARTS-1:0]        cfg_wake;
   logic [PARTS-1:0]        cfg_valid;
-  logic                    cfg_write;
-  logic [7:0]              cfg_addr;
-  logic [31:0]             cfg_wdata;
+  logic [PARTS-1:0]        cfg_write;
+  logic [PARTS-1:0][7:0]   cfg_addr;
+  logic [PARTS-1:0][31:0]  cfg_wdata;
   logic [PARTS-1:0]        cfg_ack;
   logic [PARTS-1:0]        cfg_err;
   logic [PARTS-1:0][31:0]  cfg_rdata;
+  logic [PARTS-1:0][2:0]   link_bist_fail;
 
   logic         pack_start;
   logic [1:0]   pack_part;
@@ -189,13 +204,13 @@ module top_units_tb;
     .intervals   (intervals),
     .part_awake  (part_awake),
     .cfg_wake    (cfg_wake),
-    .cfg_valid   (cfg_valid),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack),
-    .cfg_err     (cfg_err),
-    .cfg_rdata   (cfg_rdata)
+    .cfg_valid   (spine_cfg_valid),
+    .cfg_write   (spine_cfg_write),
+    .cfg_addr    (spine_cfg_addr),
+    .cfg_wdata   (spine_cfg_wdata),
+    .cfg_ack     (spine_cfg_ack),
+    .cfg_err     (spine_cfg_err),
+    .cfg_rdata   (spine_cfg_rdata)
   );
 
   lhe_sweep u_sweep (
@@ -210,12 +225,14 @@ module top_units_tb;
     .intervals    (intervals),
     .busy         (sweep_busy),
     .cycle_count  (cycle_count),
+    .part_init    (part_init),
+    .bist_active  (bist_active),
     .wake         (sweep_wake),
-    .swp_valid    (swp_valid),
-    .swp_group    (swp_group),
-    .swp_word     (swp_word),
-    .swp_rvalid   (swp_rvalid),
-    .swp_rdata    (swp_rdata),
+    .swp_valid    (spine_swp_valid),
+    .swp_group    (spine_swp_group),
+    .swp_word     (spine_swp_word),
+    .swp_rvalid   (spine_swp_rvalid),
+    .swp_rdata    (spine_swp_rdata),
     .packer_busy  (packer_busy),
     .pack_start   (pack_start),
     .pack_part    (pack_part),
@@ -248,6 +265,78 @@ module top_units_tb;
     .bist_invert (1'b0),
     .bist_checker(1'b0),
     .bist_fail   (buffer_fail)
+  );
+
+  // PARTITION LINKS
+  for (genvar p = 0; p < PARTS; p++) begin : g_link
+    lhe_top_link u_link (
+      .clk            (core_clk),
+      .rst_n          (core_rst_n),
+      .swp_valid_in   (spine_swp_valid[p]),
+      .swp_group_in   (spine_swp_group),
+      .swp_word_in    (spine_swp_word),
+      .swp_rvalid_out (spine_swp_rvalid[p]),
+      .swp_rdata_out  (spine_swp_rdata[p]),
+      .cfg_valid_in   (spine_cfg_valid[p]),
+      .cfg_write_in   (spine_cfg_write),
+      .cfg_addr_in    (spine_cfg_addr),
+      .cfg_wdata_in   (spine_cfg_wdata),
+      .cfg_ack_out    (spine_cfg_ack[p]),
+      .cfg_err_out    (spine_cfg_err[p]),
+      .cfg_rdata_out  (spine_cfg_rdata[p]),
+      .bist_active_in (bist_active),
+      .bist_valid_in  (1'b0),
+      .bist_write_in  (1'b0),
+      .bist_addr_in   (8'd0),
+      .bist_invert_in (1'b0),
+      .bist_checker_in(1'b0),
+      .bist_fail_out  (link_bist_fail[p]),
+      .swp_valid      (swp_valid[p]),
+      .swp_group      (swp_group[p]),
+      .swp_word       (swp_word[p]),
+      .swp_rvalid     (swp_rvalid[p]),
+      .swp_rdata      (swp_rdata[p]),
+      .cfg_valid      (cfg_valid[p]),
+      .cfg_write      (cfg_write[p]),
+      .cfg_addr       (cfg_addr[p]),
+      .cfg_wdata      (cfg_wdata[p]),
+      .cfg_ack        (cfg_ack[p]),
+      .cfg_err        (cfg_err[p]),
+      .cfg_rdata      (cfg_rdata[p]),
+      .bist_active    (),
+      .bist_valid     (),
+      .bist_write     (),
+      .bist_addr      (),
+      .bist_invert    (),
+      .bist_checker   (),
+      .bist_fail      (3'd0)
+    );
+  end
+
+  // MBIST CONTROLLER
+  logic        mbist_start = 1'b0;
+  logic        mbist_abort = 1'b0;
+  logic        mbist_active;
+  logic        mbist_done;
+  logic        mbist_running;
+  logic [15:0] mbist_cycles;
+
+  lhe_mbist u_mbist (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .start       (mbist_start),
+    .abort       (mbist_abort),
+    .bist_active (mbist_active),
+    .bist_valid  (),
+    .bist_write  (),
+    .bist_addr   (),
+    .bist_invert (),
+    .bist_checker(),
+    .fail_in     (6'd0),
+    .done        (mbist_done),
+    .running     (mbist_running),
+    .fail        (),
+    .cycles      (mbist_cycles)
   );
 
   // CYCLE COUNTER
@@ -332,7 +421,7 @@ module top_units_tb;
         cfg_err[p] <= 1'b0;
       end else begin
         lat_valid <= {lat_valid[2:0], swp_valid[p]};
-        lat_beat <= {lat_beat[2:0], swp_word, swp_group};
+        lat_beat <= {lat_beat[2:0], swp_word[p], swp_group[p]};
         sleep_q <= pwr_sleep[p];
         if (!sleep_q) begin
           drain_count <= 3'd5;
@@ -347,7 +436,7 @@ module top_units_tb;
             first_beat_edge[p] = edge_index();
             first_beat_cycle[p] = longint'(cycle_count);
           end
-          check({swp_word, swp_group} == 9'(beats_seen[p]), $sformatf("partition %0d beat %0d out of order", p, beats_seen[p]));
+          check({swp_word[p], swp_group[p]} == 9'(beats_seen[p]), $sformatf("partition %0d beat %0d out of order", p, beats_seen[p]));
           check(edge_index() == first_beat_edge[p] + 8 * beats_seen[p], $sformatf("partition %0d beat %0d off its 8-cycle spacing", p, beats_seen[p]));
           beats_seen[p] = beats_seen[p] + 1;
         end
@@ -356,14 +445,14 @@ module top_units_tb;
           check(!cfg_pending, $sformatf("partition %0d cfg_valid before cfg_ack", p));
           cfg_pending <= 1'b1;
           cfg_count <= 3'd3;
-          req_write <= cfg_write;
-          req_addr <= cfg_addr;
-          req_wdata <= cfg_wdata;
+          req_write <= cfg_write[p];
+          req_addr <= cfg_addr[p];
+          req_wdata <= cfg_wdata[p];
           cfg_edge[p] = edge_index();
           cfg_requests[p] = cfg_requests[p] + 1;
-          cfg_last_write[p] = cfg_write;
-          cfg_last_addr[p] = cfg_addr;
-          cfg_last_wdata[p] = cfg_wdata;
+          cfg_last_write[p] = cfg_write[p];
+          cfg_last_addr[p] = cfg_addr[p];
+          cfg_last_wdata[p] = cfg_wdata[p];
         end else if (cfg_pending) begin
           cfg_count <= cfg_count - 3'd1;
           if (cfg_count == 3'd1) begin
@@ -414,6 +503,7 @@ module top_units_tb;
   int  export_records = 0;
   int  export_headers = 0;
   int  expected_interval = 0;
+  logic follow_interval = 1'b0;      // back-to-back rounds: each header of partition 0 opens the next interval
   logic stall_export = 1'b0;
 
   function automatic logic [63:0] record_of(input int p, input int n, input int s, input logic [31:0] count);
@@ -469,6 +559,9 @@ module top_units_tb;
     if (core_rst_n && exp_tvalid && exp_tready) begin
       if (export_header) begin
         export_headers++;
+        if (follow_interval && export_part == 0) begin
+          expected_interval++;
+        end
         check(exp_tdata[97:96] == 2'(export_part), $sformatf("header names partition %0d, expected %0d", exp_tdata[97:96], export_part));
         check(exp_tdata[95:64] == 32'(expected_interval), $sformatf("header interval %0d, expected %0d", exp_tdata[95:64], expected_interval));
         check(exp_tdata[63:0] == 64'(first_beat_cycle[export_part] - HEADER_OFFSET), $sformatf("partition %0d header cycle %0d, beat 0 seen at cycle %0d", export_part, exp_tdata[63:0], first_beat_cycle[export_part]));
@@ -769,7 +862,9 @@ module top_units_tb;
       int requests_before;
       requests_before = cfg_requests[2];
       expect_write(16'h1000 + 16'h800 + 4 * 16'h05, 32'hFFFF_FFFF, 4'b0000, OKAY);
-      check(cfg_requests[2] == requests_before, "empty-strobe write reached the partition");
+      check(cfg_requests[2] == requests_before + 2 && cfg_last_write[2] && cfg_last_wdata[2] == 32'h0222_33A5,
+            "empty-strobe write not carried out as a read and an unchanged write");
+      expect_read(16'h1000 + 16'h800 + 4 * 16'h05, 32'h0222_33A5, OKAY);
     end
     axil_read(16'h1000, data, resp);
     check(resp == OKAY, "window read failed");
@@ -847,6 +942,8 @@ module top_units_tb;
 
   task automatic test_sweep();
     longint tick_edge;
+    longint round_edge;
+    longint walk_end_edge;
     logic [31:0] data;
     logic [1:0]  resp;
 
@@ -900,6 +997,61 @@ module top_units_tb;
     axil_read(16'h001C, data, resp);
     check(data == 32'd3, $sformatf("INTERVALS %0d after the timer tick", data));
     check(export_records > 0, "no records exported");
+
+    // INTERVAL below 4 x SLOT acts as 4 x SLOT and reads back as written
+    expect_write(16'h000C, 32'd6000, 4'hF, OKAY);
+    expect_write(16'h0008, 32'd100, 4'hF, OKAY);
+    expect_read(16'h0008, 32'd100, OKAY);
+    for (int p = 0; p < PARTS; p++) begin
+      beats_seen[p] = 0;
+    end
+    follow_interval = 1'b1;
+    expect_write(16'h0004, 32'h0000_0001, 4'hF, OKAY);
+    wait (beats_seen[3] == 512);
+    round_edge = first_beat_edge[0];
+    for (int p = 0; p < PARTS; p++) begin
+      beats_seen[p] = 0;
+    end
+    wait_round(3);
+    expect_write(16'h0004, 32'h0000_0000, 4'hF, OKAY);
+    check(first_beat_edge[0] - round_edge == 4 * 6000,
+          $sformatf("ticks %0d cycles apart at INTERVAL 100 and SLOT 6000", first_beat_edge[0] - round_edge));
+    expect_read(16'h001C, 32'd5, OKAY);
+
+    // ticks that fall due in a running round start one more round and count once
+    for (int p = 0; p < PARTS; p++) begin
+      beats_seen[p] = 0;
+    end
+    expect_write(16'h0004, 32'h0000_0002, 4'hF, OKAY);
+    wait (beats_seen[0] == 1);
+    expect_write(16'h0004, 32'h0000_0002, 4'hF, OKAY);
+    expect_write(16'h0004, 32'h0000_0002, 4'hF, OKAY);
+    wait (beats_seen[3] == 512);
+    for (int p = 0; p < PARTS; p++) begin
+      beats_seen[p] = 0;
+    end
+    wait_round(3);
+    expect_read(16'h001C, 32'd7, OKAY);
+
+    // a sweep waits for MBIST and the walk after it, and is not late for them; the hold is short
+    // enough for partition 0's export to end before partition 1 is due
+    for (int p = 0; p < PARTS; p++) begin
+      beats_seen[p] = 0;
+    end
+    axil_read(16'h0018, data, resp);
+    @(negedge core_clk);
+    bist_active <= 1'b1;
+    expect_write(16'h0004, 32'h0000_0002, 4'hF, OKAY);
+    repeat (300) @(negedge core_clk);
+    check(beats_seen[0] == 0, "sweep ran during MBIST");
+    bist_active <= 1'b0;
+    wait (part_init == '0);
+    walk_end_edge = edge_index();
+    wait_round(3);
+    check(first_beat_edge[0] > walk_end_edge, "sweep started before the walk ended");
+    expect_read(16'h0018, 32'd0, OKAY);
+    expect_read(16'h001C, 32'd8, OKAY);
+    follow_interval = 1'b0;
     $display("sweep: %0d headers and %0d records exported", export_headers, export_records);
   endtask
 
@@ -930,28 +1082,58 @@ module top_units_tb;
     expect_read(16'h1000 + 16'h400 * 2 + 4 * 16'h05, 32'h0222_33A5, OKAY);
   endtask
 
-  initial begin
-    fork
-      begin
-        test_reset();
-        test_registers();
-        test_windows();
-        test_sleep();
-        test_sweep();
-        test_axil_reset();
-      end
-      begin
-        #(64'd200_000 * PERIOD_PS);
-        $error("watchdog");
-        errors++;
-      end
-    join_any
+  task automatic test_mbist();
+    // a start and an abort in one update leave the idle controller idle
+    @(negedge core_clk);
+    mbist_start <= 1'b1;
+    mbist_abort <= 1'b1;
+    @(negedge core_clk);
+    mbist_start <= 1'b0;
+    mbist_abort <= 1'b0;
+    repeat (20) @(negedge core_clk);
+    check(!mbist_running && !mbist_active && !mbist_done && mbist_cycles == 16'd0, "start and abort in one update started a run");
+    mbist_start <= 1'b1;
+    @(negedge core_clk);
+    mbist_start <= 1'b0;
+    wait (mbist_done);
+    check(mbist_cycles == 16'd5133, $sformatf("MBIST run took %0d cycles", mbist_cycles));
+    $display("mbist: %0d cycles", mbist_cycles);
+  endtask
+
+  // The sequence runs in two processes, which keeps each one small enough for Verilator's code
+  // splitter to leave its forks intact.
+  logic first_half_done = 1'b0;
+
+  task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
     end
     $finish;
+  endtask
+
+  initial begin
+    test_reset();
+    test_registers();
+    test_windows();
+    test_sleep();
+    first_half_done = 1'b1;
+  end
+
+  initial begin
+    wait (first_half_done);
+    test_sweep();
+    test_axil_reset();
+    test_mbist();
+    finish_run();
+  end
+
+  initial begin
+    #(64'd400_000 * PERIOD_PS);
+    $error("watchdog");
+    errors++;
+    finish_run();
   end
 
 endmodule
