@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/equiv.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LHE_THREADS ?= 8
@@ -48,14 +49,14 @@ $(BUILD)/%/cts.inputs: FORCE
 	@scripts/stamp.sh $@ flow/cts.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/cts.inputs
-	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) \
+	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_CORNERS="SS FF" $(LEVEL_ENV_$*) \
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/$*/4_cts.log 2>&1
 
 $(BUILD)/%/route.inputs: FORCE
 	@scripts/stamp.sh $@ flow/route.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/route.inputs
-	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) \
+	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_CORNERS="SS FF" $(LEVEL_ENV_$*) \
 	$(LAYOUT) flow/route.tcl > $(BUILD)/$*/5_route.log 2>&1
 
 $(BUILD)/%/final.inputs: FORCE
@@ -65,8 +66,8 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/final.inputs
 	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) \
 	$(LAYOUT) flow/final.tcl > $(BUILD)/$*/6_final.log 2>&1
 
-LEVEL_ENV_$(PARTITION) = LHE_SCAN_CHAINS=12 LHE_DENSITY=0.66 LHE_TOP_LAYER=M6
-LEVEL_ENV_$(TOP) = LHE_SCAN_CHAINS=4 LHE_DENSITY=0.60 LHE_TOP_LAYER=M7 \
+LEVEL_ENV_$(PARTITION) = LHE_SCAN_CHAINS=12 LHE_SCAN_FIRST=0 LHE_DENSITY=0.66 LHE_TOP_LAYER=M6
+LEVEL_ENV_$(TOP) = LHE_SCAN_CHAINS=4 LHE_SCAN_FIRST=48 LHE_DENSITY=0.60 LHE_TOP_LAYER=M7 \
 	LHE_BLOCK_LEF=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
 	LHE_BLOCK_LIB=$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib
 
@@ -111,3 +112,13 @@ ci-flow: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/3_place.odb
 	$(MAKE) check-layout
 	$(MAKE) equiv-$(PARTITION) equiv-$(TOP)
 	$(MAKE) signoff-early
+
+# GDS
+$(BUILD)/$(PARTITION)/6_final.gds: $(BUILD)/$(PARTITION)/6_final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$(BUILD)/$(PARTITION)/6_final.def -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) > $(BUILD)/$(PARTITION)/6_gds.log 2>&1
+
+$(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(PARTITION)/6_final.gds scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$(BUILD)/$(TOP)/6_final.def -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) -rd extra_lef=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
+	    -rd extra_gds=$(BUILD)/$(PARTITION)/6_final.gds > $(BUILD)/$(TOP)/6_gds.log 2>&1

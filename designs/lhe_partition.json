@@ -19,14 +19,71 @@
     "rtl/lhe_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lhe_tb",
+    "files": [
+      "rtl/lhe_clock_ctrl.sv",
+      "rtl/lhe_reset_ctrl.sv",
+      "rtl/lhe_axil.sv",
+      "rtl/lhe_sweep.sv",
+      "rtl/lhe_packer.sv",
+      "rtl/lhe_mbist.sv",
+      "rtl/lhe_tap.sv",
+      "rtl/lhe_top_link.sv",
+      "rtl/lhe_top.sv",
+      "model/lhe_ref_pkg.sv",
+      "tb/lhe_tb_pkg.sv",
+      "tb/lhe_tb_score_pkg.sv",
+      "tb/lhe_tb_events.sv",
+      "tb/lhe_tb_axil.sv",
+      "tb/lhe_tb_sink.sv",
+      "tb/lhe_tb_tap.sv",
+      "tb/lhe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist",
+      "+test=resets",
+      "+test=review",
+      "+test=sleep",
+      "+test=axil"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "model/lhe_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lhe_partition.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lhe_partition.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

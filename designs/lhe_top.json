@@ -57,10 +57,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lhe_tb",
+    "files": [
+      "model/lhe_ref_pkg.sv",
+      "tb/lhe_tb_pkg.sv",
+      "tb/lhe_tb_score_pkg.sv",
+      "tb/lhe_tb_events.sv",
+      "tb/lhe_tb_axil.sv",
+      "tb/lhe_tb_sink.sv",
+      "tb/lhe_tb_tap.sv",
+      "tb/lhe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist",
+      "+test=resets",
+      "+test=review",
+      "+test=sleep",
+      "+test=axil"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "model/lhe_ref_pkg.sv",
   "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
     "fakeram7_256x256",
     "lhe_partition"
   ],

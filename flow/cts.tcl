@@ -22,6 +22,8 @@ read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# The make rule loads the slow and the fast corner here and in routing: hold into the SRAM pins is tightest at
+# the fast corner, which the first sign-off run failed by 15 ps with SS-only repair.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -22,8 +22,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Read by scripts/flow_gate.py, which holds them to zero unless signoff/pending lists the miss.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $out/6_check_setup.rpt
 check_placement -report_file_name $out/6_placement.rpt
+# The top has no supply pins: it is fed at its bumps, which the sign-off configuration gives as sources.
+set grid_options {}
+if {$level eq "lhe_top"} {
+    set grid_options -dont_require_terminals
+}
 foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $out/6_grid_$net.rpt
+    check_power_grid -net $net -error_file $out/6_grid_$net.rpt {*}$grid_options
 }
 write_verilog $out/6_final.v
 write_def $out/6_final.def

@@ -10,6 +10,9 @@ source flow/wires.tcl
 source flow/dont_use.tcl
 
 # GLOBAL PLACEMENT
+if {[file exists flow/$level/placement.tcl]} {
+    source flow/$level/placement.tcl
+}
 # Placement is timing-driven and routability-driven from the start, since the bank row and the table blocks
 # leave narrow channels.
 global_placement -timing_driven -routability_driven -density $::env(LHE_DENSITY) -random_seed 1
@@ -18,6 +21,8 @@ global_placement -timing_driven -routability_driven -density $::env(LHE_DENSITY)
 source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
+# Every port gets a buffer of its own, so that the port's load and slew do not depend on the logic behind it.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -6,6 +6,8 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(LHE_SCAN_CHAINS)
+# The top's own chains take the scan ports above the partitions' (bits 48 to 51).
+set first_port $::env(LHE_SCAN_FIRST)
 set column_width [ord::microns_to_dbu 20.0]
 set scan_enable [$block findNet scan_en]
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
@@ -60,7 +62,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last [lindex $members end 3]
 
     # Chain input gated by scan_en
-    set in_net [port_net $block "scan_in\[$chain\]"]
+    set port [expr {$first_port + $chain}]
+    set in_net [port_net $block "scan_in\[$port\]"]
     foreach iterm [$in_net getITerms] {
         $iterm disconnect
     }
@@ -92,7 +95,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$latch findITerm Q] connect $held
     place_beside $latch $last
 
-    set out_net [port_net $block "scan_out\[$chain\]"]
+    set out_net [port_net $block "scan_out\[$port\]"]
     foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]
         $iterm disconnect
@@ -111,5 +114,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate_out findITerm B] connect $scan_enable
     [$gate_out findITerm Y] connect $out_net
     place_beside $gate_out $last
-    puts "scan chain $chain: $length flops"
+    puts "scan chain $chain on scan port $port: $length flops"
 }

@@ -414,13 +414,13 @@ module lhe_axil #(
   end
 
   // CROSSING ASSERTIONS
-  cmd_sampled_on_shared_edges: assert property (@(posedge core_clk) disable iff (!rst_n)
+  cmd_sampled_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !axil_edge |=> $stable({op_toggle, op_write, op_addr, op_wdata, op_strb, op_local, op_window, op_read_late}));
 
-  cmd_started_on_shared_edges: assert property (@(posedge core_clk) disable iff (!rst_n)
+  cmd_started_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     (!axil_edge && core_state == C_IDLE) |=> (core_state == C_IDLE) && !exec);
 
-  rsp_changed_on_shared_edges: assert property (@(posedge core_clk) disable iff (!rst_n)
+  rsp_changed_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !axil_edge |=> $stable({rsp_toggle, rsp_data, rsp_err}));
 
 endmodule

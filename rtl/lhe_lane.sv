@@ -390,14 +390,14 @@ module lhe_lane
 
   // ASSERTIONS
   for (genvar p = 0; p < 2; p++) begin : g_own_index
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      !push[p] || 32'(push_event[p].idx[LANE_W-1:0]) == LANE);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    32'(fifo_count) + 32'(push_count) - 32'(pop_count) <= DEPTH);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !(buffer_push && !buffer_pop && 32'(upd_count) == UPD_DEPTH));
 
 endmodule

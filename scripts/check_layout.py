@@ -12,8 +12,8 @@ import sys
 from collections import defaultdict
 
 LEVELS = {
-    "lhe_partition": {"chains": 12, "utilization": (60.0, 66.0), "top_layer": 6, "south": "ev_", "pair_channel": 20.0},
-    "lhe_top": {"chains": 4, "utilization": (0.0, 100.0), "top_layer": 7, "south": "ev", "pair_channel": 50.0},
+    "lhe_partition": {"chains": 12, "first_port": 0, "utilization": (60.0, 66.0), "top_layer": 6, "south": "ev_", "pair_channel": 20.0},
+    "lhe_top": {"chains": 4, "first_port": 48, "utilization": (0.0, 100.0), "top_layer": 7, "south": "ev", "pair_channel": 50.0},
 }
 HALO_UM = 1.0
 SLVT_MAX_PCT = 35.0
@@ -121,7 +121,7 @@ def next_in_chain(design, net, by_pin):
     """Finds the scan input or lockup latch that a net reaches through buffers and inverters."""
     frontier = [net]
     seen = set()
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current in frontier:
             if current in seen or current is None:
@@ -255,7 +255,7 @@ def main():
     lengths = []
     problems = []
     for chain in range(target["chains"]):
-        port = f"scan_in[{chain}]"
+        port = f"scan_in[{chain + target['first_port']}]"
         pin_net = follow(design, design["pins"].get(port, (None,))[0], by_pin)[-1]
         gate = [inst for inst, pin in design["nets"].get(pin_net, []) if inst != "PIN"
                 and components.get(inst, ("",))[0].startswith("AND2")]
@@ -270,7 +270,7 @@ def main():
             continue
         out_gates = [inst for inst, pin in design["nets"].get(follow(design, latch_net, by_pin)[-1], [])
                      if components.get(inst, ("",))[0].startswith("AND2")]
-        out_port = f"scan_out[{chain}]"
+        out_port = f"scan_out[{chain + target['first_port']}]"
         port_net = design["pins"].get(out_port, (None,))[0]
         if not out_gates or port_net not in follow(design, by_pin.get((out_gates[0], "Y")), by_pin):
             problems.append(f"chain {chain} does not reach {out_port} through a scan_en gate")

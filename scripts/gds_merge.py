@@ -37,6 +37,12 @@ config.macro_resolution_mode = 0
 
 layout = pya.Layout()
 layout.read(globals()["def_file"], options)
+
+# The fakeram macros have no layout of their own, only an abstract; their cells are left empty, as black
+# boxes, so that the abstract's pin and obstruction shapes are not taken for drawn metal.
+for cell in layout.each_cell():
+    if cell.name.startswith("fakeram") or cell.name.startswith("fakeregfile"):
+        cell.clear_shapes()
 top = layout.top_cell()
 print(f"top cell {top.name}, {layout.cells()} cells")
 layout.write(globals()["gds_file"])

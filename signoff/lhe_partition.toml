@@ -67,8 +67,28 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The top's export buffer, which the top-level bench that tests the partition in place needs
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the chain tails hold the last bit half a cycle for the next level's chain"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_cpl_data[64]", "ev_cpl_data[65]", "ev_cpl_data[66]", "ev_cpl_data[67]"]
+reason = "a completion's opcode class is not used: its histogram index comes from its command's entry"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic of its own; its clock gate and test controls are in the top"

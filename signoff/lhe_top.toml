@@ -26,6 +26,19 @@ sdc = ["constraints/lhe_top.sdc"]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
 
+# The partition's SRAMs, which the top's simulation of its RTL needs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 [[macro]]
 name = "lhe_partition"
 lef = "build/lhe_partition/views/lhe_partition.lef"

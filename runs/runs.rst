@@ -1,0 +1,101 @@
+Runs
+====
+
+One row a run that decided something. Slacks are the flow's own, at SS in ``func`` with 5% OCV and 21 ps
+setup and 8 ps hold uncertainty (placement with ideal clocks, later stages propagated, the final stage on
+extracted parasitics). Sign-off figures are in the sign-off records. Area is the placed standard-cell and
+macro area over the core, from ``scripts/check_layout.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router violations
+     - area
+     - record
+   * - partition-1
+     - lhe_partition
+     - placement
+     - -11.04
+     - -735.8
+     -
+     -
+     -
+     - 66.1%
+     - :doc:`2026-12-25-partition-place`
+   * - partition-2
+     - lhe_partition
+     - placement
+     - +27.18
+     - 0
+     -
+     -
+     -
+     - 66.8%
+     - :doc:`2026-12-25-partition-place`
+   * - partition-3
+     - lhe_partition
+     - detailed route
+     - +22.75
+     - 0
+     - +14.37
+     - 0
+     - 1,651
+     - 68.0%
+     - :doc:`2026-12-25-partition-route`
+   * - partition-4
+     - lhe_partition
+     - final
+     - +18.84
+     - 0
+     - +14.31
+     - 0
+     - 0
+     - 63.2%
+     - :doc:`2026-12-25-partition-route`
+   * - partition-5
+     - lhe_partition
+     - final
+     - +4.44
+     - 0
+     - +25.40
+     - 0
+     - 0
+     - 64.6%
+     - :doc:`2026-12-25-partition-signoff`
+   * - top-1
+     - lhe_top
+     - placement
+     - -78.34
+     - -5,073
+     -
+     -
+     -
+     - 58.7%
+     - :doc:`2026-12-25-top-place`
+   * - top-2
+     - lhe_top
+     - placement
+     - +22.22
+     - 0
+     -
+     -
+     -
+     - 60%
+     - :doc:`2026-12-25-top-place`
+   * - top-3
+     - lhe_top
+     - final
+     - -108.28
+     - -18,447
+     - +10.93
+     - 0
+     - 0
+     - 60.4%
+     - :doc:`2026-12-25-top-place`
