@@ -49,60 +49,64 @@ module lhe_packer (
   logic          scanning;          // copy of state == P_SCAN for the word and fetch enables
 
   // OUTPUT QUEUE
-  // The output register drives exp_tdata, exp_tvalid and exp_tlast straight from flops, and a skid
-  // register behind it takes the beat pushed while the output stalls. The skid loads whenever it is
-  // empty and the producer looks at its registered valid alone, so exp_tready reaches only the output
-  // register. There it is the last select in front of each flop, and the hold value is formed
-  // without it, from a copy of exp_tvalid so that the port's flop drives little besides the port.
-  logic         push;
-  logic [255:0] push_data;
-  logic         push_last;
-  logic         out_load;
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic         skid_last;
-  logic         space;
-  logic         queue_empty;
-  logic         out_full;         // copy of exp_tvalid for the hold selects
-  logic [255:0] next_data;
-  logic         next_last;
-  logic [255:0] hold_data;
-  logic         hold_last;
+  // Two entries with a read pointer. An entry loads only on push at the write pointer, and push
+  // looks at registered state alone, so exp_tready reaches just exp_tvalid, queue_full and the
+  // read pointer. The read pointer is kept in SELECT_COPIES equal flops, each selecting one slice
+  // of exp_tdata from the two entries, to keep the fan-out between the flop and the ports small.
+  localparam int SELECT_COPIES = 16;
+  localparam int SLICE = 256 / SELECT_COPIES;
 
-  assign out_load = !exp_tvalid || exp_tready;
-  assign space = !skid_valid;
-  assign queue_empty = !exp_tvalid && !skid_valid;
+  logic                     push;
+  logic [255:0]             push_data;
+  logic                     push_last;
+  logic                     pop;
+  logic                     queue_full;     // both entries hold a beat
+  logic                     space;
+  logic                     queue_empty;
+  logic [SELECT_COPIES-1:0] read_pointer;
+  logic                     write_pointer;
+  logic [1:0][255:0]        entry_data;
+  logic [1:0]               entry_last;
+
+  assign pop = exp_tvalid && exp_tready;
+  assign space = !queue_full;
+  assign queue_empty = !exp_tvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_tvalid <= 1'b0;
-      out_full <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_load) begin
-      exp_tvalid <= skid_valid || push;
-      out_full <= skid_valid || push;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+      queue_full <= 1'b0;
+      read_pointer <= '0;
+      write_pointer <= 1'b0;
+    end else begin
+      if (pop) begin
+        exp_tvalid <= queue_full || push;
+        queue_full <= 1'b0;
+        read_pointer <= ~read_pointer;
+      end else if (push) begin
+        exp_tvalid <= 1'b1;
+        queue_full <= exp_tvalid;
+      end
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
     end
   end
 
-  assign next_data = skid_valid ? skid_data : push_data;
-  assign next_last = skid_valid ? skid_last : push_last;
-  assign hold_data = out_full ? exp_tdata : next_data;
-  assign hold_last = out_full ? exp_tlast : next_last;
-
-  always_ff @(posedge clk) begin
-    exp_tdata <= exp_tready ? next_data : hold_data;
-    exp_tlast <= exp_tready ? next_last : hold_last;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= push_data;
-      skid_last <= push_last;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && write_pointer == 1'(e)) begin
+        entry_data[e] <= push_data;
+        entry_last[e] <= push_last;
+      end
     end
   end
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_slice
+    assign exp_tdata[SLICE*c +: SLICE] = entry_data[read_pointer[c]][SLICE*c +: SLICE];
+  end
+
+  assign exp_tlast = entry_last[read_pointer[0]];
 
   // BUFFERS
   logic [1:0]       buf_ce;

@@ -504,7 +504,8 @@ module top_units_tb;
   int  export_headers = 0;
   int  expected_interval = 0;
   logic follow_interval = 1'b0;      // back-to-back rounds: each header of partition 0 opens the next interval
-  logic stall_export = 1'b0;
+  int  stall_export = 0;              // 0 always ready, 1 ready one cycle in three, 2 stall bursts
+  int  stall_left = 0;
 
   function automatic logic [63:0] record_of(input int p, input int n, input int s, input logic [31:0] count);
     return {1'b1, 17'd0, 2'(p), 6'(n >> 3), 1'((n >> 2) & 1), 2'(n & 3), 3'(s), count};
@@ -546,11 +547,43 @@ module top_units_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (stall_export) begin
-      exp_tready <= ($urandom_range(0, 2) == 0);
-    end else begin
-      exp_tready <= 1'b1;
+    case (stall_export)
+      1: begin
+        exp_tready <= ($urandom_range(0, 2) == 0);
+      end
+      2: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          exp_tready <= 1'b0;
+        end else if ($urandom_range(0, 15) == 0) begin
+          stall_left = $urandom_range(0, 11);
+          exp_tready <= 1'b0;
+        end else begin
+          exp_tready <= ($urandom_range(0, 7) != 0);
+        end
+      end
+      default: begin
+        exp_tready <= 1'b1;
+      end
+    endcase
+  end
+
+  // A beat offered and not taken must stay on the port unchanged until it is taken.
+  logic         offer_held = 1'b0;
+  logic [255:0] offer_data;
+  logic         offer_last;
+  int           stalled_beats = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && offer_held) begin
+      check(exp_tvalid && exp_tdata == offer_data && exp_tlast == offer_last, "export beat changed while stalled");
     end
+    if (core_rst_n && exp_tvalid && !exp_tready) begin
+      stalled_beats++;
+    end
+    offer_held <= core_rst_n && exp_tvalid && !exp_tready;
+    offer_data <= exp_tdata;
+    offer_last <= exp_tlast;
   end
 
   always @(posedge core_clk) begin
@@ -971,12 +1004,12 @@ module top_units_tb;
     for (int p = 0; p < PARTS; p++) begin
       beats_seen[p] = 0;
     end
-    stall_export <= 1'b1;
+    stall_export = 1;
     expect_write(16'h000C, 32'd0, 4'hF, OKAY);
     expected_interval = 2;
     expect_write(16'h0004, 32'h0000_0002, 4'hF, OKAY);
     wait_round(3);
-    stall_export <= 1'b0;
+    stall_export = 0;
     for (int p = 1; p < PARTS; p++) begin
       check(first_beat_edge[p] > first_beat_edge[p - 1] + 4096, $sformatf("partition %0d did not wait", p));
     end
@@ -991,8 +1024,10 @@ module top_units_tb;
     expect_write(16'h000C, 32'd4096, 4'hF, OKAY);
     expect_write(16'h0008, 32'd30000, 4'hF, OKAY);
     expected_interval = 3;
+    stall_export = 2;
     expect_write(16'h0004, 32'h0000_0001, 4'hF, OKAY);
     wait_round(3);
+    stall_export = 0;
     expect_write(16'h0004, 32'h0000_0000, 4'hF, OKAY);
     axil_read(16'h001C, data, resp);
     check(data == 32'd3, $sformatf("INTERVALS %0d after the timer tick", data));
@@ -1052,7 +1087,9 @@ module top_units_tb;
     expect_read(16'h0018, 32'd0, OKAY);
     expect_read(16'h001C, 32'd8, OKAY);
     follow_interval = 1'b0;
-    $display("sweep: %0d headers and %0d records exported", export_headers, export_records);
+    check(stalled_beats > 0, "export never stalled");
+    $display("sweep: %0d headers and %0d records exported, %0d cycles with a beat stalled",
+             export_headers, export_records, stalled_beats);
   endtask
 
   task automatic test_axil_reset();
