@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/equiv.mk
+include tools/scan.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LHE_THREADS ?= 8

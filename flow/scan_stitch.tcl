@@ -12,19 +12,25 @@ set column_width [ord::microns_to_dbu 20.0]
 set scan_enable [$block findNet scan_en]
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 
+# Flops are walked one clock net after the other (core_clk and, at the top, the divided axil_clk), so that a
+# chain changes clock at most where one domain's walk ends; a lockup latch sits at each such change.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFHx* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         set column [expr {$x / $column_width}]
         set rank [expr {$column % 2 == 0 ? $y : -$y}]
-        lappend flops [list $column $rank $x $inst]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list $column $rank $x $inst $clock]
     }
 }
 set flops [lsort -integer -index 2 $flops]
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
+set flops [lsort -index 4 $flops]
+set lockups 0
 set total [llength $flops]
 if {$total < $chains} {
     error "scan stitch: $total scan flops for $chains chains"
@@ -75,8 +81,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_beside $gate_in $first
 
     # Flops in walk order
+    set previous ""
     foreach member $members {
         set flop [lindex $member 3]
+        if {$previous ne "" && [lindex $member 4] ne [lindex $previous 4]} {
+            set change [odb::dbInst_create $block $latch_master "scan_domain_lockup_$lockups"]
+            [$change findITerm D] connect $link
+            [$change findITerm CLK] connect [[[lindex $previous 3] findITerm CLK] getNet]
+            set link [new_net $block "scan_domain_held_$lockups"]
+            [$change findITerm Q] connect $link
+            place_beside $change [lindex $previous 3]
+            incr lockups
+        }
+        set previous $member
         set si [$flop findITerm SI]
         $si disconnect
         $si connect $link
@@ -112,7 +129,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set gate_out [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
     [$gate_out findITerm A] connect $held
     [$gate_out findITerm B] connect $scan_enable
-    [$gate_out findITerm Y] connect $out_net
+    set gated [new_net $block "scan_chain_${chain}_gated"]
+    [$gate_out findITerm Y] connect $gated
     place_beside $gate_out $last
+
+    # The port keeps a buffer of its own, which repair must not take out: the gate's output is constant
+    # outside shift, so repair would otherwise treat the buffer as removable.
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $gated
+    [$port_buffer findITerm Y] connect $out_net
+    place_beside $port_buffer $last
+    $port_buffer setDoNotTouch 1
     puts "scan chain $chain on scan port $port: $length flops"
 }
+puts "scan stitch: $lockups lockup latches at clock changes inside chains"

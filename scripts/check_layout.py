@@ -150,6 +150,8 @@ def trace_chain(design, start_net, by_pin):
                 return flops, None, None
             flops.append(inst)
             net = by_pin.get((inst, "QN"))
+        elif kind == "latch" and "domain_lockup" in inst:
+            net = by_pin.get((inst, "Q"))
         elif kind == "latch":
             return flops, inst, by_pin.get((inst, "Q"))
         else:
