@@ -23,6 +23,9 @@ source flow/scan_stitch.tcl
 # REPAIR AND LEGALIZATION
 # Every port gets a buffer of its own, so that the port's load and slew do not depend on the logic behind it.
 buffer_ports -inputs -outputs
+# Test mode and scan enable are constant in the functional mode, so repair would leave their nets unbuffered;
+# their case analysis is lifted here, since at the top they cross the whole die.
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -13,8 +13,10 @@ source flow/wires.tcl
 source flow/dont_use.tcl
 
 # GLOBAL ROUTE
-# M1 carries only cell pins and rails, so signals start on M2.
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+# M1 carries only cell pins and rails, so signals start on M2. The tree is built for M5 wires; at the top,
+# trunk nets on M2 and M3 added 125 ps of latency and 190 ps of spread, so its clocks start on M4.
+set clock_bottom [expr {$level eq "lhe_top" ? "M4" : "M2"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $out/5_congestion.rpt
 estimate_parasitics -global_routing

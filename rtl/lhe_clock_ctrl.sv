@@ -127,10 +127,18 @@ module lhe_clock_ctrl #(
     assign awake[p] = (state == AWAKE);
     assign asleep[p] = (state == ASLEEP);
 
-    // Test mode, MBIST and reset hold the gate open whatever the handshake says.
+    // Reset and MBIST hold the gate open whatever the handshake says. Their term is registered here, next
+    // to the gate at the partition's clock pin, because the enable must arrive well ahead of the top's own
+    // registers; MBIST leads its first operation by four cycles, which covers the extra one.
+    logic force_open;
+    always_ff @(posedge core_clk) begin
+      force_open <= part_in_reset[p] || bist_active;
+    end
+
+    // Test mode opens the gate through its test enable.
     lhe_clock_gate u_root_gate (
       .clk        (core_clk),
-      .enable     (gate_open || part_in_reset[p] || bist_active),
+      .enable     (gate_open || force_open),
       .test_enable(test_mode),
       .gclk       (part_clk[p])
     );

@@ -34,6 +34,7 @@ for {set part 0} {$part < 4} {incr part} {
     set above [expr {[[$partition getBBox] yMax] + $above_gap}]
     fix_cell "u_clock.g_part\[$part\].u_root_gate.u_icg" $clock_x $above
     fix_cell "u_clock.g_part\[$part\].gate_open" [expr {$clock_x + $flop_offset}] $above
+    fix_cell "u_clock.g_part\[$part\].force_open" [expr {$clock_x + 2 * $flop_offset}] $above
     foreach stream {cmd cpl} {
         set pin [lindex [[$block findBTerm ev${part}_${stream}_valid] getBPins] 0]
         set pin_x [[lindex [$pin getBoxes] 0] xMin]
