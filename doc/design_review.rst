@@ -9,8 +9,8 @@ while writing *Patna-LHE specification*, the reference model and the RTL.
 Every Q and S fix is in the specification, and S4 and S6 are also fixed in
 the RTL.
 
-A test named ``+test=...`` is a run of the top-level testbench. None of them is
-written yet, so each is marked planned.
+A test named ``+test=...`` is a run of the top-level testbench. A test still
+marked planned is not written yet.
 
 The first review also recomputed budgets that close: macro area, core and die
 size, the 13-cycle completion latency, MBIST at about 5,120 cycles, the
@@ -36,7 +36,7 @@ edge.
      - Start time cut to 40 bits, which frees 16 check bits (tag[15:11] and 11
        hash bits independent of the index). Completions are screened against
        the installed keys' 16-bit hashes before the table.
-     - ``+test=review`` (planned), and a model run at full load with half the
+     - ``+test=review``, and a model run at full load with half the
        traffic unmonitored that reports the false-match rate
    * - R2
      - 64 keys hashed into 64 two-way sets overflow some set in over 99% of
@@ -44,7 +44,7 @@ edge.
      - serious
      - Seeded set hash (a constant XORed into a linear hash would not move
        collisions), and a software seed search.
-     - ``+test=review`` (planned): 64 random keys with a seed from the model's
+     - ``+test=review``: 64 random keys with a seed from the model's
        search, every flow counted
    * - R3
      - One skid a stream, one event a lane a cycle and two SRAM accesses an
@@ -52,7 +52,7 @@ edge.
      - serious
      - Lane FIFO, a command and a completion in one cycle on different SRAMs,
        valid bits in flops so an event costs one SRAM access.
-     - ``+test=workload`` (planned), ``link_events_per_kcycle``, and the model
+     - ``+test=workload``, ``link_events_per_kcycle``, and the model
        at ``LANES`` = 2 and 4
    * - R4
      - With latencies in one bank that bank takes 0.85 updates a cycle. A sweep
@@ -61,7 +61,7 @@ edge.
      - serious
      - One sweep beat every 8 cycles with the groups interleaved, so a bank
        gives up one cycle in 32 and a sweep takes 4,096 cycles.
-     - ``+test=review`` (planned): all completions in one bank during a sweep,
+     - ``+test=review``: all completions in one bank during a sweep,
        throughput over that window
    * - R5
      - A command spent about two cycles longer in the lookup than its
@@ -70,7 +70,7 @@ edge.
      - minor
      - Arrival order at the front end and in-order lane FIFOs (with Q2), and
        forwarding of in-flight commands in the lane.
-     - ``+test=review`` (planned): latencies of 0 to 20 cycles
+     - ``+test=review``: latencies of 0 to 20 cycles
    * - R6
      - The divider's phase follows the synchronized reset release, so a master
        on its own 700 MHz clock is a core cycle off after half of all resets,
@@ -78,7 +78,7 @@ edge.
      - serious
      - ``axil_clk`` forwarded on ``axil_clk_out``, which clocks the master and
        is the reference of the AXI4-Lite port delays.
-     - ``+test=review`` and ``+test=axil`` (planned), the bench driving
+     - ``+test=review`` and ``+test=axil``, the bench driving
        AXI4-Lite from ``axil_clk_out``, and sign-off timing of the forwarded
        clock
    * - R7
@@ -90,7 +90,7 @@ edge.
        The domains are released two ``axil_clk`` edges after the divider.
        ``rst_axil_n`` alone resets only the AXI4-Lite domain with its ready
        outputs low.
-     - ``+test=resets`` (planned): each reset alone in mid-traffic and
+     - ``+test=resets``: each reset alone in mid-traffic and
        mid-transaction, and an access in the first cycle after it
    * - R8
      - With a synchronized ``trst_n``, a board holding TCK still and ``trst_n``
@@ -99,7 +99,7 @@ edge.
      - TAP controller, instruction register and MBIST register cleared
        asynchronously, outside the scan chains, recovery and removal timed
        against ``tck``. MBIST starts only by instruction.
-     - ``+test=resets`` (planned): ``trst_n`` pulsed with TCK stopped, then
+     - ``+test=resets``: ``trst_n`` pulsed with TCK stopped, then
        IDCODE read and no MBIST start
    * - R9
      - March C- leaves its last background in every macro, so the first sweep
@@ -107,7 +107,7 @@ edge.
      - minor
      - The initialization walk runs when MBIST ends or is aborted, with both
        ready outputs low. Software reloads the flow table.
-     - ``+test=mbist`` (planned): MBIST, traffic, then a sweep that exports
+     - ``+test=mbist``: MBIST, traffic, then a sweep that exports
        only the traffic's counts
    * - R10
      - A DMA stall delays later partitions' sweeps, and the records did not
@@ -115,7 +115,7 @@ edge.
      - minor
      - Header beat with the interval number and the 64-bit cycle count at the
        sweep's start.
-     - ``+test=review`` (planned): ``exp_tready`` stalled across a slot
+     - ``+test=review``: ``exp_tready`` stalled across a slot
    * - R11
      - A column of four 256x64 SRAMs is 168 um tall against a 143 um
        partition.
@@ -140,7 +140,7 @@ edge.
      - serious
      - Record bits [79:68] carry the NVMe queue number, folded into the index
        and check hashes of both streams but not into the flow key.
-     - ``+test=workload`` (planned): NVMe traffic with several queues a host
+     - ``+test=workload``: NVMe traffic with several queues a host
        reusing identifiers
    * - Q2
      - K1 starts at t = 0, and its completion C1 (10,000 ns) waits in the lane
@@ -150,7 +150,7 @@ edge.
      - serious
      - Arrival order in both directions at the front end, one in-order FIFO
        per lane for both kinds of event.
-     - ``+test=review`` (planned): the case as written, with a bank held
+     - ``+test=review``: the case as written, with a bank held
        without credits
    * - Q3
      - The master has a read accepted when ``rst_core_n`` falls. The divider
@@ -161,7 +161,7 @@ edge.
      - New output ``axil_rst_n_out``, released after at least two
        ``axil_clk_out`` edges following the restart and after the slave's own
        reset. The master must use it.
-     - ``+test=resets`` and ``+test=axil`` (planned), with a bench master
+     - ``+test=resets`` and ``+test=axil``, with a bench master
        that resets synchronously
    * - Q4
      - 64 flows make 2,016 pairs, and 11 check-hash bits give a pair with equal
@@ -172,7 +172,7 @@ edge.
      - The screen returns the flow number and the lane compares it with the
        entry's. The screen hash is seeded, and the seed search keeps the 64
        values distinct.
-     - ``+test=review`` (planned): such a pair of flows, found by the model
+     - ``+test=review``: such a pair of flows, found by the model
    * - Q5
      - An iSCSI read with tag 7 is aborted and its entry stays valid. Thirty
        seconds later tag 7 is reused for a command of class other, which was
@@ -182,7 +182,7 @@ edge.
      - Commands of class other with an installed key are written as
        uncounted entries, and their completions clear the entry without an
        update.
-     - ``+test=review`` (planned): the case as written
+     - ``+test=review``: the case as written
    * - S1
      - After a stall the completion skid holds C0 (100 ns) and C1 (101 ns)
        and the command skid K2 (101.5 ns), another flow at C1's index. Taking both
@@ -210,7 +210,7 @@ edge.
        overwrite live ones, whose completions become orphans.
      - serious
      - The walk also clears the 64 flow-table words.
-     - ``+test=resets`` (planned): reset mid-traffic, a new flow set, old keys
+     - ``+test=resets``: reset mid-traffic, a new flow set, old keys
        counted in CMD_MISS only
    * - S4
      - ``SLOT`` resets to 4,096, the length of one sweep. The last beat's

@@ -229,8 +229,8 @@ read-and-clear of a whole word and the initialization clear.
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-Without contention a completion's counter is written at edge 13 after its
-acceptance. The stages are:
+Without contention a completion's new count is loaded into the bank's write-data flop at edge 13 after its
+acceptance, and the bank macro writes it at edge 14. The stages are:
 
 ===== ========================================= =========================================
 edge  command                                   completion
@@ -239,16 +239,17 @@ edge  command                                   completion
 1     order and hashes                          order and hashes
 2     flow-table wrapper input flop             screen compare
 3     flow-table macro read                     held to stay in order
-4     way compare, into the lane FIFO           into the lane FIFO
-5     table wrapper input flop                  table wrapper input flop
-6     table macro write                         table macro read
-7                                               check and latency
-8                                               bin, lane output register
-9                                               crossbar FIFO
-10                                              bank wrapper read-address flop
-11                                              bank macro read
-12                                              increment into the write-data flop
-13                                              bank macro write
+4     way compare, dispatch register            dispatch register
+5     into the lane FIFO                        into the lane FIFO
+6     table wrapper input flop                  table wrapper input flop
+7     table macro write                         table macro read
+8                                               check and latency
+9                                               bin, lane output register
+10                                              crossbar FIFO
+11                                              bank wrapper read-address flop
+12                                              bank macro read
+13                                              increment into the write-data flop
+14                                              bank macro write
 ===== ========================================= =========================================
 
 A unit may not add a stage to this path. The testbench measures the latency
@@ -500,16 +501,16 @@ A completion of histogram word w (``{flow, cls}``) that falls into bin b is
 read by beat ``n = 4w + (b >> 3)``. Let a be the edge at which the completion
 is accepted, which is the same edge at the partition's port and at the top's
 ``evN_cpl`` port. Without contention its increment is in the bank's
-write-data flop at a + 12. By the rule in *Patna-LHE ports and registers*,
+write-data flop at a + 13. By the rule in *Patna-LHE ports and registers*,
 section *Requests that meet*, it is therefore included in a beat that the
-partition samples at edge s >= a + 10, and in no earlier one.
+partition samples at edge s >= a + 11, and in no earlier one.
 
 The testbench measures ``completion_latency_cycles`` from the export records
 alone. It places completions at several distances d = s - a before their
 beat, finds the smallest d whose count is in this sweep, and reports
 d + 2. That is the number of cycles from acceptance to the edge at which the
-new count is loaded for the counter write (edge 12 of the pipeline table, 12
-without contention). The limit is 13. Near that boundary no other sweep
+new count is loaded for the counter write, 13 without contention (edge 13 of
+the pipeline table). The limit is 13, so the figure has no margin. Near that boundary no other sweep
 operation is at the completion's bank, so the measurement sees no contention
 from the sweep itself.
 

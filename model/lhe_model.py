@@ -113,12 +113,31 @@ def completion_first(cmd_time, cpl_time):
     return is_older(cpl_time, cmd_time) and cpl_time != cmd_time
 
 
+# GF(2) RANK
+def gf2_rank(vectors):
+    basis = {}
+    for v in vectors:
+        while v:
+            top = v.bit_length() - 1
+            if top not in basis:
+                basis[top] = v
+                break
+            v ^= basis[top]
+    return len(basis)
+
+
+def screen_hash_rank(seed):
+    return gf2_rank([rotl32(seed, 2 * i) for i in range(16)])
+
+
 # SEED SEARCH
 def seed_at(k):
     return (SEED_STEP * (k + 1)) & MASK32
 
 
 def seed_fits(keys, seed):
+    if screen_hash_rank(seed) < 16:
+        return False
     per_set = [0] * FLOWS
     seen = set()
     for key in keys:
@@ -332,22 +351,6 @@ class Partition:
 
 
 # RANK OF THE TABLE HASHES
-def gf2_rank(vectors):
-    basis = {}
-    for v in vectors:
-        while v:
-            top = v.bit_length() - 1
-            if top not in basis:
-                basis[top] = v
-                break
-            v ^= basis[top]
-    return len(basis)
-
-
-def screen_hash_rank(seed):
-    return gf2_rank([rotl32(seed, 2 * i) for i in range(16)])
-
-
 def table_hash_rank():
     columns = [hash_index(1 << i) | (hash_check(1 << i) << 11) for i in range(32)]
     return gf2_rank(columns)

@@ -68,10 +68,38 @@ package lhe_ref_pkg;
     return SEED_STEP * 32'(k + 1);
   endfunction
 
+  // Rank over GF(2) of the 16 masks rotl32(seed, 2i) that make h16
+  function automatic int seed_rank(input logic [31:0] seed);
+    logic [31:0] basis[32];
+    logic [31:0] mask;
+    int rank;
+    foreach (basis[b]) begin
+      basis[b] = '0;
+    end
+    rank = 0;
+    for (int i = 0; i < 16; i++) begin
+      mask = rotl32(seed, 2 * i);
+      for (int b = 31; b >= 0; b--) begin
+        if (mask[b]) begin
+          if (basis[b] == '0) begin
+            basis[b] = mask;
+            rank++;
+            break;
+          end
+          mask ^= basis[b];
+        end
+      end
+    end
+    return rank;
+  endfunction
+
   function automatic bit seed_fits(input key_list_t keys, input logic [31:0] seed);
     int per_set[FLOWS];
     bit seen[logic [15:0]];
     logic [15:0] h;
+    if (seed_rank(seed) < 16) begin
+      return 1'b0;
+    end
     foreach (per_set[s]) begin
       per_set[s] = 0;
     end

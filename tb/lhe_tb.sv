@@ -922,6 +922,7 @@ module lhe_tb;
       end
     end
     $display("FIGURE link_events_per_kcycle %0d", figure);
+    check(figure >= 1690, $sformatf("%0d events per 1,000 cycles on the slowest link", figure));
 
     drain();
     check_all_counters();
@@ -1442,6 +1443,172 @@ module lhe_tb;
     wait_cycles(20);
   endtask
 
+  // S1: a lane stop leaves two events in one stream's skid and, in the other,
+  // a head younger than the second entry and on its index. The head must
+  // wait for that entry. A burst into SRAM 0 fills lane 0, and its length
+  // moves the stop across the three events.
+  function automatic logic [10:0] index_off_burst(int link);
+    logic [10:0] index;
+    do begin
+      index = fresh_index(link);
+    end while (index[2:0] == 3'd0);
+    return index;
+  endfunction
+
+  task automatic case_s1(int link);
+    key_t         a_key;
+    key_t         b_key;
+    key_t         burst_key;
+    logic [10:0]  first_index;
+    logic [10:0]  second_index;
+    logic [15:0]  first_tag;
+    logic [15:0]  second_tag;
+    logic [15:0]  other_tag;
+    logic [191:0] first_command;
+    logic [191:0] second_command;
+    logic [191:0] other_command;
+    logic [191:0] second_completion;
+    int           burst;
+    a_key = flow_keys[link][6];
+    b_key = flow_keys[link][7];
+    burst_key = flow_keys[link][8];
+    for (int trial = 0; trial < 32; trial++) begin
+      burst = 4 + trial / 2;
+      first_index = index_off_burst(link);
+      second_index = index_off_burst(link);
+      first_tag = tag_for_index(a_key, 12'h0, first_index, 5'(random_below(32)));
+      second_tag = tag_for_index(a_key, 12'h0, second_index, 5'(random_below(32)));
+      other_tag = tag_for_index(b_key, 12'h0, second_index, 5'(random_below(32)));
+      if (trial % 2 == 0) begin
+        // completion skid C0, C1 and command head K2 of flow B on C1's index
+        u_events.push_command(link, directed(link, a_key, first_tag, CLASS_READ, 12'h0));
+        u_events.push_command(link, directed(link, a_key, second_tag, CLASS_WRITE, 12'h0));
+        wait_cycles(30);
+      end
+      for (int k = 0; k < burst; k++) begin
+        u_events.push_command(link, directed(link, burst_key,
+                                          tag_for_index(burst_key, 12'h0, {8'(k), 3'd0}, 5'(trial)),
+                                          CLASS_READ, 12'h0, 48'(k)));
+        u_events.push_completion(link, directed(link, burst_key,
+                                             tag_for_index(burst_key, 12'h0, {8'(128 + k), 3'd0},
+                                                           5'(trial)),
+                                             CLASS_READ, 12'h0, 48'(k)));
+      end
+      if (trial % 2 == 0) begin
+        second_completion = directed(link, a_key, second_tag, CLASS_WRITE, 12'h0, 48'(burst + 4));
+        other_command = directed(link, b_key, other_tag, CLASS_READ, 12'h0, 48'(burst + 5));
+        u_events.push_completion(link, directed(link, a_key, first_tag, CLASS_READ, 12'h0,
+                                             48'(burst + 2)));
+        u_events.push_completion(link, second_completion);
+        u_events.push_command_paired(link, other_command, second_completion);
+        wait_cycles(burst + 60);
+        u_events.push_completion(link, directed(link, b_key, other_tag, CLASS_READ, 12'h0));
+      end else begin
+        // command skid K0, K1 and completion head C1 of K1
+        first_command = directed(link, a_key, first_tag, CLASS_READ, 12'h0, 48'(burst + 2));
+        second_command = directed(link, a_key, second_tag, CLASS_WRITE, 12'h0, 48'(burst + 4));
+        u_events.push_command(link, first_command);
+        u_events.push_command(link, second_command);
+        u_events.push_completion_paired(link, directed(link, a_key, second_tag, CLASS_WRITE, 12'h0,
+                                                    48'(burst + 5)), second_command);
+        wait_cycles(burst + 60);
+        u_events.push_completion(link, directed(link, a_key, first_tag, CLASS_READ, 12'h0));
+      end
+      wait_link_idle(link);
+      wait_cycles(20);
+    end
+  endtask
+
+  // Stray completions one h16 bit away from each installed flow. The seed's
+  // masks have rank 16, so a fold difference exists for every target hash.
+  function automatic logic [31:0] fold_for_hash(logic [31:0] seed, logic [15:0] target);
+    logic [15:0] value[16];
+    logic [31:0] combo[16];
+    bit          used[16];
+    logic [15:0] v;
+    logic [31:0] c;
+    foreach (used[b]) begin
+      used[b] = 1'b0;
+      value[b] = '0;
+      combo[b] = '0;
+    end
+    for (int j = 0; j < 32; j++) begin
+      v = hash16(32'h1 << j, seed);
+      c = 32'h1 << j;
+      for (int b = 15; b >= 0; b--) begin
+        if (v[b]) begin
+          if (!used[b]) begin
+            value[b] = v;
+            combo[b] = c;
+            used[b] = 1'b1;
+            break;
+          end
+          v ^= value[b];
+          c ^= combo[b];
+        end
+      end
+    end
+    v = target;
+    c = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (v[b] && used[b]) begin
+        v ^= value[b];
+        c ^= combo[b];
+      end
+    end
+    check(v == '0, $sformatf("no fold difference gives h16 0x%04h under seed 0x%08h", target,
+                             seed));
+    return c;
+  endfunction
+
+  task automatic case_screen_neighbours(int link);
+    logic [31:0] delta[16];
+    for (int b = 0; b < 16; b++) begin
+      delta[b] = fold_for_hash(sb.model[link].seed, 16'h1 << b);
+    end
+    foreach (flow_keys[link][n]) begin
+      for (int b = 0; b < 16; b++) begin
+        key_t neighbour;
+        neighbour = flow_keys[link][n] ^ key_t'(delta[b]);
+        u_events.push_completion(link, directed(link, neighbour, 16'(random_below(65536)),
+                                                CLASS_READ, 12'h0));
+      end
+      wait_cycles(16);
+    end
+    wait_link_idle(link);
+  endtask
+
+  // Latencies 2^k - 1 and 2^k for every bin edge, reads on lane 0 and writes
+  // on lane 1, so every beat of both words carries eight non-zero counters.
+  task automatic case_bin_edges(int link);
+    key_t key;
+    key = flow_keys[link][9];
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < 41; k++) begin
+        for (int step = 0; step < 2; step++) begin
+          logic [47:0]  latency;
+          logic [10:0]  index;
+          logic [15:0]  tag;
+          logic [3:0]   opclass;
+          logic [191:0] command;
+          latency = (48'h1 << k) - 48'(step == 0 && k > 0);
+          do begin
+            index = fresh_index(link);
+          end while (index[0] != 1'(lane));
+          opclass = lane == 0 ? CLASS_READ : CLASS_WRITE;
+          tag = tag_for_index(key, 12'h0, index, 5'(random_below(32)));
+          command = directed(link, key, tag, opclass, 12'h0);
+          u_events.push_command(link, command);
+          u_events.push_completion_paired(link, directed(link, key, tag, opclass, 12'h0, latency),
+                                          command);
+          u_events.advance_time(link, latency);
+          wait_cycles(1);
+        end
+      end
+    end
+    wait_link_idle(link);
+  endtask
+
   task automatic test_review();
     profile_t    profile;
     packet_t     header;
@@ -1472,6 +1639,32 @@ module lhe_tb;
         case_q2();
         case_q4();
         case_q5();
+      end
+    join
+    drain();
+    check_all_counters();
+
+    // S1, screen neighbours and bin edges on every link
+    fork
+      begin
+        case_s1(0);
+        case_screen_neighbours(0);
+        case_bin_edges(0);
+      end
+      begin
+        case_s1(1);
+        case_screen_neighbours(1);
+        case_bin_edges(1);
+      end
+      begin
+        case_s1(2);
+        case_screen_neighbours(2);
+        case_bin_edges(2);
+      end
+      begin
+        case_s1(3);
+        case_screen_neighbours(3);
+        case_bin_edges(3);
       end
     join
     drain();
@@ -1640,6 +1833,40 @@ module lhe_tb;
     write_ctrl(32'h0000_0000);
     wait_cycles(400);
     u_axil.read_expect(REG_STATUS, 32'h0000_00F0, 32'h0000_00FF);
+
+    // the wake bits keep every ready output high across many idle times
+    write_ctrl(32'h0000_00F0);
+    wait_cycles(40);
+    for (int c = 0; c < 10 * 64; c++) begin
+      @(posedge core_clk);
+      for (int l = 0; l < 4; l++) begin
+        check(ev_cmd_ready[l] === 1'b1 && ev_cpl_ready[l] === 1'b1,
+              $sformatf("link %0d ready low with CTRL.awake set and no traffic", l));
+      end
+    end
+    write_ctrl(32'h0000_0000);
+    wait_cycles(400);
+
+    // a second event offered across the idle time, the drain and the sleep
+    for (int distance = 56; distance <= 90; distance++) begin
+      logic [191:0] first;
+      logic [191:0] second;
+      first = directed(1, stray_keys[1][0], 16'(2 * distance), CLASS_READ, 12'h0);
+      second = directed(1, stray_keys[1][1], 16'(2 * distance + 1), CLASS_READ, 12'h0);
+      u_events.push_command(1, first);
+      wait_link_idle(1);
+      u_events.push_command(1, second, cmd_accepted_at[1][first[191:48]] + longint'(distance));
+      wait_link_idle(1);
+      wait_cycles(200);
+    end
+    wait_cycles(200);
+
+    // a partition access is a wake cause only until its answer
+    for (int p = 0; p < 4; p++) begin
+      part_read(p, PART_SEED, value);
+      wait_cycles(64 + 400);
+      u_axil.read_expect(REG_STATUS, 32'h0000_00F0, 32'h0000_00FF);
+    end
     u_sink.ready_percent = 40;
 
     // ticks at least 4 x SLOT apart, merged ticks counted once
@@ -1720,6 +1947,17 @@ module lhe_tb;
     u_tap.read_mbist_status(status);
     check(status[1:0] == 2'b00, $sformatf("MBIST_STATUS 0x%06h before any run", status));
 
+    // scans with pauses, and an empty one, give the same registers
+    begin
+      logic [3:0] ir_captured;
+      u_tap.shift_ir_paused(IR_IDCODE, ir_captured);
+      check(ir_captured[1:0] == 2'b01, $sformatf("paused IR capture 0b%04b", ir_captured));
+      u_tap.empty_dr_scan();
+      u_tap.shift_dr_paused(32, 13, 64'h0, captured);
+      check(captured[31:0] == 32'h0A5C_0E0F, $sformatf("IDCODE 0x%08h through Pause-DR",
+                                                        captured[31:0]));
+    end
+
     // a run, with a stray command held at link 0 and accesses during it
     fork
       run_mbist(status, started, seen_done);
@@ -1771,6 +2009,17 @@ module lhe_tb;
     u_tap.read_mbist_status(status);
     check(status[1:0] == 2'b00, $sformatf("MBIST_STATUS 0x%06h after an abort", status));
     check(int'(status[23:8]) < 5120, $sformatf("MBIST_CYCLES %0d after an abort", status[23:8]));
+    for (int p = 0; p < 4; p++) begin
+      model_walk(p);
+    end
+    wait_init_done();
+
+    // a run after the abort starts the march from its first address
+    run_mbist(status, started, seen_done);
+    check(status[7:1] == 7'h0, $sformatf("MBIST_STATUS 0x%06h after a run that follows an abort",
+                                         status));
+    check(int'(status[23:8]) == cycles, $sformatf("MBIST_CYCLES %0d after an abort, first run %0d",
+                                                  status[23:8], cycles));
     for (int p = 0; p < 4; p++) begin
       model_walk(p);
     end

@@ -21,6 +21,8 @@ module lhe_tb_events #(
     bit           has_followup;
     logic [191:0] followup;      // completion sent after the command is accepted
     int           delay;         // cycles from that acceptance
+    bit           paired;        // offered no earlier than the edge that takes partner
+    logic [191:0] partner;       // record on the other stream
   } item_t;
 
   typedef struct {
@@ -77,6 +79,8 @@ module lhe_tb_events #(
     item.has_followup = 1'b0;
     item.followup = '0;
     item.delay = 0;
+    item.paired = 1'b0;
+    item.partner = '0;
     return item;
   endfunction
 
@@ -86,6 +90,25 @@ module lhe_tb_events #(
 
   function automatic void push_completion(int link, logic [191:0] data, longint not_before = 0);
     cpl_queue[link].push_back(plain_item(data, not_before));
+  endfunction
+
+  // The event is accepted at the same edge as partner, a record of the other
+  // stream, or later, so the older of the two is never accepted second.
+  function automatic void push_command_paired(int link, logic [191:0] data, logic [191:0] partner);
+    item_t item;
+    item = plain_item(data, 0);
+    item.paired = 1'b1;
+    item.partner = partner;
+    cmd_queue[link].push_back(item);
+  endfunction
+
+  function automatic void push_completion_paired(int link, logic [191:0] data,
+                                                 logic [191:0] partner);
+    item_t item;
+    item = plain_item(data, 0);
+    item.paired = 1'b1;
+    item.partner = partner;
+    cpl_queue[link].push_back(item);
   endfunction
 
   // The completion takes its arrival field from link_time when it falls due,
@@ -160,6 +183,51 @@ module lhe_tb_events #(
     end
   endtask
 
+  // Ready is registered, so the value seen after an edge is the one that the
+  // next edge samples. A partner still queued must be offered now with ready.
+  function automatic bit partner_taken_with(item_t item, item_t other[$], logic other_valid,
+                                            logic other_ready);
+    if (!item.paired) begin
+      return 1'b1;
+    end
+    foreach (other[n]) begin
+      if (other[n].data == item.partner) begin
+        return n == 0 && other_valid && other_ready === 1'b1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_command(int l, bit taken, longint now_cycle);
+    bit bubble;
+    bubble = idle_percent[l] > 0 && rand_below(random_state, 100) < idle_percent[l];
+    if (!cmd_valid[l] || taken) begin
+      if (!bubble && cmd_queue[l].size() > 0
+          && cmd_queue[l][0].not_before <= now_cycle + 1
+          && partner_taken_with(cmd_queue[l][0], cpl_queue[l], cpl_valid[l], cpl_ready[l])) begin
+        cmd_valid[l] = 1'b1;
+        cmd_data[l] = cmd_queue[l][0].data;
+      end else begin
+        cmd_valid[l] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void drive_completion(int l, bit taken, longint now_cycle);
+    bit bubble;
+    bubble = idle_percent[l] > 0 && rand_below(random_state, 100) < idle_percent[l];
+    if (!cpl_valid[l] || taken) begin
+      if (!bubble && cpl_queue[l].size() > 0
+          && cpl_queue[l][0].not_before <= now_cycle + 1
+          && partner_taken_with(cpl_queue[l][0], cmd_queue[l], cmd_valid[l], cmd_ready[l])) begin
+        cpl_valid[l] = 1'b1;
+        cpl_data[l] = cpl_queue[l][0].data;
+      end else begin
+        cpl_valid[l] = 1'b0;
+      end
+    end
+  endfunction
+
   // DRIVER
   // Ready is taken at the edge and the next beat is driven a little after
   // it, so no flop of the design can see the new beat at that edge.
@@ -223,7 +291,6 @@ module lhe_tb_events #(
 
     #(DRIVE_DELAY);
     for (int l = 0; l < LINKS; l++) begin
-      bit bubble;
       if (flush_request[l]) begin
         cmd_queue[l].delete();
         cpl_queue[l].delete();
@@ -234,28 +301,13 @@ module lhe_tb_events #(
         flush_request[l] = 1'b0;
         cmd_valid[l] = 1'b0;
         cpl_valid[l] = 1'b0;
+      end else if (cmd_queue[l].size() > 0 && cmd_queue[l][0].paired) begin
+        // a valid stays up until its beat is taken, and a paired head is driven last
+        drive_completion(l, cpl_taken[l], now_cycle);
+        drive_command(l, cmd_taken[l], now_cycle);
       end else begin
-        // a valid stays up until its beat is taken
-        bubble = idle_percent[l] > 0 && rand_below(random_state, 100) < idle_percent[l];
-        if (!cmd_valid[l] || cmd_taken[l]) begin
-          if (!bubble && cmd_queue[l].size() > 0
-              && cmd_queue[l][0].not_before <= now_cycle + 1) begin
-            cmd_valid[l] = 1'b1;
-            cmd_data[l] = cmd_queue[l][0].data;
-          end else begin
-            cmd_valid[l] = 1'b0;
-          end
-        end
-        bubble = idle_percent[l] > 0 && rand_below(random_state, 100) < idle_percent[l];
-        if (!cpl_valid[l] || cpl_taken[l]) begin
-          if (!bubble && cpl_queue[l].size() > 0
-              && cpl_queue[l][0].not_before <= now_cycle + 1) begin
-            cpl_valid[l] = 1'b1;
-            cpl_data[l] = cpl_queue[l][0].data;
-          end else begin
-            cpl_valid[l] = 1'b0;
-          end
-        end
+        drive_command(l, cmd_taken[l], now_cycle);
+        drive_completion(l, cpl_taken[l], now_cycle);
       end
     end
   end

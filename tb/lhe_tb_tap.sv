@@ -100,6 +100,66 @@ module lhe_tb_tap (
     end
   endtask
 
+  // Both scans pass through Pause and Exit2 in the middle and at the end, and
+  // the instruction scan leaves Capture-IR by Exit1 before it shifts.
+  task automatic shift_ir_paused(input logic [3:0] instruction, output logic [3:0] captured);
+    logic bit_out;
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    step(1'b1);
+    step(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      clock(i == 1 || i == 3, instruction[i], bit_out);
+      captured[i] = bit_out;
+      if (i == 1) begin
+        step(1'b0);
+        step(1'b1);
+        step(1'b0);
+      end
+    end
+    step(1'b0);
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+  endtask
+
+  task automatic shift_dr_paused(input int width, input int pause_at, input logic [63:0] value,
+                                 output logic [63:0] captured);
+    logic bit_out;
+    captured = '0;
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    for (int i = 0; i < width; i++) begin
+      clock(i == pause_at - 1 || i == width - 1, value[i], bit_out);
+      captured[i] = bit_out;
+      if (i == pause_at - 1) begin
+        step(1'b0);
+        step(1'b0);
+        step(1'b1);
+        step(1'b0);
+      end
+    end
+    step(1'b0);
+    step(1'b1);
+    step(1'b1);
+    update_cycle = longint'(cycle);
+    step(1'b0);
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, with nothing shifted
+  task automatic empty_dr_scan();
+    step(1'b1);
+    step(1'b0);
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+  endtask
+
   task automatic read_idcode(output logic [31:0] idcode);
     logic [63:0] captured;
     load_ir(IR_IDCODE);
