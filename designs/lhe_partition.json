@@ -72,7 +72,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {

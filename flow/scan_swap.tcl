@@ -1,6 +1,8 @@
 # SCAN FLOP SWAP
 # Every plain rising-edge flop takes the scan flop of its drive and flavor. The TAP, whose flops reset
-# asynchronously or run on tck, and the first stage of each synchronizer stay out of the chains.
+# asynchronously or run on tck, and the first stage of each synchronizer stay out of the chains. So do the
+# top's wake flops, which sit alone in the south strip: a chain would have to cross the die into the strip
+# and out again, and that hop's setup check at the scan input failed by 277 ps in the functional mode.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -15,7 +17,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match *u_tap* $name] || [string match *sync_meta* $name]} {
+    if {[string match *u_tap* $name] || [string match *sync_meta* $name]
+            || [string match {cmd_wake*} $name] || [string match {cpl_wake*} $name]} {
         incr kept
         continue
     }

@@ -73,7 +73,7 @@ def main():
         setup_text = read("6_check_setup.rpt")
         if setup_text is not None:
             problems = [line for line in setup_text.splitlines() if re.search(r"[Ww]arning|unconstrained|no clock|loop", line)]
-            report("check_setup", not problems, f"{len(problems)} lines {problems[:1]}")
+            report("check_setup", not problems, f"{len(problems)} lines {problems[:1]}", "constrained")
         counts = re.findall(r"Number of violations = (\d+)", texts["5_route.log"])
         if not counts or "Complete detail routing" not in texts["5_route.log"]:
             report("routing", False, "the router's final count was not found")
