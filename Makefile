@@ -1,10 +1,11 @@
+BUILD := build
 include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
+include tools/xcheck.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LHE_THREADS ?= 8
-BUILD := build
 PARTITION := lhe_partition
 TOP := lhe_top
 FLOW_SCRIPTS := flow/platform.tcl flow/wires.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
@@ -88,16 +89,19 @@ $(BUILD)/$(PARTITION)/views.stamp: $(BUILD)/$(PARTITION)/6_final.odb flow/views.
 
 # CHECKS
 # The README's test command: the sign-off command's lock, design and bench checks at each level.
+# The partition is tested where it stands, by the top's bench, so the mutants run once, at the top.
 test:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench --out $(BUILD)/signoff/test_$(PARTITION)
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/test_$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test_$(TOP)
 
 # Floorplan and scan targets on the placed and routed layouts; the bad case must fail.
-check-layout: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/3_place.odb
+check-layout: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/6_final.odb
 	python3 scripts/check_layout.py --level $(PARTITION) $(BUILD)/$(PARTITION)/3_place.def
 	python3 scripts/check_layout.py --level $(PARTITION) --routed $(BUILD)/$(PARTITION)/6_final.def
 	python3 scripts/check_layout.py --level $(TOP) --lef $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
 	    $(BUILD)/$(TOP)/3_place.def
+	python3 scripts/check_layout.py --level $(TOP) --routed --lef $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
+	    $(BUILD)/$(TOP)/6_final.def
 	! python3 scripts/check_layout.py --level $(PARTITION) tests/cases/bad_partition.def > $(BUILD)/bad_case.log
 	grep -q "FAIL pin_sides" $(BUILD)/bad_case.log
 
@@ -106,11 +110,13 @@ signoff-early: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def --out $(BUILD)/signoff/early_$(TOP)
 
 # CI
-# The flow at full size as far as each level goes today, its gates, equivalence and the early sign-off.
-ci-flow: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/3_place.odb
+# The flow at full size through routing at both levels, its gates, the scan flush, equivalence and the early
+# sign-off of the placed layouts.
+ci-flow: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
 	python3 scripts/flow_gate.py --level $(PARTITION) --stage final
-	python3 scripts/flow_gate.py --level $(TOP) --stage place
+	python3 scripts/flow_gate.py --level $(TOP) --stage final
 	$(MAKE) check-layout
+	$(MAKE) scan-$(PARTITION) scan-$(TOP) scan-broken
 	$(MAKE) equiv-$(PARTITION) equiv-$(TOP)
 	$(MAKE) signoff-early
 

@@ -68,10 +68,17 @@ set reset_inputs [get_ports {rst_core_n rst_axil_n}]
 set core_inputs [get_ports {ev*_valid ev*_data[*] exp_tready test_mode scan_en scan_in[*]}]
 set core_outputs [get_ports {ev*_ready exp_tvalid exp_tdata[*] exp_tlast scan_out[*]}]
 
+# The TAP runs on tck in every mode, with its 16 ns budget. trst_n clears the TAP asynchronously; its release
+# is timed against tck like the other TAP inputs.
+set_input_delay -clock tck -max 16000 $tap_inputs
+set_input_delay -clock tck -min 0 $tap_inputs
+set_output_delay -clock tck -max 16000 [get_ports tdo]
+set_output_delay -clock tck -min 0 [get_ports tdo]
+
 if {$mode eq "shift"} {
-    # Shift gives every port the scan budget of 4 ns.
+    # Shift gives every other port the scan budget of 4 ns.
     foreach {clock inputs outputs} [list $outside $core_inputs $core_outputs \
-            {-clock axil_clk_out} $axil_inputs $axil_outputs {-clock tck} $tap_inputs [get_ports tdo]] {
+            {-clock axil_clk_out} $axil_inputs $axil_outputs] {
         set_input_delay {*}$clock -max 4000 $inputs
         set_input_delay {*}$clock -min 0 $inputs
         set_output_delay {*}$clock -max 4000 $outputs
@@ -93,12 +100,6 @@ if {$mode eq "shift"} {
     set_input_delay -clock axil_clk_out -min 0 $axil_inputs
     set_output_delay -clock axil_clk_out -max 714 $axil_outputs
     set_output_delay -clock axil_clk_out -min 0 $axil_outputs
-
-    # trst_n clears the TAP asynchronously; its release is timed against tck like the other TAP inputs.
-    set_input_delay -clock tck -max 16000 $tap_inputs
-    set_input_delay -clock tck -min 0 $tap_inputs
-    set_output_delay -clock tck -max 16000 [get_ports tdo]
-    set_output_delay -clock tck -min 0 [get_ports tdo]
 
     set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
     set_input_delay {*}$outside -max 4000 $test_inputs

@@ -93,10 +93,18 @@ module lhe_packer (
     end
   end
 
+  // The last flags are control outputs, so they are reset; the data words are not.
   for (genvar e = 0; e < 2; e++) begin : g_entry
     always_ff @(posedge clk) begin
       if (push && write_pointer == 1'(e)) begin
         entry_data[e] <= push_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_last[e] <= 1'b0;
+      end else if (push && write_pointer == 1'(e)) begin
         entry_last[e] <= push_last;
       end
     end

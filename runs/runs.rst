@@ -98,4 +98,24 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 0
      - 60.4%
-     - :doc:`2026-12-25-top-place`
+     - :doc:`2026-12-25-top-clock-tree`
+   * - partition-6
+     - lhe_partition
+     - final
+     - +17.86
+     - 0
+     - +22.69
+     - 0
+     - 0
+     - 64.6%
+     - :doc:`2026-12-25-partition-signoff`
+   * - top-4
+     - lhe_top
+     - final
+     - -13.60
+     - -389.8
+     - +13.16
+     - 0
+     - 0
+     - 60.3%
+     - :doc:`2026-12-25-top-clock-tree`

@@ -45,6 +45,12 @@ lef = "build/lhe_partition/views/lhe_partition.lef"
 gds = "build/lhe_partition/6_final.gds"
 lib = { slow = "build/lhe_partition/views/lhe_partition_SS.lib", typical = "build/lhe_partition/views/lhe_partition_TT.lib", fast = "build/lhe_partition/views/lhe_partition_FF.lib" }
 
+# trst_n is released against tck with the TAP's budget; the specification's port limits do not name it.
+[[timing.port]]
+name = ["trst_n"]
+modes = ["func", "shift", "capture", "mbist"]
+input_ns = [0.0, 16.0]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_axil_n"]
