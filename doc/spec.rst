@@ -750,9 +750,11 @@ sweep, AXI4-Lite, TAP, MBIST and clock control around them.
 Partition size
 ~~~~~~~~~~~~~~
 
-We define utilization as placed standard-cell and macro area over core area,
+We define utilization as placed standard-cell, tap and macro area over core area,
 with a target of 63%. The plan sized the core from 72,000 cells. It is now
-sized from the first synthesis at ``LANES`` = 2 with the scan flops added.
+sized from the routed partition at ``LANES`` = 2: the first core, sized from the
+synthesized area with the scan flops added, came to 68% once clock tree, repair
+and hold buffers were in, so the core was grown by that ratio.
 
 ==================================== ===========
 item                                 area (um2)
@@ -761,9 +763,9 @@ item                                 area (um2)
 8 x fakeram_256x64                   5,618
 16 x fakeregfile_128x64              4,494
 macros                               11,668
-standard cells and scan, up to       10,779
-placed area                          22,448
-core, 248.994 x 143.1 um             35,631
+standard cells and taps, routed      13,175
+placed area                          24,843
+core, 256.176 x 150.12 um            38,457
 ==================================== ===========
 
 The top die is W = 4 Wp + 3c + 2e wide and H = Hp + 15 + 94 + 2e tall, with
@@ -773,19 +775,19 @@ e = 3 um. The strip under the partitions is 15 um tall and the spine 94 um
 W = 4H, which gives Wp - Hp = 106 um. The partition's edge margin of 0.54 um
 is the same on all sides, so the core also has a width 106 um above its
 height. With the core area above and whole rows and sites, that gives a core
-of 530 rows of 0.27 um (143.1 um) and 4,611 sites of 0.054 um (248.994 um),
-105.894 um apart.
+of 556 rows of 0.27 um (150.12 um) and 4,744 sites of 0.054 um (256.176 um).
 
 ======================== ======================= ================ =====================
 level                    die (um)                core (um)        ``die_area_um2``
 ======================== ======================= ================ =====================
-partition                250.074 x 144.18        248.994 x 143.1  36,056
-top                      1,036.3 x 259.18        1,030.3 x 253.18 268,587
+partition                257.256 x 151.2         256.176 x 150.12 38,897
+top                      1,065.024 x 266.2       1,059.0 x 259.7  283,509
 ======================== ======================= ================ =====================
 
 The partition die is the core plus 2 x 0.54 um each way. The top is
-4 x 250.074 + 3 x 10 + 2 x 3 = 1,036.3 um wide and
-144.18 + 15 + 94 + 6 = 259.18 um tall, which is 4:1 within 0.1%. These
+4 x 257.256 + 3 x 10 + 2 x 3 = 1,065.0 um wide and 151.2 + 15 + 94 + 6 =
+266.2 um tall, which is 4:1 within 0.1%; the core snaps to the site grid, so
+the channels come to 9.99 um. The routed partition measures 64.6%. These
 figures are from before RTL freeze and are redone from the placed area then.
 
 Inside a partition
