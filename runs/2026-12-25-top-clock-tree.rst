@@ -53,3 +53,8 @@ registered beside each gate. After routing the partitions sit about 52 ps later 
 average, and the worst pair is about 80 ps apart, over the 71 ps that the boundary budgets leave; only the
 flat timing script, not written yet, can judge that. Hold at FF after routing was not timed by the flow,
 which reports SS alone.
+
+With the wake flops out of the chains (their scan hop into the strip had failed its setup check at the scan
+input by 277 ps in ``func``), the export's last flags reset and the TAP given its budget in shift, the
+routed top comes to -3.87 ps setup (TNS -33.5 ps) and +24.27 ps hold at SS in ``func`` (run top-5), with no
+router violation.

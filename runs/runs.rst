@@ -119,3 +119,13 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.3%
      - :doc:`2026-12-25-top-clock-tree`
+   * - top-5
+     - lhe_top
+     - final
+     - -3.87
+     - -33.5
+     - +24.27
+     - 0
+     - 0
+     - 60.3%
+     - :doc:`2026-12-25-top-clock-tree`

@@ -15,7 +15,7 @@ at the west and east edges, the flow table at the south centre, event pins along
 
 ## Status
 
-The design is **not signed off**. The figures below come from the build of commit `796a1c0` and the runs
+The design is **not signed off**. The figures below come from the build of commit `ae2ec7f` and the runs
 named in the table ([runs/runs.rst](runs/runs.rst)); every open item stands in [signoff/pending](signoff/pending)
 with its figure. RTL freeze is not declared.
 
@@ -24,27 +24,27 @@ with its figure. RTL freeze is not declared.
   routed at full size with no router violation, both final netlists proved equal to the RTL, the scan flush
   of every chain of both final netlists, and the partition's whole sign-off run: 20 checks pass, among them
   setup and hold in all four modes at SS and FF, DRC, LVS, equivalence, crossings, clocks and constraints.
-- Open: the routed top misses setup by 13.6 ps at SS; the partition's whole run has not yet run the bench,
+- Open: the routed top misses setup by 3.9 ps at SS; the partition's whole run has not yet run the bench,
   gate simulation, power and IR drop (its configuration missed a model, mended since) and had 12 scan
   outputs without a port buffer (mended in the flow); no whole sign-off run of the top; flat timing across
-  the levels, the IR-drop, idle-power and MBIST-power figures; mutants at 23 of 30 over all modules against
+  the levels, the IR-drop, idle-power and MBIST-power figures; mutants at 24 of 30 over all modules against
   a bar of 26.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +17.9 ps setup, +22.7 ps hold after routing; sign-off run 2 met setup and hold in all modes at SS and FF (+7.7 ps, +9.7 ps); top -13.6 ps setup, +13.2 ps hold after routing | partition-6, partition-5, top-4 |
+| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +17.9 ps setup, +22.7 ps hold after routing; sign-off run 2 met setup and hold in all modes at SS and FF (+7.7 ps, +9.7 ps); top -3.9 ps setup, +24.3 ps hold after routing | partition-6, partition-5, top-5 |
 | accepted events per 1,000 cycles, slowest link | 1,700 at least | 1,700 | bench `+test=workload` |
 | completion to counter, no contention | 13 cycles at most | 13 | bench `+test=latency` |
 | MBIST, all 102 macros | under 40,000 cycles | 5,133 | bench `+test=mbist` |
 | partition cells | about 72,000 | 75,033 synthesized at `LANES` = 2 | partition-6 |
-| top's own cells | about 28,000 | 16,295 synthesized | top-4 |
+| top's own cells | about 28,000 | 16,273 synthesized | top-5 |
 | partition utilization | 63% | 64.6% routed (cells, taps, macros) | partition-6 |
-| SLVT share | 35% at most | partition 11.3%, top 19.9% | partition-6, top-4 |
-| channels between partitions | 12 um at most | 10.0 um | top-4 |
-| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186 | partition-6, top-4 |
-| router violations | 0 | partition 0, top 0 | partition-6, top-4 |
+| SLVT share | 35% at most | partition 11.3%, top 15.9% | partition-6, top-5 |
+| channels between partitions | 12 um at most | 10.0 um | top-5 |
+| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | partition-6, top-5 |
+| router violations | 0 | partition 0, top 0 | partition-6, top-5 |
 | static IR drop at 1.25 x peak | 3% (0.5% partition, 1.9% top) | not measured yet | |
 | idle standard-cell power | 15% of full load at most | not measured yet | |
 
