@@ -28,11 +28,9 @@ EQUIV_CONTROL_RULE_lhe_top = off
 EQUIV_BUDGET_lhe_top = 600
 
 # LAST NETLISTS
-# The top's netlist is written from its database, the placed one while the top is not routed.
-EQUIV_TOP_STAGE ?= 3_place
+# Both levels are routed, and their final stage writes the netlist.
 equiv_netlist_lhe_partition = cp $(BUILD)/lhe_partition/6_final.v $(1)/in/last.v
-equiv_netlist_lhe_top = printf 'read_db %s\nwrite_verilog %s\n' $(BUILD)/lhe_top/$(EQUIV_TOP_STAGE).odb $(1)/in/last.v \
-	> $(1)/write_netlist.tcl && $(LAYOUT) $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1
+equiv_netlist_lhe_top = cp $(BUILD)/lhe_top/6_final.v $(1)/in/last.v
 
 .PHONY: equiv-lhe_partition equiv-lhe_top
 equiv-lhe_partition equiv-lhe_top: equiv-%:
