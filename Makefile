@@ -1,4 +1,5 @@
 BUILD := build
+.DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
