@@ -11,7 +11,7 @@ PARTITION := lhe_partition
 TOP := lhe_top
 FLOW_SCRIPTS := flow/platform.tcl flow/wires.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: all partition top test signoff-early clean FORCE
+.PHONY: all partition top test signoff signoff-early clean FORCE
 .SECONDARY:
 all: partition top
 
@@ -74,8 +74,8 @@ LEVEL_ENV_$(TOP) = LHE_SCAN_CHAINS=4 LHE_SCAN_FIRST=48 LHE_DENSITY=0.60 LHE_TOP_
 	LHE_BLOCK_LEF=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
 	LHE_BLOCK_LIB=$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib
 
-partition: $(BUILD)/$(PARTITION)/3_place.odb
-top: $(BUILD)/$(TOP)/3_place.odb
+partition: $(BUILD)/$(PARTITION)/6_final.gds
+top: $(BUILD)/$(TOP)/6_final.gds
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
@@ -130,3 +130,11 @@ $(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(PARTITION)/6
 	klayout -zz -r scripts/gds_merge.py -rd def_file=$(BUILD)/$(TOP)/6_final.def -rd gds_file=$@ \
 	    -rd platform=$(PLATFORM_DIR) -rd extra_lef=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
 	    -rd extra_gds=$(BUILD)/$(PARTITION)/6_final.gds > $(BUILD)/$(TOP)/6_gds.log 2>&1
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, partition first, and the project's own
+# checks of the final layouts and netlists.
+signoff: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) check-layout xcheck scan-$(PARTITION) scan-$(TOP) scan-broken equiv-$(PARTITION) equiv-$(TOP)
