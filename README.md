@@ -24,8 +24,8 @@ with its figure. RTL freeze is not declared.
   routed at full size with no router violation, both final netlists proved equal to the RTL, the scan flush
   of every chain of both final netlists, and the partition's whole sign-off run: 20 checks pass, among them
   setup and hold in all four modes at SS and FF, DRC, LVS, equivalence, crossings, clocks and constraints.
-- Open: the routed top misses setup by 3.9 ps at SS; the partition's whole run has not yet run the bench,
-  gate simulation, power and IR drop (its configuration missed a model, mended since) and had 12 scan
+- Open: the partition's static drop (1.35% against its 0.5% share); the routed top misses setup by 3.9 ps at SS; the partition's whole run has not yet run the bench,
+  gate simulation and coverage (its configuration missed a model, mended since; power and IR drop ran on their own since) and had 12 scan
   outputs without a port buffer (mended in the flow); no whole sign-off run of the top; flat timing across
   the levels, the IR-drop, idle-power and MBIST-power figures; mutants at 24 of 30 over all modules against
   a bar of 26.
@@ -45,7 +45,8 @@ with its figure. RTL freeze is not declared.
 | channels between partitions | 12 um at most | 10.0 um | top-5 |
 | scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | partition-6, top-5 |
 | router violations | 0 | partition 0, top 0 | partition-6, top-5 |
-| static IR drop at 1.25 x peak | 3% (0.5% partition, 1.9% top) | not measured yet | |
+| static IR drop at 1.25 x peak | 3% (0.5% partition and 1.9% top at peak) | partition 1.35% VDD, 1.30% VSS at peak, over its 0.5% share; top not measured | partition-6 |
+| power, full traffic | | partition 262.5 mW (25 macros at 2.5 mW included) | partition-6 |
 | idle standard-cell power | 15% of full load at most | not measured yet | |
 
 ## Building and testing
