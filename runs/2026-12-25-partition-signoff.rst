@@ -65,3 +65,16 @@ Second run
   either whole run.
 - ``rtl`` rests 4 of 52,392 compare points (``u_front.s1_cmd_set``) on 20,000 random cycles, not on a proof.
 - The DRC deck ran on 84 of the die's 416 windows.
+
+Power and drop
+--------------
+
+With the bench's model list mended, the power and drop checks ran on their own on the partition-6 layout
+(the workload on the final netlist, 2.5 mW added to each macro)::
+
+    figures: power_mw=262.48
+    fail drop/VDD: 1.3503 % (at most 0.5), 9.45 mV at g_bank[7].u_bank.u_sram.g_macro.u_macro (123.948, 134.016)
+    fail drop/VSS: 1.2977 % (at most 0.5), 9.08 mV at g_bank[7].u_bank.u_sram.g_macro.u_macro (123.948, 133.632)
+
+The worst drop sits at the banks on the north edge, whose M4 supply pins reach the partition's M6 pins only
+through the 0.12 um M5 straps at 5.4 um. The grid over the bank row is to be widened; that run is not made.
