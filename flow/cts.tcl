@@ -1,3 +1,14 @@
+# CLOCK TREE STAGE
+set level $::env(LHE_LEVEL)
+set out $::env(LHE_OUT)
+set_thread_count $::env(LHE_THREADS)
+source flow/platform.tcl
+read_db $out/3_place.odb
+set ::LHE_MODE func
+read_sdc constraints/$level.sdc
+source flow/wires.tcl
+source flow/dont_use.tcl
+
 # CLOCK TREE
 # LVT buffers keep the insertion delay short at SS. Skew is bounded, because port budgets count from the mean
 # arrival and registers on port paths must lie within 30 ps of it.

@@ -28,6 +28,7 @@ buffer_ports -inputs -outputs
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
