@@ -15,7 +15,7 @@ at the west and east edges, the flow table at the south centre, event pins along
 
 ## Status
 
-The design is **not signed off**. The figures below come from the build of commit `ae2ec7f` and the runs
+The design is **not signed off**. The figures below come from the build of commit `0b44810` and the runs
 named in the table ([runs/runs.rst](runs/runs.rst)); every open item stands in [signoff/pending](signoff/pending)
 with its figure. RTL freeze is not declared.
 
