@@ -78,3 +78,30 @@ With the bench's model list mended, the power and drop checks ran on their own o
 
 The worst drop sits at the banks on the north edge, whose M4 supply pins reach the partition's M6 pins only
 through the 0.12 um M5 straps at 5.4 um. The grid over the bank row is to be widened; that run is not made.
+
+A trial on a copy of the flow added M5 straps at 1.08 um pitch over every SRAM in the macro grid, joined to
+M6. The partition still routed with no violation (+14.94 ps setup, +27.42 ps hold at SS), and the drop fell
+but did not close::
+
+    fail drop/VDD: 1.0203 % (at most 0.5), 7.14 mV at clkbuf_leaf_220_core_clk (236.736, 52.11)
+    fail drop/VSS: 0.96329 % (at most 0.5), 6.74 mV at clkbuf_leaf_570_core_clk (17.01, 96.12)
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+     - worst place
+   * - core grid, M5 and M6 at 5.4 um
+     - 1.35%
+     - 1.30%
+     - bank 7's macro
+   * - plus M5 at 1.08 um over the SRAMs
+     - 1.02%
+     - 0.96%
+     - clock leaf buffers in the logic
+
+The worst place moved from the banks into the logic, so the core grid's own M5 and M6 straps are next. The
+top rebuilt on that trial partition missed setup by 25 ps, against 3.9 ps before, so the change was not
+taken into the flow in this state.
