@@ -222,18 +222,35 @@ def open_chain(path, modules, top, index, output):
           f"{len(chain.flops)}) left open in {output}")
 
 
+def ungate_output(path, index, output):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"\sscan_out_gate_%d\s+\(\.A\(([^()]*)\),\s*\.B\([^()]*\)" % index, text)
+    if not match:
+        sys.exit(f"no output gate for chain {index}")
+    statement = match.group(0)
+    ungated = re.sub(r"\.B\([^()]*\)$", ".B(%s)" % match.group(1), statement)
+    with open(output, "w") as handle:
+        handle.write(text[:match.start()] + ungated + text[match.end():])
+    print(f"chain {index}: output gate takes its last flop on both inputs in {output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace every scan chain from scan_out back to scan_in.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--plusargs", help="write the lengths as testbench plusargs to this file")
     parser.add_argument("--open-chain", type=int, help="chain whose middle flop loses its scan input")
-    parser.add_argument("--output", help="netlist copy for --open-chain")
+    parser.add_argument("--ungate-output", type=int, help="chain whose output gate loses scan_en")
+    parser.add_argument("--output", help="netlist copy for --open-chain or --ungate-output")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
     modules = parse(args.netlists)
     if args.open_chain is not None:
         open_chain(args.netlists[0], modules, args.top, args.open_chain, args.output)
+        return 0
+    if args.ungate_output is not None:
+        ungate_output(args.netlists[0], args.ungate_output, args.output)
         return 0
 
     failed = 0

@@ -247,6 +247,22 @@ module scan_flush_tb;
       cycle++;
     end
 
+    // GATED OUTPUTS
+    // With scan_en low every chain output must stay low, whatever its last flop holds. scan_en drops in the low
+    // phase of four shift cycles, so that the last flops show both values. The top's constraints hold the
+    // partitions' chain outputs at 0 outside shift on this account.
+    for (int gated = 0; gated < 4; gated++) begin
+      @(negedge core_clk);
+      scan_en = 1'b0;
+      #4;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (scan_out[chain] !== 1'b0) begin
+          fail(chain, $sformatf("%b with scan_en low", scan_out[chain]));
+        end
+      end
+      scan_en = 1'b1;
+    end
+
     // Report
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (errors[chain] == 0) begin
