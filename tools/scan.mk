@@ -70,3 +70,19 @@ scan-broken: $(SCAN_CELLS)/cells.f $(SCAN_ROOT)/broken/6_final.v $(SCAN_ROOT)/lh
 	grep -E "^(FAIL|[0-9]+ passed)" $(SCAN_ROOT)/broken/flush.log
 	grep -q "^FAIL scan_out\[$(SCAN_BROKEN_CHAIN)\]" $(SCAN_ROOT)/broken/flush.log
 	! grep "^FAIL scan_out" $(SCAN_ROOT)/broken/flush.log | grep -v "^FAIL scan_out\[$(SCAN_BROKEN_CHAIN)\]"
+
+# UNGATED OUTPUT
+# A copy of the partition whose chain output ignores scan_en must fail the gated-output check.
+SCAN_UNGATED_CHAIN ?= 3
+$(SCAN_ROOT)/ungated/6_final.v: $(BUILD)/lhe_partition/6_final.v scripts/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py --top lhe_partition --ungate-output $(SCAN_UNGATED_CHAIN) --output $@ $<
+
+.PHONY: scan-ungated
+scan-ungated: $(SCAN_CELLS)/cells.f $(SCAN_ROOT)/ungated/6_final.v $(SCAN_ROOT)/lhe_partition/lengths.args
+	! $(SCAN_SIM) -f $(SCAN_CELLS)/cells.f $(SCAN_MODELS) $(SCAN_ROOT)/ungated/6_final.v \
+	    tests/scan/scan_flush_tb.sv --top scan_flush_tb -G LEVEL='"lhe_partition"' \
+	    -f $(SCAN_ROOT)/lhe_partition/lengths.args > $(SCAN_ROOT)/ungated/flush.log 2>&1
+	grep -E "^(FAIL|[0-9]+ passed)" $(SCAN_ROOT)/ungated/flush.log
+	grep -q "^FAIL scan_out\[$(SCAN_UNGATED_CHAIN)\]: 1 with scan_en low" $(SCAN_ROOT)/ungated/flush.log
+	! grep "^FAIL scan_out" $(SCAN_ROOT)/ungated/flush.log | grep -v "^FAIL scan_out\[$(SCAN_UNGATED_CHAIN)\]"
