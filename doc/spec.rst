@@ -577,11 +577,19 @@ registers*, section *TAP instructions*. The instruction register and the
 MBIST control register are updated on the falling edge of TCK.
 Test-Logic-Reset, reached through ``trst_n`` or by five TCK cycles with TMS
 high, loads IDCODE into the instruction register and clears the MBIST control
-register. Neither starts, stops or aborts a test. The TAP controller, instruction register and
-MBIST control register are cleared asynchronously and sit outside the scan
-chains. Every crossing between ``tck`` and ``core_clk`` goes through a two-flop
-synchronizer. The boundary register belongs to the chip's pad ring, so EXTEST
-and SAMPLE are not part of this block.
+register. Neither starts, stops or aborts a test. The whole TAP, with its
+``core_clk`` side (request synchronizer and pulse flops), sits outside the scan
+chains, as do the first stages of the two reset synchronizers and the event
+wake flops. Every data crossing between ``tck`` and ``core_clk`` goes through a
+two-flop synchronizer. The one exception is the core reset, which clears the
+TAP's start and abort toggles asynchronously so that a core reset is never
+taken for a request; its wire is bounded by one core period in the
+constraints. Every DR scan of the MBIST control register updates it, so a
+read-back that shifts its own captured value in starts another run: shift in
+zeros to read it. A start sent within about 12 core cycles of the core reset's
+release is lost, since the request path is still held in reset. The boundary
+register belongs to the chip's pad ring, so EXTEST and SAMPLE are not part of
+this block.
 
 Clocks and modes
 ----------------

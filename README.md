@@ -5,7 +5,7 @@ completion to its command, bins the latency into one of 32 logarithmic bins and 
 histogram. Once a second the top reads and clears every counter and streams the non-zero bins to the telemetry
 DMA on 256-bit AXI4-Stream. It is built in ASAP7 at 1.4 GHz as four hardened partitions (`lhe_partition`)
 under a top (`lhe_top`), with scan, MBIST from an IEEE 1149.1 TAP and a closed power grid. The specification
-is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
+is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), scan and MBIST access in [doc/test.rst](doc/test.rst).
 
 ![lhe_partition after clock tree synthesis](doc/images/lhe_partition.png)
 
