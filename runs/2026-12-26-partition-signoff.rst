@@ -1,0 +1,86 @@
+Partition: whole sign-off run 3 and the denser grid
+===================================================
+
+Whole run 3 ran the sign-off command with ``--record`` on the routed partition of run partition-6 (commit
+``31c80bf``, scan outputs buffered), in 76 minutes with ``-j 8``. It is the first whole run in which the
+bench, coverage, mutants, gate simulation, power and drop all ran. Its figures are the first rows of
+``runs/signoff.csv``.
+
+Result
+------
+
+::
+
+    PASS  lock, placement, size, structure, grid, design, lvs, crossings, equiv, parasitics, slack, corners,
+          macros, routing, rtl, bench, power, drc, exceptions, clocks, constrained, sdc
+    FAIL  electrical   fail pending/port_buffers: nothing fails under the pending row ... remove the row
+    FAIL  coverage     fail pending/*: nothing fails under the pending row lhe_partition:coverage
+    FAIL  record       fail pending/*: nothing fails under the pending row lhe_partition:record
+    OPEN  gatesim      0 of 14 items passed: MISMATCH AXI4-Lite ready high while axil_rst_n_out is low
+    OPEN  ir           fail drop/VDD: 1.3503 % (at most 0.5), 9.45 mV at g_bank[7]...u_macro
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+    figures: synth_cells=75008 die_area_um2=38897 power_mw=262.48 setup_slack_ns=0.017104
+             hold_slack_ns=0.008001
+
+The three failures are rows of ``signoff/pending`` under which nothing failed any more: the scan outputs
+now have port buffers, coverage passed (99.1% of lines, 98.6% of branches) and the run wrote its record.
+The rows are removed.
+
+- Gate simulation: every test stopped 3 ns into the run, on the bench's check that the AXI4-Lite slave
+  shows no ready while ``axil_rst_n_out`` is low. The gate-level runs start the top's registers from random
+  values and from all ones, and the check fired before the first reset had reached them. The check now
+  waits 32 core cycles at power-on. An RTL run of ``workload`` and ``resets`` from random values of the
+  design's registers then ends in BENCH PASS (the RTL's own assertions in ``lhe_lane`` and ``lhe_xbar`` fire
+  in the first three cycles there, before reset, which the gate-level runs do not have). Gate simulation
+  is not yet run again.
+- Mutants: the survivors are listed below. Six of them touch only the SRAM wrappers' power and BIST
+  logic or need a faulty memory; the others need sharper checks in the bench.
+
+=========== ================================================================================
+mutant      change
+=========== ================================================================================
+11          ``lhe_front_screen.sv:27``: reset term of ``entry_valid`` stuck at 0
+16, 103     ``lhe_sram_2p.sv:48, 52``: ``bist_hit`` stuck at 1
+17, 27      ``lhe_sram_2p.sv:135, 141``: ``active_q`` stuck
+18          ``lhe_lane.sv:149``: ``cmd_here`` stuck at 1 in the table's clock enable
+28          ``lhe_front_counter.sv:19``: bit 0 of the completion-miss counter inverted in its sum
+95          ``lhe_sram_2p.sv:51``: ``re_d`` stuck at 1
+96          ``lhe_bank.sv:53``: ``init_addr[7]`` inverted in the bank's operation valid
+110         ``lhe_xbar.sv:107``: an arbiter's ``served`` stuck at 0
+=========== ================================================================================
+
+Static drop
+-----------
+
+The drop was 1.35% on VDD at bank 7's macro, against the partition's 0.5% share. A trial layout with the
+core grid's M5 straps at 2.7 um instead of 5.4 um, and a macro grid with M5 straps at 1.08 um over every
+SRAM joined to M6, routed with no violation at +10.55 ps setup and +27.49 ps hold (flow, SS, func). Checks
+power and ir on it (``--only power,ir``) gave::
+
+    fail drop/VDD: 0.70429 % (at most 0.5), 4.93 mV at clkbuf_leaf_468_core_clk (204.66, 148.77)
+    fail drop/VSS: 0.54371 % (at most 0.5), 3.81 mV at g_lane[1].u_lane.entry_valid[308]$_DFFE_PP_
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+     - worst place
+   * - M5 at 5.4 um (whole run 3)
+     - 1.35%
+     - 1.30%
+     - bank 7's macro
+   * - M5 at 5.4 um, 1.08 um over SRAMs (trial of the last session)
+     - 1.02%
+     - 0.96%
+     - clock leaf buffers in the logic
+   * - M5 at 2.7 um, 1.08 um over SRAMs (now in the flow)
+     - 0.70%
+     - 0.54%
+     - top row between banks 12 and 13
+
+Only 12 of 190,793 supply pins on VDD drop more than 3.5 mV. They sit in the top row of the channel between
+a facing pair of banks, where the clock leaf buffers of the bank datapath are placed. Across the rest of
+the bank row the drop is 2 to 3 mV, and about 1 mV elsewhere. The grid is taken into the flow; the bank
+channels are the next place to strengthen.
