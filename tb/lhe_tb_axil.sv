@@ -260,20 +260,26 @@ module lhe_tb_axil (
 
   // SLAVE CHECKS
   // From the second edge after axil_rst_n_out falls until it rises, the
-  // slave shows no ready and no valid.
+  // slave shows no ready and no valid. Gate-level runs start from random
+  // register values, so during power-on the checks wait until the first
+  // reset has had POWER_ON_CYCLES core cycles to reach every register.
+  localparam int POWER_ON_CYCLES = 32;
   int low_edges;
+  bit armed;
 
   initial begin
     low_edges = 0;
   end
 
+  assign armed = cycle >= POWER_ON_CYCLES;
+
   always @(posedge aclk) begin
     low_edges <= aresetn === 1'b0 ? low_edges + 1 : 0;
-    if (low_edges >= 1 && aresetn === 1'b0
+    if (armed && low_edges >= 1 && aresetn === 1'b0
         && (awready === 1'b1 || wready === 1'b1 || arready === 1'b1)) begin
       bench_error("AXI4-Lite ready high while axil_rst_n_out is low");
     end
-    if (low_edges >= 1 && aresetn === 1'b0 && (bvalid === 1'b1 || rvalid === 1'b1)) begin
+    if (armed && low_edges >= 1 && aresetn === 1'b0 && (bvalid === 1'b1 || rvalid === 1'b1)) begin
       bench_error("AXI4-Lite response valid while axil_rst_n_out is low");
     end
   end
