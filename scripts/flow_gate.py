@@ -3,7 +3,8 @@
 
 Reads the stage logs and reports of one level and holds them to: no unconstrained endpoint or unclocked
 register, no constraint that matches nothing, a legal placement, no router violation and no negative setup or
-hold slack. A miss passes only if signoff/pending has a row for it (level:routing, level:slack). A log or
+hold slack. A miss passes only if signoff/pending has a row for it (level:routing, level:slack). An
+unconstrained endpoint passes only if it is named in the reason of the row LEVEL_check_setup. A log or
 report that is missing, or a figure that cannot be read, fails.
 """
 import argparse
@@ -12,14 +13,14 @@ import re
 import sys
 
 
-def pending_keys(path):
-    keys = set()
+def pending_rows(path):
+    rows = {}
     if os.path.exists(path):
         for line in open(path):
-            words = line.split()
+            words = line.split(maxsplit=1)
             if words and not line.startswith("#"):
-                keys.add(words[0])
-    return keys
+                rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
 
 
 def listed(keys, level, check):
@@ -34,7 +35,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     folder = os.path.join(args.build, args.level)
-    keys = pending_keys(args.pending)
+    rows = pending_rows(args.pending)
+    keys = set(rows)
     failed = 0
 
     def report(name, ok, detail, check=None):
@@ -72,8 +74,18 @@ def main():
     if args.stage == "final":
         setup_text = read("6_check_setup.rpt")
         if setup_text is not None:
-            problems = [line for line in setup_text.splitlines() if re.search(r"[Ww]arning|unconstrained|no clock|loop", line)]
+            lines = setup_text.splitlines()
+            counted = [line for line in lines if re.match(r"Warning: There (is|are) \d+ unconstrained endpoints?\.", line)]
+            problems = [line for line in lines if re.search(r"[Ww]arning|no clock|loop", line) and line not in counted]
             report("check_setup", not problems, f"{len(problems)} lines {problems[:1]}", "constrained")
+            # Endpoints follow their count line, one a line and indented
+            endpoints = [line.strip() for line in lines if line.startswith("  ") and line.strip()]
+            listed_reason = rows.get(f"{args.level}_check_setup", "").split()
+            unlisted = [name for name in endpoints if name not in listed_reason]
+            listed_names = [name for name in endpoints if name in listed_reason]
+            report("unconstrained", not unlisted,
+                   f"{len(unlisted)} unconstrained endpoints not named in {args.level}_check_setup {unlisted[:3]}"
+                   + (f"; {len(listed_names)} named there" if listed_names else ""))
         counts = re.findall(r"Number of violations = (\d+)", texts["5_route.log"])
         if not counts or "Complete detail routing" not in texts["5_route.log"]:
             report("routing", False, "the router's final count was not found")
