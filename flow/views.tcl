@@ -1,13 +1,16 @@
 # PARTITION VIEWS
 # One corner a session, since with several corners loaded the fast view takes the slow clock-to-output. The
 # constraints are read without their driving cells, which write_timing_model would count into every arc.
+# The functional view holds no scan arcs, so a second session writes the shift view, whose scan arcs
+# scripts/merge_views.py adds to the functional one.
 set level $::env(LHE_LEVEL)
 set out $::env(LHE_OUT)
 set stage $::env(LHE_VIEW_STAGE)
 set_thread_count $::env(LHE_THREADS)
 source flow/platform.tcl
 read_db $out/$stage.odb
-set ::LHE_MODE func
+set mode $::env(LHE_VIEW_MODE)
+set ::LHE_MODE $mode
 set ::LHE_NO_DRIVER 1
 read_sdc constraints/$level.sdc
 source flow/wires.tcl
@@ -21,7 +24,7 @@ if {[string match *place* $stage]} {
     extract_parasitics -for_timing
 }
 file mkdir $out/views
-write_timing_model -library_name ${level}_$corner $out/views/${level}_$corner.lib
-if {$corner eq "SS"} {
+write_timing_model -library_name ${level}_$corner $out/views/${level}_${corner}_$mode.lib
+if {$corner eq "SS" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }
