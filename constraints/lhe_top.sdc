@@ -41,6 +41,11 @@ switch $mode {
         set_case_analysis 0 [get_ports scan_en]
     }
 }
+# Each partition gates its chain outputs with scan_en, which its timing view cannot express: its scan arcs hold
+# only under scan_en. The outputs are therefore held low wherever scan_en is, as the scan flush checks.
+if {$mode ne "shift"} {
+    set_case_analysis 0 [get_pins u_part*/scan_out*]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -70,10 +75,11 @@ set core_outputs [get_ports {ev*_ready exp_tvalid exp_tdata[*] exp_tlast scan_ou
 
 # The TAP runs on tck in every mode, with its 16 ns budget. trst_n clears the TAP asynchronously; its release
 # is timed against tck like the other TAP inputs.
-set_input_delay -clock tck -max 16000 $tap_inputs
-set_input_delay -clock tck -min 0 $tap_inputs
-set_output_delay -clock tck -max 16000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set tap_clock [at_mean_arrival tck]
+set_input_delay {*}$tap_clock -max 16000 $tap_inputs
+set_input_delay {*}$tap_clock -min 0 $tap_inputs
+set_output_delay {*}$tap_clock -max 16000 [get_ports tdo]
+set_output_delay {*}$tap_clock -min 0 [get_ports tdo]
 
 if {$mode eq "shift"} {
     # Shift gives every other port the scan budget of 4 ns.
@@ -109,34 +115,31 @@ if {$mode eq "shift"} {
 }
 
 # CROSSINGS
-# The board's resets are asynchronous and enter two-flop synchronizers; the bound keeps the wire short.
-set_max_delay 714 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_reset.u_core_sync.sync_meta*/D u_reset.u_axil_sync.sync_meta*/D}]
-# Hold is meaningless into a synchronizer's first stage.
-set_false_path -hold -from $reset_inputs
-# Requests from the TAP reach core_clk through two-flop synchronizers; one core period bounds the wire.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks tck] -to [get_pins u_tap.u_request_sync.sync_meta*/D]
-# Hold is meaningless into a synchronizer's first stage.
-set_false_path -hold -from [get_clocks tck] -to [get_pins u_tap.u_request_sync.sync_meta*/D]
-# MBIST status reaches tck through two-flop synchronizers and is read only after done has settled.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_tap.u_status_sync.sync_meta*/D]
-# Hold is meaningless into a synchronizer's first stage.
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_tap.u_status_sync.sync_meta*/D]
+set_max_delay 714 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_reset.u_core_sync.sync_meta*/D u_reset.u_axil_sync.sync_meta*/D}] \
+    -comment "The board's resets are asynchronous and enter two-flop synchronizers; the bound keeps the wire short."
+set_false_path -hold -from $reset_inputs \
+    -comment "Hold is meaningless into a synchronizer's first stage."
+set_max_delay 714 -ignore_clock_latency -from [get_clocks tck] -to [get_pins u_tap.u_request_sync.sync_meta*/D] \
+    -comment "Requests from the TAP reach core_clk through two-flop synchronizers; one core period bounds the wire."
+set_false_path -hold -from [get_clocks tck] -to [get_pins u_tap.u_request_sync.sync_meta*/D] \
+    -comment "Hold is meaningless into a synchronizer's first stage."
+set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_tap.u_status_sync.sync_meta*/D] \
+    -comment "MBIST status reaches tck through two-flop synchronizers and is read only after done has settled."
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_tap.u_status_sync.sync_meta*/D] \
+    -comment "Hold is meaningless into a synchronizer's first stage."
 
 # AXI4-LITE TO CORE
-# The command registers change on axil_clk and the core side loads them only on edges that axil_clk shares,
-# which an assertion in lhe_axil holds; so the path has two core periods.
-set_multicycle_path 2 -setup -end -from [get_cells u_axil.cmd_*] -to [get_clocks core_clk]
-# Hold stays on the launching edge.
-set_multicycle_path 1 -hold -end -from [get_cells u_axil.cmd_*] -to [get_clocks core_clk]
-# The response registers change only on core edges that axil_clk shares, which an assertion holds, so the
-# path to axil_clk has two core periods.
-set_multicycle_path 2 -setup -start -from [get_cells u_axil.rsp_*] -to [get_clocks axil_clk]
-# Hold stays on the launching edge.
-set_multicycle_path 1 -hold -start -from [get_cells u_axil.rsp_*] -to [get_clocks axil_clk]
+set_multicycle_path 2 -setup -end -from [get_cells u_axil.cmd_*] -to [get_clocks core_clk] \
+    -comment "The command registers change on axil_clk and the core side loads them only on edges that axil_clk shares, which an assertion in lhe_axil holds; so the path has two core periods."
+set_multicycle_path 1 -hold -end -from [get_cells u_axil.cmd_*] -to [get_clocks core_clk] \
+    -comment "Hold stays on the launching edge."
+set_multicycle_path 2 -setup -start -from [get_cells u_axil.rsp_*] -to [get_clocks axil_clk] \
+    -comment "The response registers change only on core edges that axil_clk shares, which an assertion holds, so the path to axil_clk has two core periods."
+set_multicycle_path 1 -hold -start -from [get_cells u_axil.rsp_*] -to [get_clocks axil_clk] \
+    -comment "Hold stays on the launching edge."
 
 # TAP REQUEST TOGGLES
-# The core reset clears the TAP's request toggles asynchronously to tck, so that a TAP reset is never taken for
-# a request; one core period bounds the wire to their clear pins.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_tap.*toggle*/RESETN]
-# Removal is meaningless on a clear that is asynchronous to tck.
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_tap.*toggle*/RESETN]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_tap.*toggle*/RESETN] \
+    -comment "The core reset clears the TAP's request toggles asynchronously to tck, so that a TAP reset is never taken for a request; one core period bounds the wire to their clear pins."
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_tap.*toggle*/RESETN] \
+    -comment "Removal is meaningless on a clear that is asynchronous to tck."
