@@ -23,12 +23,14 @@ source flow/scan_stitch.tcl
 # REPAIR AND LEGALIZATION
 # Every port gets a buffer of its own, so that the port's load and slew do not depend on the logic behind it.
 buffer_ports -inputs -outputs
-# Test mode and scan enable are constant in the functional mode, so repair would leave their nets unbuffered;
-# their case analysis is lifted here, since at the top they cross the whole die.
-unset_case_analysis [get_ports {test_mode scan_en}]
+# Test mode and scan enable are constant in the functional mode, and so are the partitions' chain outputs at
+# the top; repair would leave their nets unbuffered, so their case analysis is lifted here, since at the top
+# they cross the whole die.
+set held [concat [get_ports {test_mode scan_en}] [get_pins -quiet u_part*/scan_out*]]
+unset_case_analysis $held
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 $held
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

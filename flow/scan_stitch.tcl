@@ -59,6 +59,15 @@ proc place_beside {inst other} {
     $inst setPlacementStatus PLACED
 }
 
+proc place_at_port {inst block name} {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {($total - $start) / ($chains - $chain)}]
@@ -133,12 +142,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate_out findITerm Y] connect $gated
     place_beside $gate_out $last
 
-    # The port keeps a buffer of its own, which repair must not take out: the gate's output is constant
-    # outside shift, so repair would otherwise treat the buffer as removable.
+    # The port keeps a buffer of its own at the pin, which repair must not take out: the gate's output is
+    # constant outside shift, so repair would otherwise treat the buffer as removable. Beside the chain's last
+    # flop instead, it left a wire of up to 250 um inside the pin, whose slew the level above could not mend.
     set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$port_buffer findITerm A] connect $gated
     [$port_buffer findITerm Y] connect $out_net
-    place_beside $port_buffer $last
+    place_at_port $port_buffer $block "scan_out\[$port\]"
     $port_buffer setDoNotTouch 1
     puts "scan chain $chain on scan port $port: $length flops"
 }
