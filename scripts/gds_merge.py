@@ -43,6 +43,34 @@ layout.read(globals()["def_file"], options)
 for cell in layout.each_cell():
     if cell.name.startswith("fakeram") or cell.name.startswith("fakeregfile"):
         cell.clear_shapes()
+# A hardened block's LEF abstract names no layout of its own, so the reader leaves its cell empty. The cell
+# is filled from the block's GDS, whose top cell must have the same name: its shapes, and its instances
+# bound to the cells of the same name here, so that the kit's cells are not copied a second time.
+for path in [path for path in extra_gds.split(",") if path]:
+    block = pya.Layout()
+    block.read(path)
+    source = block.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        raise RuntimeError(f"{path}: the DEF places no cell named {source.name}")
+    target.clear()
+    for index in block.layer_indexes():
+        target.shapes(layout.layer(block.get_info(index))).insert(source.shapes(index))
+    bound = {}
+    for instance in source.each_inst():
+        child = block.cell(instance.cell_index)
+        if child.name not in bound:
+            mapped = layout.cell(child.name)
+            if mapped is None:
+                mapped = layout.create_cell(child.name)
+                mapped.copy_tree(child)
+            bound[child.name] = mapped.cell_index()
+        array = instance.cell_inst.dup()
+        array.cell_index = bound[child.name]
+        target.insert(array)
+    print(f"{source.name}: {target.child_instances()} instances of {len(bound)} cells from {path}")
+layout.cleanup()
+
 top = layout.top_cell()
 print(f"top cell {top.name}, {layout.cells()} cells")
 layout.write(globals()["gds_file"])
