@@ -11,7 +11,7 @@ PARTITION := lhe_partition
 TOP := lhe_top
 FLOW_SCRIPTS := flow/platform.tcl flow/wires.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: all partition top test signoff signoff-early clean FORCE
+.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps FORCE
 .SECONDARY:
 all: partition top
 
@@ -81,19 +81,61 @@ clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
 # PARTITION VIEWS
-$(BUILD)/$(PARTITION)/views.stamp: $(BUILD)/$(PARTITION)/6_final.odb flow/views.tcl
+# A session for each corner and mode; the shift view's scan arcs join the functional view under scan_en.
+$(BUILD)/$(PARTITION)/views.stamp: $(BUILD)/$(PARTITION)/6_final.odb flow/views.tcl scripts/merge_views.py
 	for corner in SS TT FF; do \
-	  LHE_LEVEL=$(PARTITION) LHE_OUT=$(BUILD)/$(PARTITION) LHE_VIEW_STAGE=6_final LHE_CORNER=$$corner \
-	  $(LAYOUT) flow/views.tcl > $(BUILD)/$(PARTITION)/views_$$corner.log 2>&1 || exit 1; \
+	  for mode in func shift; do \
+	    LHE_LEVEL=$(PARTITION) LHE_OUT=$(BUILD)/$(PARTITION) LHE_VIEW_STAGE=6_final LHE_CORNER=$$corner \
+	    LHE_VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > $(BUILD)/$(PARTITION)/views_$${corner}_$$mode.log 2>&1 \
+	    || exit 1; \
+	  done; \
+	  python3 scripts/merge_views.py --func $(BUILD)/$(PARTITION)/views/$(PARTITION)_$${corner}_func.lib \
+	      --shift $(BUILD)/$(PARTITION)/views/$(PARTITION)_$${corner}_shift.lib \
+	      --output $(BUILD)/$(PARTITION)/views/$(PARTITION)_$$corner.lib || exit 1; \
 	done
 	touch $@
 
+# HAND-OFF
+# Parasitics and the constraints of each mode, beside the netlist, LEF, Liberty and GDS.
+$(BUILD)/%/handoff.stamp: $(BUILD)/%/6_final.odb flow/handoff.tcl
+	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) $(LAYOUT) flow/handoff.tcl > $(BUILD)/$*/handoff.log 2>&1
+	touch $@
+
+handoff: $(BUILD)/$(PARTITION)/handoff.stamp $(BUILD)/$(TOP)/handoff.stamp $(BUILD)/$(PARTITION)/views.stamp \
+	    $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+
+# FLAT TIMING
+# The top's netlist with the partitions' netlists and parasitics, at each corner and in each mode.
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift capture mbist
+FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(BUILD)/flat/$(corner)_$(mode).rpt))
+FLAT_INPUTS := $(BUILD)/$(PARTITION)/handoff.stamp $(BUILD)/$(TOP)/handoff.stamp flow/flat_timing.tcl \
+	constraints/$(TOP).sdc
+
+$(BUILD)/flat/%.rpt: $(FLAT_INPUTS)
+	@mkdir -p $(dir $@)
+	rm -f $@
+	LHE_CORNER=$(word 1,$(subst _, ,$*)) LHE_MODE=$(word 2,$(subst _, ,$*)) LHE_BUILD=$(BUILD) LHE_REPORT=$@ \
+	LHE_THREADS=4 $(LAYOUT) flow/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1
+
+flat-timing: $(FLAT_REPORTS)
+	python3 scripts/flat_check.py --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) --folder $(BUILD)/flat
+
+# A boundary net of partition 0 made 400 ps slower must fail.
+flat-bad: $(FLAT_INPUTS) tests/cases/flat_slow_boundary.tcl
+	@mkdir -p $(BUILD)/flat_bad
+	LHE_CORNER=SS LHE_MODE=func LHE_BUILD=$(BUILD) LHE_REPORT=$(BUILD)/flat_bad/SS_func.rpt LHE_THREADS=4 \
+	LHE_EXTRA=tests/cases/flat_slow_boundary.tcl $(LAYOUT) flow/flat_timing.tcl > $(BUILD)/flat_bad/SS_func.log 2>&1
+	! python3 scripts/flat_check.py --corners SS --modes func --folder $(BUILD)/flat_bad > $(BUILD)/flat_bad/check.log
+	cat $(BUILD)/flat_bad/check.log
+	grep -q "FAIL SS func top_to_partition max" $(BUILD)/flat_bad/check.log
+
 # CHECKS
 # The README's test command: the sign-off command's lock, design and bench checks at each level.
-# The partition is tested where it stands, by the top's bench, so the mutants run once, at the top.
+# The partition is tested where it stands, by the top's bench, so the mutants and coverage run once, at the top.
 test:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench --out $(BUILD)/signoff/test_$(PARTITION)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test_$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_$(TOP)
 
 # Floorplan and scan targets on the placed and routed layouts; the bad case must fail.
 check-layout: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/6_final.odb
@@ -116,8 +158,8 @@ signoff-early: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 ci-flow: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
 	python3 scripts/flow_gate.py --level $(PARTITION) --stage final
 	python3 scripts/flow_gate.py --level $(TOP) --stage final
-	$(MAKE) check-layout
-	$(MAKE) scan-$(PARTITION) scan-$(TOP) scan-broken
+	$(MAKE) check-layout check-bumps
+	$(MAKE) scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated
 	$(MAKE) equiv-$(PARTITION) equiv-$(TOP)
 	$(MAKE) signoff-early
 
@@ -137,4 +179,10 @@ $(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(PARTITION)/6
 signoff: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
 	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) check-layout xcheck scan-$(PARTITION) scan-$(TOP) scan-broken equiv-$(PARTITION) equiv-$(TOP)
+	$(MAKE) check-layout xcheck scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) \
+	    flat-timing flat-bad
+
+# The top's bump feed points, generated from its routed DEF, must match the committed copy.
+check-bumps: $(BUILD)/$(TOP)/6_final.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $(BUILD)/$(TOP)/6_final.def --output $(BUILD)/$(TOP)/bumps.toml
+	diff signoff/lhe_top.bumps.toml $(BUILD)/$(TOP)/bumps.toml

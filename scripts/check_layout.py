@@ -196,7 +196,7 @@ def main():
     utilization = 100.0 * used / core_area
     low, high = target["utilization"]
     check.report("utilization", low <= utilization <= high,
-                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells, taps and macros; target {low}-{high}%)")
+                 f"{utilization:.1f}% of {core_area:.0f} um2, {used:.0f} um2 placed (cells, taps and macros; target {low}-{high}%)")
 
     # SLVT SHARE
     logic = [entry for entry in cells.values()]
