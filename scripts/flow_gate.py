@@ -80,7 +80,7 @@ def main():
             report("check_setup", not problems, f"{len(problems)} lines {problems[:1]}", "constrained")
             # Endpoints follow their count line, one a line and indented
             endpoints = [line.strip() for line in lines if line.startswith("  ") and line.strip()]
-            listed_reason = rows.get(f"{args.level}_check_setup", "").split()
+            listed_reason = [word.rstrip(",;.") for word in rows.get(f"{args.level}_check_setup", "").split()]
             unlisted = [name for name in endpoints if name not in listed_reason]
             listed_names = [name for name in endpoints if name in listed_reason]
             report("unconstrained", not unlisted,
