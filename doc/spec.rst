@@ -795,8 +795,16 @@ top                      1,065.024 x 266.2       1,059.0 x 259.7  283,509
 The partition die is the core plus 2 x 0.54 um each way. The top is
 4 x 257.256 + 3 x 10 + 2 x 3 = 1,065.0 um wide and 151.2 + 15 + 94 + 6 =
 266.2 um tall, which is 4:1 within 0.1%; the core snaps to the site grid, so
-the channels come to 9.99 um. The routed partition measures 64.6%. These
-figures are from before RTL freeze and are redone from the placed area then.
+the channels come to 9.99 um.
+
+At RTL freeze the outline was checked against the placed partition of the
+frozen RTL. Its cells, taps and macros cover 24,038 um2 after placement, which
+at 63% asks for a core of 38,156 um2. With the width 106 um above the height
+and whole rows and sites, that is 554 rows by 4,733 sites (149.58 x
+255.582 um, 38,229 um2). The core in use is two rows and eleven sites larger
+(38,457 um2, 62.5% placed), which is within the rounding of one row pair, so
+the outline above stands. Clock tree, repair and hold buffers bring the routed
+partition to 64.6%.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -824,9 +832,15 @@ Power
 ~~~~~
 
 Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating. M9
-(vertical) and M8 (horizontal) form the bump mesh. The top adds M7 straps, and
-the partitions' grid ends at M6 straps, which are their supply pins.
+(vertical) and M8 (horizontal) form the bump mesh, a VDD and a VSS strap every
+25 um, so that every bump lands on a strap of its net. The top adds M7 straps,
+and the partitions' grid ends at M6 straps, which are their supply pins.
 Partitions route signals on M1 to M6 and the top on M1 to M7.
+
+Inside a partition the M1 and M2 rails are fed by M5 straps every 2.7 um, which
+join the M6 straps every 5.4 um. The SRAMs' M4 supply pins are crossed by M5
+straps every 1.08 um. With M5 every 5.4 um and no straps over the SRAMs, the
+drop at peak was 1.35%, mostly at the banks.
 
 Peak power is the higher of full traffic and MBIST on every macro, counting
 2.5 mW per macro. Static drop scales with current, so 3% at 1.25 times peak is
