@@ -58,6 +58,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
+      "+test=idle",
       "+test=latency",
       "+test=mbist",
       "+test=resets",

@@ -74,6 +74,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=idle",
       "+test=latency",
       "+test=mbist",
       "+test=resets",

@@ -935,6 +935,51 @@ module lhe_tb;
     check(late == 0, $sformatf("LATE_SWEEPS %0d at SLOT %0d", late, slot_value));
   endtask
 
+  // IDLE
+  // Links up as in the workload, no events offered, the export stream ready.
+  // The host first reads the top's and every partition's STATUS back to back
+  // with CTRL.awake set, then only the top's STATUS, with CTRL.awake clear so
+  // that the partitions' idle timers close their clock gates.
+  task automatic test_idle();
+    localparam int IDLE_CYCLES = 12000;
+    longint first_edge;
+    int     reads;
+    bring_up(8, 4'hF);
+    u_sink.ready_percent = 100;
+    first_edge = longint'(cycle);
+    reads = 0;
+    fork
+      while (longint'(cycle) < first_edge + IDLE_CYCLES) begin
+        u_axil.read_expect(REG_STATUS, 32'h0, 32'h0000_03FF);
+        for (int p = 0; p < 4; p++) begin
+          u_axil.read_expect(part_address(p, PART_STATUS), 32'h0);
+        end
+        reads += 5;
+      end
+      for (int c = 0; c < IDLE_CYCLES; c++) begin
+        @(posedge core_clk);
+        check(exp_tvalid !== 1'b1, "export beat while idle");
+        for (int l = 0; l < 4; l++) begin
+          check(ev_cmd_ready[l] === 1'b1 && ev_cpl_ready[l] === 1'b1,
+                $sformatf("link %0d ready low while idle and awake", l));
+        end
+      end
+    join
+    $display("idle, awake: %0d status reads from edge %0d to edge %0d", reads, first_edge, cycle);
+
+    write_ctrl(32'h0);
+    wait_cycles(int'(IDLE_TIME_RESET) + 400);
+    first_edge = longint'(cycle);
+    reads = 0;
+    while (longint'(cycle) < first_edge + IDLE_CYCLES) begin
+      u_axil.read_expect(REG_STATUS, 32'h0000_00F0, 32'h0000_03FF);
+      reads++;
+    end
+    $display("idle, asleep: %0d status reads from edge %0d to edge %0d", reads, first_edge, cycle);
+    check(exp_tvalid !== 1'b1, "export beat while idle");
+    check_all_counters();
+  endtask
+
   // LATENCY
   // Completions placed d cycles before the beat that reads their counter.
   // The smallest d that the beat still counts gives L = d + 2.
@@ -2192,6 +2237,7 @@ module lhe_tb;
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
+      "idle":     test_idle();
       "latency":  test_latency();
       "mbist":    test_mbist();
       "resets":   test_resets();
