@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/power.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LHE_THREADS ?= 8
