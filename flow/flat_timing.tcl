@@ -16,7 +16,23 @@ read_verilog $build/lhe_top/6_final.v
 link_design -hier lhe_top
 set ::LHE_MODE $mode
 set ::clock_tree_built 1
+
+# PORT REFERENCE
+# The constraints count the port budgets from the mean clock arrival at the level's registers. In the top's
+# own timing the partitions are macros and take no part in that mean, so the constraints are read here with
+# the partitions' registers left out of it; with them, the reference moved about 45 ps later.
+rename all_registers lhe_all_registers
+proc all_registers {args} {
+    set found [lhe_all_registers {*}$args]
+    if {$::lhe_top_reference} {
+        set found [lsearch -all -inline -not -glob [lmap pin $found {get_full_name $pin}] u_part*]
+        set found [get_pins $found]
+    }
+    return $found
+}
+set ::lhe_top_reference 1
 read_sdc constraints/lhe_top.sdc
+set ::lhe_top_reference 0
 # The partitions' own SRAM derates, which the top's constraints do not name
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]

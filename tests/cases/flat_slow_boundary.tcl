@@ -3,4 +3,4 @@
 set path [lindex [find_timing_paths -path_delay max -from $top_clocks -to $partition_pins] 0]
 set endpoint [get_property $path endpoint]
 set driver [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
-set_annotated_delay -net -rise -fall -max -from $driver -to $endpoint 400
+set_assigned_delay -net -rise -fall -max -from $driver -to $endpoint 400
