@@ -63,6 +63,16 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/route.inputs
 	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_CORNERS="SS FF" $(LEVEL_ENV_$*) \
 	$(LAYOUT) flow/route.tcl > $(BUILD)/$*/5_route.log 2>&1
 
+# The top's last setup and hold misses are mended on the routed database, which the routed repair replaces.
+$(BUILD)/$(TOP)/eco.inputs: FORCE
+	@scripts/stamp.sh $@ flow/eco.tcl $(FLOW_SCRIPTS) constraints/$(TOP).sdc
+
+$(BUILD)/$(TOP)/5_route.odb: $(BUILD)/$(TOP)/4_cts.odb $(BUILD)/$(TOP)/route.inputs $(BUILD)/$(TOP)/eco.inputs
+	LHE_LEVEL=$(TOP) LHE_OUT=$(BUILD)/$(TOP) LHE_CORNERS="SS FF" $(LEVEL_ENV_$(TOP)) \
+	$(LAYOUT) flow/route.tcl > $(BUILD)/$(TOP)/5_route.log 2>&1
+	LHE_LEVEL=$(TOP) LHE_OUT=$(BUILD)/$(TOP) LHE_CORNERS="SS FF" $(LEVEL_ENV_$(TOP)) \
+	$(LAYOUT) flow/eco.tcl >> $(BUILD)/$(TOP)/5_route.log 2>&1
+
 $(BUILD)/%/final.inputs: FORCE
 	@scripts/stamp.sh $@ flow/final.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
 

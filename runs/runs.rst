@@ -129,3 +129,53 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.3%
      - :doc:`2026-12-25-top-clock-tree`
+   * - partition-7
+     - lhe_partition
+     - final
+     - +10.55
+     - 0
+     - +27.49
+     - 0
+     - 0
+     - 64.6%
+     - :doc:`2026-12-26-partition-signoff`
+   * - top-6
+     - lhe_top
+     - final
+     - -0.02
+     - -0.02
+     - +9.92
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-top-slew`
+   * - top-7
+     - lhe_top
+     - final
+     - -76.88
+     - -2,334.9
+     - +7.95
+     - 0
+     - 0
+     -
+     - :doc:`2026-12-26-top-slew`
+   * - partition-8
+     - lhe_partition
+     - final
+     - +0.72
+     - 0
+     - +26.84
+     - 0
+     - 0
+     - 64.8%
+     - :doc:`2026-12-26-top-slew`
+   * - top-8
+     - lhe_top
+     - final
+     - -1.55
+     - -1.76
+     - +24.24
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-top-slew`

@@ -1,0 +1,107 @@
+# ROUTED REPAIR
+# Setup and hold are repaired once more on the routed database, on extracted parasitics, and only the nets
+# whose cells changed or moved are routed again. The stage replaces the routed database and keeps the one
+# before the repair beside it.
+set level $::env(LHE_LEVEL)
+set out $::env(LHE_OUT)
+set_thread_count $::env(LHE_THREADS)
+source flow/platform.tcl
+file copy -force $out/5_route.odb $out/5_route_unrepaired.odb
+read_db $out/5_route.odb
+set ::LHE_MODE func
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+source flow/wires.tcl
+source flow/dont_use.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# CELLS BEFORE
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# PORT BUFFERS
+# The partitions' chain outputs are constant outside shift, and setup repair took out the port buffers on
+# their nets, so that 24 scan outputs met a partition pin directly. Each output port without a buffer gets one
+# at the port, which repair must leave in place.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_buffer_$name -net_name port_net_$name]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    puts "routed repair: port buffer for [$bterm getName]"
+}
+
+# REPAIR
+# Only the paths that still miss are mended, so that few nets lose their wires.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_buffering
+repair_timing -hold -hold_margin 0
+detailed_placement
+
+# NETS TO ROUTE AGAIN
+# New, resized and moved cells; their nets lose their wires, and the router connects them afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "routed repair: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out/5_congestion_eco.rpt
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc $out/5_route_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(LHE_TOP_LAYER)
+set fillers {}
+foreach flavor {R L SL} {
+    foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+write_db $out/5_route.odb
+write_def $out/5_route.def
+
