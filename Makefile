@@ -12,7 +12,7 @@ PARTITION := lhe_partition
 TOP := lhe_top
 FLOW_SCRIPTS := flow/platform.tcl flow/wires.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps FORCE
+.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps ir-peak ir-peak-bad FORCE
 .SECONDARY:
 all: partition top
 
@@ -191,7 +191,22 @@ signoff: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
 	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-layout xcheck scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) \
-	    flat-timing flat-bad
+	    flat-timing flat-bad power power-bad ir-peak ir-peak-bad
+
+# STATIC DROP AT 1.25 TIMES PEAK
+# Both levels' drops from their sign-off runs, scaled to the higher of the workload and MBIST peaks.
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(PARTITION)/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+ir-peak: scripts/ir_peak.py
+	python3 scripts/ir_peak.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) \
+	    --power $(POWER_ROOT)/figures.txt
+
+# A top drop of 2.2% at the sign-off command's power must fail.
+ir-peak-bad: scripts/ir_peak.py tests/cases/ir_peak_high_top.json
+	! python3 scripts/ir_peak.py --partition $(IR_PARTITION_REPORT) --top tests/cases/ir_peak_high_top.json \
+	    --power $(POWER_ROOT)/figures.txt > $(BUILD)/ir_peak_bad.log
+	cat $(BUILD)/ir_peak_bad.log
+	grep -q "^IR PEAK FAIL" $(BUILD)/ir_peak_bad.log
 
 # The top's bump feed points, generated from its routed DEF, must match the committed copy.
 check-bumps: $(BUILD)/$(TOP)/6_final.odb scripts/bump_sources.py
