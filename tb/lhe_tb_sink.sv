@@ -15,6 +15,7 @@ module lhe_tb_sink (
   bit          stall;             // holds tready low
   logic [63:0] random_state;
   longint      beat_count;
+  bit          armed;             // a reset has been seen
 
   initial begin
     tready = 1'b0;
@@ -31,9 +32,11 @@ module lhe_tb_sink (
     end
   endfunction
 
+  // Beats count only once a reset has been seen: gate-level runs start from random register values, and
+  // a beat offered before the first reset has reached the packer carries no data.
   always @(posedge clk) begin
     beat_t beat;
-    if (tvalid === 1'b1 && tready) begin
+    if (armed && rst_n && tvalid === 1'b1 && tready) begin
       beat.data = tdata;
       beat.last = tlast;
       beat.cycle = cycle;
@@ -54,7 +57,6 @@ module lhe_tb_sink (
   logic         held;
   logic [255:0] held_data;
   logic         held_last;
-  bit           armed;           // a reset has been seen
 
   initial begin
     held = 1'b0;
