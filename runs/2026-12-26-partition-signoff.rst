@@ -84,3 +84,41 @@ Only 12 of 190,793 supply pins on VDD drop more than 3.5 mV. They sit in the top
 a facing pair of banks, where the clock leaf buffers of the bank datapath are placed. Across the rest of
 the bank row the drop is 2 to 3 mV, and about 1 mV elsewhere. The grid is taken into the flow; the bank
 channels are the next place to strengthen.
+
+Whole run 5
+-----------
+
+Whole run 5 ran on the routed partition of run partition-8 (M5 straps at 2.7 um, 1.08 um over the SRAMs,
+scan-out buffers at their pins), from a checkout of commit ``f9bae66``, with ``--record`` and ``-j 5``, in
+87 minutes beside the top's run. During the run the checkout moved to commit ``5b8336b``, which changes
+nothing in the partition's flow; the bench checks ran after that move, so they include the bench's idle run.
+(Whole run 4, on partition-7, was stopped after 22 passing checks, since its layout was replaced.)
+
+::
+
+    SIGNOFF OPEN lhe_partition (not signed off): 24 passed; open: mutants, gatesim, ir
+    PASS  slack        72 of 72 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  coverage     lines 99.091 % (at least 90), branches 98.565 % (at least 90)
+    OPEN  gatesim      fail final/test=workload: fails from seed3, ones: MISMATCH header beat with bits set
+                       above [97]
+    OPEN  ir           fail drop/VDD: 0.70271 % (at most 0.5), 4.92 mV at clkbuf_leaf_641_core_clk
+                       (204.66, 148.77)
+                       fail drop/VSS: 0.51614 % (at most 0.5), 3.61 mV at clkbuf_leaf_622_core_clk
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+    figures: synth_cells=75008 power_mw=262.51 setup_slack_ns=0.002067 hold_slack_ns=0.009667
+
+Nothing failed outside the pending list, and ``runs/signoff.csv`` holds this run's figures.
+
+- Gate simulation: with the AXI4-Lite check mended, seeds 1 and 2 of the final netlist pass every run. The
+  runs from all ones (both netlists) and from seed 3 stopped 1 ns in: the packer's ``exp_tvalid`` came up
+  high from its power-on value and the sink took the beat for a packet header. The sink now takes beats only
+  once it has seen the reset (commit ``19f1f45``); not yet run whole again.
+- Static drop: the new grid halves the drop, but both rails stay over the 0.5% share, at the clock leaf
+  buffers in the top row of the channel between banks 12 and 13 (VDD) and beside the east table block (VSS).
+  The partition's M6 straps end about 3 um below its north edge (offset 0.513 um, pitch 5.4 um), so the top row is
+  fed only by M5 there; centring the M6 straps is the next change.
+- Setup slack at sign-off fell from +17.1 ps (partition-6) to +2.1 ps, with the scan-out buffers now at the
+  pins and the denser M5.
+- Mutants: the same six survivors as in run 3; better tests are in work and not in this run.
