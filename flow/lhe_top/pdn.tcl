@@ -6,16 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails and M5/M6 straps feed the strip and the spine. M7 straps cross the whole die and land on the
-# partitions' M6 straps. M8 and M9 form the bump mesh: a VDD and a VSS strap under every 50 um row and column
-# of bumps, which alternate VDD and VSS as a checkerboard.
+# partitions' M6 straps. M8 and M9 form the bump mesh: VDD and VSS strap pairs every 12.5 um, at the
+# layers' largest width of 2 um, so that a bump of the 50 um checkerboard lands on a strap of its net in
+# every fourth pair. With pairs of 1.6 um straps every 25 um the static drop was 3.1%.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.2 -pitch 25.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.2 -pitch 25.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.2 -pitch 12.5 -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.2 -pitch 12.5 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
