@@ -179,3 +179,13 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.2%
      - :doc:`2026-12-26-top-slew`
+   * - top-9
+     - lhe_top
+     - final, after the routed repair
+     - +0.54
+     - 0
+     - +24.55
+     - 0
+     - 0
+     - 60.3%
+     - :doc:`2026-12-26-top-signoff`

@@ -1,0 +1,73 @@
+Top: whole sign-off runs
+========================
+
+The top's first whole run was started on the layout of run top-6 and stopped once its LVS, structure,
+crossings and grid faults were known (they are described in *Top: slew at the partitions' scan outputs, the
+GDS of the partitions, routed repair*). The second, on top-8, was stopped after 13 checks when the routed
+repair stage replaced its layout; its slack check had passed 96 of 97 items, failing only on a pending row
+under which nothing failed, and its electrical check had found 24 scan outputs without a port buffer, which
+the routed repair now adds.
+
+Whole run 3
+-----------
+
+Whole run 3 ran on the layout of commit ``5b8336b`` (top-8 with the routed repair), with ``-j 5``, beside
+the partition's whole run 5.
+
+::
+
+    PASS  lock, size, structure, design, placement, grid, equiv, crossings, rtl, bench, parasitics,
+          electrical, corners, lvs, power, macros, coverage, routing, exceptions, clocks, constrained, sdc
+    PASS  slack        96 of 96 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  gatesim      fail synth/test=workload: fails from seed1, seed2, ones: %Error: lhe_lane.sv:397:
+                       Assertion failed in lhe_tb.dut.u_u_part1.g_lane[1].u_lane
+    FAIL  ir           fail drop/VDD: 3.0849 % (at most 1.9), 21.6 mV at clkbuf_leaf_61_core_clk
+                       (535.032, 229.77)
+                       fail drop/VSS: 2.9026 % (at most 1.9), 20.3 mV at clkbuf_16_18__f_core_clk
+
+- Slack passes in all four modes at SS, TT and FF, and the partitions are drawn in the top's GDS, which LVS
+  now matches.
+- Gate simulation: at the top the partitions run as RTL, and the lanes' assertions fire in the first cycles
+  of a run that starts from random or all-one register values, before the first reset has reached them.
+  They are disabled only while the partition's reset is low. The assertions are RTL, so the fix waits for a
+  reason to change the frozen RTL; the item is listed.
+- Static drop: the drop is one wide bowl over the spine, from 0.2 mV at the east and west edges to 21.6 mV
+  at the centre, above the channel between partitions 1 and 2 and the packer. The command counted the four
+  partitions at 0 W here, since it takes a hardened block's power only from its Liberty view and
+  ``power.macro_mw``; the figure holds the top's own cells and the two export buffers only (26.5 mW).
+- The run was stopped after its constraint checks (82 minutes), when the top's layout was replaced by the
+  one with the wider bump mesh below; drc, mutants and levels did not run on it.
+
+Bump mesh
+---------
+
+With one feed point a bump on a 1.6 um M9 strap, the thin M9 (0.4 ohm a square in the command's rules)
+carries each bump's current along a single strap. Two changes were tried with checks power and ir alone
+(``--only power,ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mesh (M8, M9)
+     - bump feed
+     - VDD drop
+     - VSS drop
+   * - 1.6 um straps, pairs every 25 um (whole run 3)
+     - one point
+     - 3.08%
+     - 2.90%
+   * - 1.6 um straps, pairs every 25 um
+     - five points over a 16 um pad
+     - 2.28%
+     - 1.85%
+   * - 2.0 um straps, pairs every 12.5 um (now in the flow)
+     - five points over a 16 um pad
+     - 0.82%
+     - 0.96%
+
+The 16 um pad is our assumption for a bump of the 50 um checkerboard; the statement of work gives the
+pitch only. All three figures count the partitions at 0 W. A fourth run gives each partition copy its own
+sign-off run's 262.5 mW through ``power.macro_mw``; its result is below if it ended before this record
+was written. The top rebuilt with the new mesh keeps +0.54 ps setup and +24.55 ps hold after the routed
+repair (flow, SS, func), and flat timing passes on it in every mode at SS and FF.

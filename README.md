@@ -21,38 +21,45 @@ later RTL changes need a reason from a report, a review or a failing test. The d
 the specification (section *Partition size*): `die_area_um2` is 38,897 for the partition and 283,509 for
 the top.
 
-The figures below come from the layouts built by commit `5b8336b` and from the runs named in the table
-([runs/runs.rst](runs/runs.rst)); every open item stands in [signoff/pending](signoff/pending) with its figure.
+The layout figures below come from the build of commit `bbd96a6` (the partition as built since commit
+`ccf8993`, the top with its wider bump mesh), the sign-off figures from the runs named in the table
+([runs/runs.rst](runs/runs.rst)). Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
-- Closed: the specification, the reference model, the full RTL at `LANES` = 2, the top-level testbench
-  (eight runs), both levels routed at full size with no router violation and built to GDS by `make`, both
-  final netlists proved equal to the RTL, the scan flush of every chain of both final netlists, flat timing
-  across the levels in all four modes at SS and FF, the idle-power target.
-- Partition, whole sign-off run 3 (previous grid): 22 checks pass, among them setup and hold in all four
-  modes at SS and FF, DRC, LVS, equivalence, crossings, coverage, the bench and power. Open there: static drop,
-  mutants, gate simulation (mended in the bench since).
-- Open: the partition's static drop (0.70% on VDD against its 0.5% share with the new grid); mutants at 24
-  of 30 over all modules against a bar of 26; the top's whole sign-off run on the final layout.
+- Partition, whole sign-off run 5: SIGNOFF OPEN, 24 checks pass, among them setup and hold in all four
+  modes at SS, TT and FF, electrical, DRC, LVS, equivalence, crossings, coverage, the bench and power.
+  Open: static drop (0.70% on VDD against the partition's 0.5% share), mutants (24 of 30 against 26), gate
+  simulation (power-on beats taken by the bench's sink, mended in the bench since, not rerun).
+- Top, whole sign-off run 3 (mesh of commit `5b8336b`): 22 checks pass, among them setup and hold in all
+  four modes at SS, TT and FF, electrical, LVS with the partitions drawn, equivalence, crossings, coverage,
+  the bench, routing and constraints. Failed: gate simulation (the partitions' RTL assertions fire from
+  random power-on values before the first reset), static drop (3.08%, partitions counted at 0 W). The wider
+  bump mesh brought the drop to 0.82% in a run of the drop check alone. Whole run 4 on the new mesh was
+  started; see [runs/2026-12-26-top-signoff.rst](runs/2026-12-26-top-signoff.rst).
+- The project's own checks pass on the build of commit `bbd96a6`: flat timing in every mode at SS and FF,
+  scan flush of every chain of both final netlists and its two bad cases, equivalence of both routed
+  netlists, the layout targets, the bump feed points, the four-state reset check and idle power.
+- Open besides: the two levels' drop together at 1.25 times peak (the top's figure leaves out the
+  partitions' power), mutants at the top (24 of 30).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +0.72 ps setup, +26.84 ps hold; top +9.15 ps, +24.24 ps (flow, SS, func); flat: worst setup +0.75 ps, worst hold +4.29 ps over all modes at SS and FF | partition-8, top-8, `make flat-timing` |
-| boundary paths (flat) | 0 ps | top to partition +73.3 ps setup, +49.4 ps hold; partition to top +33.8 ps, +49.1 ps | `make flat-timing` |
+| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | sign-off: partition +2.1 ps setup, +9.7 ps hold over all modes and corners; top met in all 96 items (run 3); flat: worst setup +0.54 ps, worst hold +7.78 ps over all modes at SS and FF | partition whole run 5, top whole run 3, `make flat-timing` |
+| boundary paths (flat) | 0 ps | top to partition +71.2 ps setup, +62.9 ps hold; partition to top +21.6 ps, +37.2 ps | `make flat-timing` |
 | accepted events per 1,000 cycles, slowest link | 1,700 at least | 1,700 | bench `+test=workload` |
 | completion to counter, no contention | 13 cycles at most | 13 | bench `+test=latency` |
 | MBIST, all 102 macros | under 40,000 cycles | 5,133 | bench `+test=mbist` |
-| partition cells | about 72,000 | 75,033 synthesized at `LANES` = 2 | partition-8 |
-| top's own cells | about 28,000 | 16,281 synthesized | top-8 |
+| partition cells | about 72,000 | 75,008 at sign-off (75,033 synthesized) at `LANES` = 2 | partition whole run 5 |
+| top's own cells | about 28,000 | 16,281 synthesized | top-9 |
 | partition utilization | 63% | 62.5% placed, 64.8% routed (cells, taps, macros) | partition-8 |
-| SLVT share | 35% at most | partition 11.9%, top 13.7% | partition-8, top-8 |
-| channels between partitions | 12 um at most | 10.0 um | top-8 |
-| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | partition-8, top-8 |
-| router violations | 0 | partition 0, top 0 | partition-8, top-8 |
-| static IR drop at 1.25 x peak | 3% (0.5% partition and 1.9% top at peak) | partition 0.70% VDD, 0.54% VSS at peak, over its share; top: see the top's sign-off record | 2026-12-26-partition-signoff |
-| idle standard-cell power | 15% of full load at most | see [runs/2026-12-26-power.rst](runs/2026-12-26-power.rst) | `make power` |
-| peak power | | see [runs/2026-12-26-power.rst](runs/2026-12-26-power.rst) | `make power` |
+| SLVT share | 35% at most | partition 11.9%, top 17.8% | partition-8, top-9 |
+| channels between partitions | 12 um at most | 10.0 um | top-9 |
+| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | partition-8, top-9 |
+| router violations | 0 | partition 0, top 0 | partition-8, top-9 |
+| static IR drop at 1.25 x peak | 3% (0.5% partition and 1.9% top at peak) | partition 0.70% VDD, 0.52% VSS at peak; top 0.82% VDD, 0.96% VSS with the partitions at 0 W; together not yet measured with the partitions' power | partition whole run 5, top drop check on top-9 |
+| idle standard-cell power | 15% of full load at most | 14.2 mW against 208.4 mW, 6.8% (partitions asleep, `CTRL.awake` clear, its reset value) | `make power` |
+| peak power | higher of workload and MBIST, 2.5 mW a macro | MBIST: 255.2 mW of cells + 255 mW, 510.2 mW; workload 463.4 mW | `make power` |
 
 ## Building and testing
 
