@@ -48,10 +48,12 @@ def main():
     parser.add_argument("--partition", required=True, help="the partition's sign-off report.json")
     parser.add_argument("--top", required=True, help="the top's sign-off report.json")
     parser.add_argument("--power", required=True, help="figures.txt of make power")
+    parser.add_argument("--copies", type=int, default=4, help="partition copies in the top")
     args = parser.parse_args()
 
     failures = []
     partition_drop = figure(args.partition, "ir_drop_pct", failures)
+    partition_mw = figure(args.partition, "power_mw", failures)
     top_drop = figure(args.top, "ir_drop_pct", failures)
     signoff_mw = figure(args.top, "power_mw", failures)
     power = power_figures(args.power, failures)
@@ -60,6 +62,12 @@ def main():
             print(f"FAIL {failure}")
         return 1
 
+    # The top's drop holds the partitions' current only if its power counts them.
+    if signoff_mw < args.copies * partition_mw:
+        print(f"FAIL the top's sign-off power ({signoff_mw:.1f} mW) is below its {args.copies} partitions' "
+              f"({args.copies} x {partition_mw:.1f} mW), so its drop leaves out their current")
+        print("IR PEAK FAIL")
+        return 1
     print(f"drop at the sign-off command's power ({signoff_mw:.1f} mW): partition {partition_drop:.3f}%, "
           f"top {top_drop:.3f}%, together {partition_drop + top_drop:.3f}%")
     failed = 0
