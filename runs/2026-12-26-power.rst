@@ -60,25 +60,26 @@ fails unless the run's status says so and its log holds no mismatch.
 Results
 -------
 
-Made by ``make power POWER_BUILD=<copy>`` and then ``make power-bad POWER_BUILD=<copy>``, 25 minutes in all
-on a loaded machine (reports in ``build/power/<run>/power.rpt``, figures in ``build/power/figures.txt``).
-A second run from scratch gave the same figures to the microwatt::
+The first runs read a copy of the previous layouts; the figures below are those of ``make power`` on the
+layouts of commit ``5b8336b`` (reports in ``build/power/<run>/power.rpt``, figures in
+``build/power/figures.txt``). The copy had given 208.227, 14.667, 176.918 and 253.005 mW, and a second run
+from scratch on it the same figures to the microwatt::
 
-    workload_stdcell_mw 208.227
-    idle_stdcell_mw 14.667
-    idle_ratio_percent 7.04
+    workload_stdcell_mw 208.392
+    idle_stdcell_mw 14.168
+    idle_ratio_percent 6.80
     idle_ratio_limit_percent 15.00
-    idle_awake_stdcell_mw 176.918
-    idle_awake_ratio_percent 84.96
-    mbist_stdcell_mw 253.005
+    idle_awake_stdcell_mw 176.385
+    idle_awake_ratio_percent 84.64
+    mbist_stdcell_mw 255.156
     macro_budget_mw 255.000
-    peak_workload_mw 463.227
-    peak_mbist_mw 508.005
-    peak_mw 508.005
+    peak_workload_mw 463.392
+    peak_mbist_mw 510.156
+    peak_mw 510.156
     peak_case mbist
     POWER PASS
 
-.. list-table:: Power at TT (mW)
+.. list-table:: Power at TT (mW), layouts of commit 5b8336b
    :header-rows: 1
 
    * - run
@@ -89,42 +90,42 @@ A second run from scratch gave the same figures to the microwatt::
      - ratio to workload
    * - workload
      - 123
-     - 27.3
-     - 57.6
-     - 208.2
+     - 28.0
+     - 57.1
+     - 208.4
      - 100%
    * - idle (partitions asleep)
-     - 8.30
-     - 0.718
-     - 5.65
-     - 14.7
-     - 7.0%
+     - 8.26
+     - 0.763
+     - 5.14
+     - 14.2
+     - 6.8%
    * - idle (``CTRL.awake`` = F)
      - 119
-     - 0.735
-     - 57.6
-     - 176.9
-     - 85.0%
+     - 0.777
+     - 57.1
+     - 176.4
+     - 84.6%
    * - mbist
      - 138
-     - 57.0
-     - 57.6
-     - 253.0
-     - 121.5%
+     - 59.6
+     - 57.1
+     - 255.2
+     - 122.4%
 
-The idle requirement is met with the partitions' own clock gating, at 7.0% of the full load. The flops
-(about 70,000, 123 mW) and the clock tree (58 mW) take 181 mW of the 208 mW at full load, so the idle figure
+The idle requirement is met with the partitions' own clock gating, at 6.8% of the full load. The flops
+(about 70,000, 123 mW) and the clock tree (57 mW) take 180 mW of the 208 mW at full load, so the idle figure
 follows the root clock gates almost alone. With ``CTRL.awake`` set, as the workload run sets it, the gates
-stay open and idle power is 85% of the full load. Software must therefore leave ``CTRL.awake`` clear when the
-links are idle.
+stay open and idle power is 85% of the full load. ``CTRL.awake`` resets to 0, so software must leave it
+clear when the links are idle.
 
-MBIST is the peak case: 253.0 mW of standard cells, 45 mW above full traffic. The march drives the
-collars of all 102 macros every cycle, and the difference is mostly combinational (57 mW against 27 mW).
-With 2.5 mW for each of the 102 macros the peak is 508.0 mW.
+MBIST is the peak case: 255.2 mW of standard cells, 47 mW above full traffic. The march drives the
+collars of all 102 macros every cycle, and the difference is mostly combinational (60 mW against 28 mW).
+With 2.5 mW for each of the 102 macros the peak is 510.2 mW.
 
 The checker fails on a hand-written idle report at 40% of the full load (``make power-bad``)::
 
-    FAIL idle_ratio: 40.34% of the full load, at most 15%
+    FAIL idle_ratio: 40.31% of the full load, at most 15%
     POWER FAIL
 
 Weaknesses and what was not measured
