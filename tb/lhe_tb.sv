@@ -402,6 +402,7 @@ module lhe_tb;
   int          slot_value;
   bit          traffic_on[4];
   int          next_index[4];     // directed events take indices in turn
+  int          next_word[4][8];   // and words of one SRAM in turn
 
   // Acceptance cycles of directed events, by link and record without its arrival time
   longint      cmd_accepted_at[4][logic [143:0]];
@@ -416,6 +417,9 @@ module lhe_tb;
     for (int l = 0; l < 4; l++) begin
       traffic_on[l] = 1'b0;
       next_index[l] = 0;
+      for (int s = 0; s < 8; s++) begin
+        next_word[l][s] = 0;
+      end
       window_low[l] = -1;
       window_high[l] = -1;
       window_count[l] = 0;
@@ -1374,6 +1378,36 @@ module lhe_tb;
     wait_cycles(20);
   endtask
 
+  // Both skids with one head and one event offered a cycle: the older head
+  // is taken with the other, since its own skid holds nothing behind it, so
+  // every event goes in at the edge it is offered. Stray keys keep the lanes
+  // empty. First the completions are older, then the commands.
+  task automatic case_both_heads(int link);
+    for (int order = 0; order < 2; order++) begin
+      longint       first_edge;
+      logic [191:0] commands[40];
+      logic [191:0] completions[40];
+      first_edge = longint'(cycle) + 4;
+      for (int n = 0; n < 40; n++) begin
+        commands[n] = directed(link, stray_keys[link][2], 16'(64 * order + n), CLASS_READ, 12'h0,
+                               48'(n + (order == 0 ? 10 : 0)));
+        completions[n] = directed(link, stray_keys[link][3], 16'(64 * order + n), CLASS_READ,
+                                  12'h0, 48'(n + (order == 0 ? 0 : 10)));
+        u_events.push_command(link, commands[n], first_edge + longint'(n));
+        u_events.push_completion(link, completions[n], first_edge + longint'(n));
+      end
+      wait_link_idle(link);
+      for (int n = 0; n < 40; n++) begin
+        check(cmd_accepted_at[link][commands[n][191:48]] == first_edge + longint'(n)
+              && cpl_accepted_at[link][completions[n][191:48]] == first_edge + longint'(n),
+              $sformatf("link %0d: pair %0d with the %0s older accepted at edges %0d and %0d, offered at %0d",
+                        link, n, order == 0 ? "completion" : "command",
+                        cmd_accepted_at[link][commands[n][191:48]],
+                        cpl_accepted_at[link][completions[n][191:48]], first_edge + longint'(n)));
+      end
+    end
+  endtask
+
   // Q2: a completion and a command of another flow on one index, both orders
   task automatic case_q2();
     key_t        first_key;
@@ -1654,6 +1688,143 @@ module lhe_tb;
     wait_link_idle(link);
   endtask
 
+  // BANK ARBITERS
+  // Lane 0 sends one completion a cycle into bank B, and a command on its
+  // SRAM next to the first one holds the stream a cycle late, so that it
+  // meets a lone completion of lane 1 at the bank. Round robin lets that one
+  // in at once, and its beat comes 20 cycles after its acceptance. A lane that
+  // waited for the stream to end would miss the beat by some 10 cycles.
+  localparam int FAIR_LEAD = 20;      // acceptance of the lane 1 completion to its beat
+  localparam int FAIR_BEFORE = 4;     // stream completions ahead of it
+  localparam int FAIR_AFTER = 14;     // and behind it
+
+  typedef struct {
+    logic [191:0] data;
+    longint       edge_number;    // acceptance edge from the lane 1 completion's
+  } timed_event_t;
+
+  function automatic logic [47:0] bin_latency(int bin);
+    return bin == 0 ? 48'd0 : 48'h1 << bin;
+  endfunction
+
+  function automatic logic [10:0] index_in_sram(int link, int sram);
+    next_word[link][sram] = (next_word[link][sram] + 1) % 256;
+    return {8'(next_word[link][sram]), 3'(sram)};
+  endfunction
+
+  function automatic logic [31:0] record_count(packet_t packet, int flow, int cls, int bin);
+    foreach (packet.records[n]) begin
+      if (int'(packet.records[n][43:38]) == flow && int'(packet.records[n][37]) == cls
+          && int'(packet.records[n][36:32]) == bin) begin
+        return packet.records[n][31:0];
+      end
+    end
+    return '0;
+  endfunction
+
+  task automatic case_arbiters();
+    logic [31:0]  lanes;
+    logic [47:0]  start_time[4];
+    int           first_word[4];
+    timed_event_t holds[4][$];
+    timed_event_t completions[4][$];
+    logic [191:0] probes[4][16];
+    longint       probe_due[4][16];
+    longint       tick;
+    int           first_packet;
+    part_read(0, PART_LANES, lanes);
+
+    // live entries, every command of a partition with one arrival time
+    for (int p = 0; p < 4; p++) begin
+      sb.accumulate[p] = 1'b1;
+      first_word[p] = p == 0 ? 2 : 0;
+      start_time[p] = u_events.now(p);
+      for (int bank = 0; bank < 16; bank++) begin
+        key_t         probe_key;
+        key_t         stream_key;
+        int           stream_sram;
+        int           probe_sram;
+        logic [10:0]  index;
+        logic [15:0]  tag;
+        logic [191:0] command;
+        timed_event_t item;
+        probe_key = flow_keys[p][bank + first_word[p] / 2];
+        stream_key = flow_keys[p][15 + first_word[p] / 2];
+        stream_sram = int'(lanes) * (bank % (8 / int'(lanes)));
+        probe_sram = stream_sram + 1;
+        for (int n = 0; n < FAIR_BEFORE + FAIR_AFTER; n++) begin
+          index = index_in_sram(p, stream_sram);
+          tag = tag_for_index(stream_key, 12'h0, index, 5'(random_below(32)));
+          command = make_event(stream_key, tag, CLASS_WRITE, 12'h0, start_time[p]);
+          u_events.push_command(p, command);
+          item.data = make_event(stream_key, tag, CLASS_WRITE, 12'h0,
+                                 start_time[p] + bin_latency(2 * bank));
+          item.edge_number = n - (n < FAIR_BEFORE ? FAIR_BEFORE : FAIR_BEFORE - 1);
+          completions[p].push_back(item);
+        end
+        index = index_in_sram(p, probe_sram);
+        tag = tag_for_index(probe_key, 12'h0, index, 5'(random_below(32)));
+        u_events.push_command(p, make_event(probe_key, tag, CLASS_READ, 12'h0, start_time[p]));
+        probes[p][bank] = make_event(probe_key, tag, CLASS_READ, 12'h0,
+                                     start_time[p] + bin_latency(2 * bank + 1));
+        index = index_in_sram(p, stream_sram);
+        tag = tag_for_index(stream_key, 12'h0, index, 5'(random_below(32)));
+        item.data = make_event(stream_key, tag, 4'h0, 12'h0, start_time[p]);
+        item.edge_number = -FAIR_BEFORE;
+        holds[p].push_back(item);
+      end
+    end
+    drain();
+
+    // each probe FAIR_LEAD cycles before the beat of word 2 x bank (+ 2 in
+    // partition 0), its stream around it
+    wait_packer_free();
+    first_packet = sb.packet_count;
+    u_axil.write_ok(REG_CTRL, ctrl_value | 32'h2);
+    tick = u_axil.write_edge + T_SWEEP;
+    for (int p = 0; p < 4; p++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        int     beat;
+        longint accept_edge;
+        beat = 4 * (2 * bank + first_word[p]) + bank / 4;
+        accept_edge = tick + longint'(p) * longint'(slot_value) + 8 * longint'(beat) + 1
+                      - FAIR_LEAD;
+        probe_due[p][bank] = accept_edge;
+        u_events.push_command(p, holds[p][bank].data, accept_edge + holds[p][bank].edge_number);
+        for (int n = 0; n < FAIR_BEFORE + FAIR_AFTER; n++) begin
+          timed_event_t item;
+          item = completions[p][bank * (FAIR_BEFORE + FAIR_AFTER) + n];
+          if (n == FAIR_BEFORE) begin
+            u_events.push_completion(p, probes[p][bank], accept_edge);
+          end
+          u_events.push_completion(p, item.data, accept_edge + item.edge_number);
+        end
+      end
+    end
+    wait_packets(first_packet + 4, sweep_limit());
+    check_tick(tick, 1'b0);
+
+    for (int p = 0; p < 4; p++) begin
+      packet_t packet;
+      packet = sb.packets[sb.packets.size() - 4 + p];
+      for (int bank = 0; bank < 16; bank++) begin
+        logic [143:0] probe;
+        logic [31:0]  count;
+        probe = probes[p][bank][191:48];
+        check(cpl_accepted_at[p].exists(probe) && cpl_accepted_at[p][probe] == probe_due[p][bank],
+              $sformatf("partition %0d bank %0d: lane 1 completion not accepted at edge %0d", p,
+                        bank, probe_due[p][bank]));
+        count = record_count(packet, bank + first_word[p] / 2, 0, 2 * bank + 1);
+        check(count == 1, $sformatf("partition %0d bank %0d: lane 1 completion counted %0d times by its beat",
+                                    p, bank, count));
+      end
+      sb.settle(p);
+    end
+    $display("bank arbiters: 64 lane 1 completions counted %0d cycles before their beats",
+             FAIR_LEAD);
+    check_all_counters();
+  endtask
+
   task automatic test_review();
     profile_t    profile;
     packet_t     header;
@@ -1692,21 +1863,25 @@ module lhe_tb;
     // S1, screen neighbours and bin edges on every link
     fork
       begin
+        case_both_heads(0);
         case_s1(0);
         case_screen_neighbours(0);
         case_bin_edges(0);
       end
       begin
+        case_both_heads(1);
         case_s1(1);
         case_screen_neighbours(1);
         case_bin_edges(1);
       end
       begin
+        case_both_heads(2);
         case_s1(2);
         case_screen_neighbours(2);
         case_bin_edges(2);
       end
       begin
+        case_both_heads(3);
         case_s1(3);
         case_screen_neighbours(3);
         case_bin_edges(3);
@@ -1787,6 +1962,8 @@ module lhe_tb;
     sb.settle(1);
     check_all_counters();
 
+    case_arbiters();
+
     // Q3: rst_axil_n alone at its minimum, registers kept
     apply_resets(0, AXIL_RESET_CYCLES, 0, 1'b0, 1'b1, 1'b0);
     wait_axil_up();
@@ -1798,6 +1975,23 @@ module lhe_tb;
   endtask
 
   // SLEEP
+  // Every distance from the first event puts the second one's wake at
+  // another step of the idle count, the drain and the gate closing.
+  task automatic second_events(int link);
+    for (int distance = 56; distance <= 90; distance++) begin
+      logic [191:0] first;
+      logic [191:0] second;
+      first = directed(link, stray_keys[link][0], 16'(2 * distance), CLASS_READ, 12'h0);
+      second = directed(link, stray_keys[link][1], 16'(2 * distance + 1), CLASS_READ, 12'h0);
+      u_events.push_command(link, first);
+      wait_link_idle(link);
+      u_events.push_command(link, second,
+                            cmd_accepted_at[link][first[191:48]] + longint'(distance));
+      wait_link_idle(link);
+      wait_cycles(200);
+    end
+  endtask
+
   task automatic test_sleep();
     logic [31:0] status;
     logic [31:0] value;
@@ -1893,17 +2087,12 @@ module lhe_tb;
     wait_cycles(400);
 
     // a second event offered across the idle time, the drain and the sleep
-    for (int distance = 56; distance <= 90; distance++) begin
-      logic [191:0] first;
-      logic [191:0] second;
-      first = directed(1, stray_keys[1][0], 16'(2 * distance), CLASS_READ, 12'h0);
-      second = directed(1, stray_keys[1][1], 16'(2 * distance + 1), CLASS_READ, 12'h0);
-      u_events.push_command(1, first);
-      wait_link_idle(1);
-      u_events.push_command(1, second, cmd_accepted_at[1][first[191:48]] + longint'(distance));
-      wait_link_idle(1);
-      wait_cycles(200);
-    end
+    fork
+      second_events(0);
+      second_events(1);
+      second_events(2);
+      second_events(3);
+    join
     wait_cycles(200);
 
     // a partition access is a wake cause only until its answer
