@@ -299,9 +299,10 @@ MBIST against traffic
 
 MBIST against configuration
   From the rise of ``bist_active`` until the walk has ended, partition
-  accesses end with SLVERR and change nothing. ``SEED``, the staged key, the
-  screen and the counters keep their values. The flow table is empty after the
-  walk. The top's own registers are accessed as usual, and an MBIST start
+  accesses end with SLVERR and change nothing. ``SEED``, the staged key and
+  the counters keep their values. The flow table and the screen are empty after
+  the walk, so every completion counts in ``CPL_MISS`` until the keys are loaded
+  again. The top's own registers are accessed as usual, and an MBIST start
   through the TAP is taken whatever the AXI4-Lite side is doing.
 
 Reset against transfers

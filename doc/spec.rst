@@ -292,13 +292,13 @@ Initialization walk
 
 When ``rst_n`` rises, and when ``bist_active`` falls, the partition walks
 addresses 0 to 255 in 256 cycles. The walk clears every valid bit of the
-outstanding table, every bank word and every flow-table word. During the walk
-both ready outputs are low and configuration accesses end with ``cfg_err``.
+outstanding table, every bank word, every flow-table word and every screen
+entry. During the walk both ready outputs are low and configuration accesses
+end with ``cfg_err``.
 
-The screen, ``SEED``, the staged key and the counters are reset by ``rst_n``
-only. After MBIST the flow table is therefore empty while the screen keeps its
-entries, and completions of screened keys count as orphans until software
-reloads the table.
+``SEED``, the staged key and the counters are reset by ``rst_n`` only. After
+MBIST the flow table and the screen are therefore empty, and every completion
+counts in ``CPL_MISS`` until software reloads the keys.
 
 Sleep handshake
 ~~~~~~~~~~~~~~~
