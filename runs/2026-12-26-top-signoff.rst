@@ -71,3 +71,27 @@ pitch only. All three figures count the partitions at 0 W. A fourth run gives ea
 sign-off run's 262.5 mW through ``power.macro_mw``; its result is below if it ended before this record
 was written. The top rebuilt with the new mesh keeps +0.54 ps setup and +24.55 ps hold after the routed
 repair (flow, SS, func), and flat timing passes on it in every mode at SS and FF.
+
+Mutants
+-------
+
+With the sharper review run of commit ``1f105c9`` (both heads on every link at 40 edges, and a lone lane 1
+completion meeting a lane 0 stream at every bank), the mutant check alone (``--only bench,mutants``) caught
+25 of 30 at the top (83.3%, bar 85%; 24 before, mutant 10 now caught) and 16 of 20 in control logic; at the
+partition 24 of 30 and 17 of 20 (mutant 110 now caught). What we found for the survivors:
+
+- Reads whose data no output uses (partition 18, 95, 103; top 3, 99): applied by hand to every instance,
+  every run still passes.
+- No observable effect: partition 16 (extra writes of zeros to address 0 ahead of the march's own),
+  partition 96 (the walk's second half clears the same 128 words), partition 11 (every walk clears the
+  screen, and a walk follows every reset), top 106 (the march runs on the aliased addresses 128 to 255,
+  still a full march of the 128-word bank), top 9 (the mutated comparator is the one against 2^15, which
+  bit 12 never changes).
+- A faulty memory (partition 17, 27; top 21): a collar never sees a mismatch with a correct memory model,
+  and the bench cannot reach into the design.
+- Counter saturation (partition 28 and top 19 after 2^32 events, top 29 after 2^24 counts in one counter).
+- Timing the specification does not bound (top 93, 97): a command that also waits for room in the update
+  buffer, and a clock gate that stays open while its partition sleeps.
+
+The same work found that the specification said the screen kept its entries through the walk after MBIST,
+while the RTL and the model clear it; the specification now says that the walk clears it.
