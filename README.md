@@ -9,7 +9,7 @@ is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.r
 
 ![lhe_top after routing](doc/images/lhe_top.png)
 
-`lhe_top` after routing (layout of commit `5b8336b`, picture by `scripts/picture.tcl`): the four partitions
+`lhe_top` after routing (layout of commit `bbd96a6`, picture by `scripts/picture.tcl`): the four partitions
 in a row along the south edge over their event pins, the spine along the north edge with the two export
 buffers at its centre. The partition after its clock tree is in
 [doc/images/lhe_partition.png](doc/images/lhe_partition.png).
@@ -39,7 +39,7 @@ The layout figures below come from the build of commit `bbd96a6` (the partition 
   scan flush of every chain of both final netlists and its two bad cases, equivalence of both routed
   netlists, the layout targets, the bump feed points, the four-state reset check and idle power.
 - Open besides: the two levels' drop together at 1.25 times peak (the top's figure leaves out the
-  partitions' power), mutants at the top (24 of 30).
+  partitions' power), mutants at both levels (partition 24 and top 25 of 30, bar 26).
 
 ## Targets and results
 
