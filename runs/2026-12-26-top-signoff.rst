@@ -95,3 +95,25 @@ partition 24 of 30 and 17 of 20 (mutant 110 now caught). What we found for the s
 
 The same work found that the specification said the screen kept its entries through the walk after MBIST,
 while the RTL and the model clear it; the specification now says that the walk clears it.
+
+Whole run 4
+-----------
+
+Whole run 4 runs on the layout of commit ``bbd96a6`` (the wider bump mesh), from a checkout of that commit,
+with ``-j 5``. The partition's whole run 5 now stands under ``build/signoff/lhe_partition``, so the command
+gives each partition copy that run's power (262.5 mW). When this record was written it had reached::
+
+    PASS  lock, size, structure, design, equiv, grid, placement, crossings, rtl, coverage, parasitics,
+          electrical, corners, lvs, bench, macros, power, routing
+    PASS  slack        96 of 96 items passed
+    FAIL  gatesim      fail synth/test=workload: fails from seed1, seed2, ones: %Error: lhe_lane.sv:397:
+                       Assertion failed in lhe_tb.dut.u_u_part1.g_lane[1].u_lane
+    FAIL  ir           fail drop/VDD: 12.172 % (at most 1.9), 85.2 mV at u_part0 (131.652, 92.577)
+                       fail drop/VSS: 13.133 % (at most 1.9), 91.9 mV at u_part0 (131.652, 92.193)
+
+The drop report lists one supply node for each partition, on M1 at its centre (u_part0 at 131.652,
+92.577), where the top has no M1: the command feeds each partition's 262.5 mW into the top's grid at that
+one point, not over the partition's 28 M6 pin straps, so the 12% measures the point feed. The item is
+listed as a fault of the command; the top's drop with the partitions' current spread over their pins needs
+an analysis of our own, which is not written yet. drc, mutants, the constraint audits, levels and record had
+not finished when the session's work was landed, so this run is not complete.

@@ -32,14 +32,20 @@ The layout figures below come from the build of commit `bbd96a6` (the partition 
 - Top, whole sign-off run 3 (mesh of commit `5b8336b`): 22 checks pass, among them setup and hold in all
   four modes at SS, TT and FF, electrical, LVS with the partitions drawn, equivalence, crossings, coverage,
   the bench, routing and constraints. Failed: gate simulation (the partitions' RTL assertions fire from
-  random power-on values before the first reset), static drop (3.08%, partitions counted at 0 W). The wider
-  bump mesh brought the drop to 0.82% in a run of the drop check alone. Whole run 4 on the new mesh was
-  started; see [runs/2026-12-26-top-signoff.rst](runs/2026-12-26-top-signoff.rst).
+  random power-on values before the first reset) and static drop (3.08%, the partitions counted at 0 W).
+  It stopped before drc, mutants and levels when the layout was replaced.
+- Top, whole sign-off run 4 (commit `bbd96a6`, wider bump mesh), not complete when this was written: 19
+  checks pass, among them slack (96 of 96), electrical and LVS; gate simulation fails as in run 3, and the
+  drop is 12.2% on VDD because the sign-off command feeds each partition's 262.5 mW into the top's grid at
+  one M1 node at its centre. That item is listed as a fault of the command (`tool:` in
+  [signoff/pending](signoff/pending)); our own drop analysis with the partitions' current over their M6
+  pins, which is to stand in for it, is not written yet. With the partitions at 0 W the new mesh gives 0.82%.
 - The project's own checks pass on the build of commit `bbd96a6`: flat timing in every mode at SS and FF,
   scan flush of every chain of both final netlists and its two bad cases, equivalence of both routed
   netlists, the layout targets, the bump feed points, the four-state reset check and idle power.
-- Open besides: the two levels' drop together at 1.25 times peak (the top's figure leaves out the
-  partitions' power), mutants at both levels (partition 24 and top 25 of 30, bar 26).
+- Open besides: the two levels' drop together at 1.25 times peak, which cannot be formed from the top's
+  point-fed figure; mutants at both levels (partition 24 and top 25 of 30, bar 26); the top's whole run
+  to its end.
 
 ## Targets and results
 
@@ -57,7 +63,7 @@ The layout figures below come from the build of commit `bbd96a6` (the partition 
 | channels between partitions | 12 um at most | 10.0 um | top-9 |
 | scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | partition-8, top-9 |
 | router violations | 0 | partition 0, top 0 | partition-8, top-9 |
-| static IR drop at 1.25 x peak | 3% (0.5% partition and 1.9% top at peak) | partition 0.70% VDD, 0.52% VSS at peak; top 0.82% VDD, 0.96% VSS with the partitions at 0 W; together not yet measured with the partitions' power | partition whole run 5, top drop check on top-9 |
+| static IR drop at 1.25 x peak | 3% (0.5% partition and 1.9% top at peak) | partition 0.70% VDD, 0.52% VSS at peak; top 0.82% VDD, 0.96% VSS with the partitions at 0 W, 12.2% with their current fed at one point each (a fault of the command); together not measured | partition whole run 5, top whole run 4 and its drop check alone |
 | idle standard-cell power | 15% of full load at most | 14.2 mW against 208.4 mW, 6.8% (partitions asleep, `CTRL.awake` clear, its reset value) | `make power` |
 | peak power | higher of workload and MBIST, 2.5 mW a macro | MBIST: 255.2 mW of cells + 255 mW, 510.2 mW; workload 463.4 mW | `make power` |
 
