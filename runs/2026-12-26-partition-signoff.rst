@@ -122,3 +122,18 @@ Nothing failed outside the pending list, and ``runs/signoff.csv`` holds this run
 - Setup slack at sign-off fell from +17.1 ps (partition-6) to +2.1 ps, with the scan-out buffers now at the
   pins and the denser M5.
 - Mutants: the same six survivors as in run 3; better tests are in work and not in this run.
+
+Trial: centred M6 straps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the flow moved the M6 straps from an offset of 0.513 um to 1.818 um, so that the 28 strap pairs
+sit centred in the core and the top row lies about 1.8 um from a strap instead of about 3 um. The
+partition routed with no violation at +12.44 ps setup and +17.43 ps hold (flow, SS, func), and checks power
+and ir alone gave::
+
+    fail drop/VDD: 0.50743 % (at most 0.5), 3.55 mV at clkbuf_leaf_393_core_clk (12.528, 148.77)
+    fail drop/VSS: 0.56529 % (at most 0.5), 3.96 mV at g_bank[14].u_bank.u_sram.re_q$_DFF_P_ (227.313, 96.12)
+
+VDD falls from 0.70% to 0.51%, and VSS rises from 0.52% to 0.57%, its worst place moving to the row at
+96.12 um beside the east table block. Neither closes; the change is not in the flow yet, since it needs the
+partition's whole run again.
