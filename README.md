@@ -25,6 +25,11 @@ The layout figures below come from the build of commit `bbd96a6` (the partition 
 `ccf8993`, the top with its wider bump mesh), the sign-off figures from the runs named in the table
 ([runs/runs.rst](runs/runs.rst)). Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
+- Closed: the specification, the reference model, the full RTL at `LANES` = 2 (frozen), the top-level
+  testbench (eight runs), both levels built to GDS by `make` at full size with no router violation, setup
+  and hold at sign-off in all four modes at SS, TT and FF at both levels, flat timing across the levels,
+  LVS and DRC of the partition, LVS of the top with its partitions, equivalence of both routed netlists,
+  the scan flush of every chain, coverage, and idle power (6.8% of full load).
 - Partition, whole sign-off run 5: SIGNOFF OPEN, 24 checks pass, among them setup and hold in all four
   modes at SS, TT and FF, electrical, DRC, LVS, equivalence, crossings, coverage, the bench and power.
   Open: static drop (0.70% on VDD against the partition's 0.5% share), mutants (24 of 30 against 26), gate
