@@ -414,13 +414,24 @@ module lhe_axil #(
   end
 
   // CROSSING ASSERTIONS
-  cmd_sampled_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The power-on state is arbitrary until the first core reset, so the checks start with it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  cmd_sampled_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !axil_edge |=> $stable({op_toggle, op_write, op_addr, op_wdata, op_strb, op_local, op_window, op_read_late}));
 
-  cmd_started_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  cmd_started_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (!axil_edge && core_state == C_IDLE) |=> (core_state == C_IDLE) && !exec);
 
-  rsp_changed_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  rsp_changed_on_shared_edges: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !axil_edge |=> $stable({rsp_toggle, rsp_data, rsp_err}));
+`endif
 
 endmodule

@@ -389,15 +389,26 @@ module lhe_lane
              || cnt_orphan;
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // The power-on state is arbitrary until the first reset reaches the lane, so the checks start with it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_own_index
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                      !push[p] || 32'(push_event[p].idx[LANE_W-1:0]) == LANE);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    32'(fifo_count) + 32'(push_count) - 32'(pop_count) <= DEPTH);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    !(buffer_push && !buffer_pop && 32'(upd_count) == UPD_DEPTH));
+`endif
 
 endmodule
