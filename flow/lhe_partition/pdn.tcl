@@ -19,10 +19,90 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
 # Every SRAM has its supply pins on M4. M5 straps at 1.08 um cross them and join the M6 straps above, since
-# the core grid's straps stop at the macro halo and left the banks fed from their edges.
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08} -default
+# the core grid's straps stop at the macro halo and left the banks fed from their edges. Above and below a
+# macro the halo is 0.54 um, short of the rows' 1.08 um, so that the core straps reach the first rail past
+# the macro; with equal halos that rail had no via over the macro's whole width.
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.08 0.54 1.08 0.54} -default
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+pdngen
+
+# ROW-END STRAPS
+# Rows stop 2.5 um short of a macro's sides, so a row that ends beside a macro is fed from one side only, by a
+# strap up to a pitch away; its last cells (clock leaf buffers among them) dropped most. A strap pair just
+# inside every such row end, on M5 down to the rails and up to the M6 straps, feeds it from both sides.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
+set core [$block getCoreArea]
+set strap_width [ord::microns_to_dbu 0.12]
+set strap_spacing [ord::microns_to_dbu 0.072]
+set end_inset [ord::microns_to_dbu 0.2]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set overhang [ord::microns_to_dbu 0.1]
+
+set ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$core xMin]} {
+        dict lappend ends [expr {[$box xMin] + $end_inset}] [list [$box yMin] [$box yMax]]
+    }
+    if {[$box xMax] < [$core xMax]} {
+        dict lappend ends [expr {[$box xMax] - $end_inset - $pair_width}] [list [$box yMin] [$box yMax]]
+    }
+}
+
+set existing {}
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia] && [$shape getTechLayer] eq $m5} {
+                lappend existing [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+            }
+        }
+    }
+}
+
+set added 0
+foreach left [lsort -integer [dict keys $ends]] {
+    set runs {}
+    foreach span [lsort -integer -index 0 [dict get $ends $left]] {
+        lassign $span bottom top
+        if {[llength $runs] > 0 && [lindex $runs end 1] >= $bottom} {
+            lset runs end 1 [expr {max([lindex $runs end 1], $top)}]
+        } else {
+            lappend runs [list $bottom $top]
+        }
+    }
+    foreach run $runs {
+        lassign $run bottom top
+        set bottom [expr {max($bottom - $overhang, [$core yMin])}]
+        set top [expr {min($top + $overhang, [$core yMax])}]
+        set clash 0
+        foreach box $existing {
+            lassign $box x0 x1 y0 y1
+            if {$x0 < $left + $pair_width + $strap_spacing && $x1 > $left - $strap_spacing && $y0 < $top && $y1 > $bottom} {
+                set clash 1
+                break
+            }
+        }
+        if {$clash} {
+            continue
+        }
+        foreach name {VSS VDD} x [list $left [expr {$left + $strap_width + $strap_spacing}]] {
+            set wire [lindex [[$block findNet $name] getSWires] 0]
+            odb::dbSBox_create $wire $m5 $x $bottom [expr {$x + $strap_width}] $top STRIPE
+        }
+        incr added
+    }
+}
+puts "row-end strap pairs: $added"
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name row_ends -existing
+add_pdn_connect -grid row_ends -layers {M2 M5}
+add_pdn_connect -grid row_ends -layers {M5 M6}
 pdngen
