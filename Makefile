@@ -12,7 +12,7 @@ PARTITION := lhe_partition
 TOP := lhe_top
 FLOW_SCRIPTS := flow/platform.tcl flow/wires.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps ir-peak ir-peak-bad FORCE
+.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps top-drop top-drop-bad ir-peak ir-peak-bad FORCE
 .SECONDARY:
 all: partition top
 
@@ -191,12 +191,36 @@ signoff: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
 	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-layout xcheck scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) \
-	    flat-timing flat-bad power power-bad ir-peak ir-peak-bad
+	    flat-timing flat-bad power power-bad top-drop top-drop-bad ir-peak ir-peak-bad
+
+# TOP STATIC DROP WITH THE PARTITIONS' CURRENT
+# The sign-off command feeds each partition's whole current into the top's grid at one node. This analysis
+# spreads it over the crossings of the top's M7 straps with the partition's pin straps, by the partition's
+# own power map, at the power of both sign-off runs.
+DROP_PARTITION_RUN ?= $(BUILD)/signoff/$(PARTITION)
+DROP_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+DROP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LHE_THREADS=4 \
+	LHE_TOP_DEF=$(BUILD)/$(TOP)/6_final.def LHE_PARTITION_DEF=$(BUILD)/$(PARTITION)/6_final.def \
+	LHE_PARTITION_LEF=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
+	LHE_PARTITION_POWER=$(DROP_PARTITION_RUN)/power/instances.tsv LHE_TOP_POWER=$(DROP_TOP_RUN)/power/instances.tsv \
+	LHE_PARTITION_LIMITS=signoff/$(PARTITION).limits.toml LHE_TOP_LIMITS=signoff/$(TOP).limits.toml
+top-drop: scripts/top_drop.tcl
+	$(DROP_ENV) LHE_OUT=$(BUILD)/top_drop LHE_BUMPS=signoff/$(TOP).bumps.toml \
+	    $(LAYOUT) scripts/top_drop.tcl > $(BUILD)/top_drop.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL) |^power |^TOP DROP" $(BUILD)/top_drop.log; exit $$status
+
+# A single bump a net must fail.
+top-drop-bad: scripts/top_drop.tcl tests/cases/top_bumps_single.toml
+	! $(DROP_ENV) LHE_OUT=$(BUILD)/top_drop_bad LHE_BUMPS=tests/cases/top_bumps_single.toml \
+	    $(LAYOUT) scripts/top_drop.tcl > $(BUILD)/top_drop_bad.log 2>&1
+	grep -E "^(PASS|FAIL) |^TOP DROP" $(BUILD)/top_drop_bad.log
+	grep -q "^TOP DROP FAIL" $(BUILD)/top_drop_bad.log
 
 # STATIC DROP AT 1.25 TIMES PEAK
-# Both levels' drops from their sign-off runs, scaled to the higher of the workload and MBIST peaks.
+# The partition's drop from its sign-off run and the top's from the analysis above, scaled to the higher of
+# the workload and MBIST peaks.
 IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(PARTITION)/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+IR_TOP_REPORT ?= $(BUILD)/top_drop/figures.json
 ir-peak: scripts/ir_peak.py
 	python3 scripts/ir_peak.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) \
 	    --power $(POWER_ROOT)/figures.txt

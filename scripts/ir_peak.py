@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Static drop of both levels together at 1.25 times peak power, against the statement of work's 3% a rail.
 
-The sign-off command measures each level's static drop at its own power: the workload's activity, the
-macros' Liberty power and 2.5 mW a macro. Drops scale with current, and the two levels' drops add. The
-peak is the higher of full traffic and MBIST on every macro (both with 2.5 mW a macro), from the project's
-power runs. Where that peak lies above the sign-off command's power, the drop is scaled up by the ratio.
+The partition's drop comes from its sign-off run and the top's from the project's own analysis, which
+carries the partitions' current over their pins (the sign-off command feeds it at one node a partition).
+Both are at the sign-off command's power: the workload's activity, the macros' Liberty power and 2.5 mW a
+macro. Drops scale with current, and the two levels' drops add. The peak is the higher of full traffic and
+MBIST on every macro (both with 2.5 mW a macro), from the project's power runs. Where that peak lies above
+the sign-off command's power, the drop is scaled up by the ratio.
 """
 import argparse
 import json
@@ -46,7 +48,7 @@ def power_figures(path, failures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="the partition's sign-off report.json")
-    parser.add_argument("--top", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--top", required=True, help="figures.json of the top's own drop analysis")
     parser.add_argument("--power", required=True, help="figures.txt of make power")
     parser.add_argument("--copies", type=int, default=4, help="partition copies in the top")
     args = parser.parse_args()
