@@ -347,6 +347,20 @@ foreach inst [$block getInsts] {
         set top_total [expr {$top_total + $watts}]
     }
 }
+set top_listed 0.0
+dict for {name watts} $top_watts {
+    set top_listed [expr {$top_listed + $scale * $watts}]
+}
+dict for {cell extra} $top_extra {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            set top_listed [expr {$top_listed + $scale * $extra}]
+        }
+    }
+}
+if {abs($top_total - $top_listed) > 1e-6 * $top_listed} {
+    error "top power placed on the layout ([expr {$top_total * 1e3}] mW) differs from its list ([expr {$top_listed * 1e3}] mW)"
+}
 puts [format "top cells: %.1f mW" [expr {$top_total * 1e3}]]
 
 # SOURCES
