@@ -32,17 +32,6 @@ module lhe_xbar
   entry_t           head [BANKS][LANES];
   logic [BANKS-1:0] pending;          // per bank: any FIFO or credit still in flight
 
-`ifndef SYNTHESIS
-  // The power-on state is arbitrary until the first reset, so the FIFO check starts with it.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // FIFOS AT THE BANK END
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -90,6 +79,15 @@ module lhe_xbar
       assign credit[l][b]  = credit_q;
 
 `ifndef SYNTHESIS
+      // The power-on state is arbitrary until the first reset, so the FIFO check starts with it.
+      logic reset_seen = 1'b0;
+
+      always_ff @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+          reset_seen <= 1'b1;
+        end
+      end
+
       // The lane spends a credit for every push, so a full FIFO never sees one.
       always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
