@@ -189,3 +189,53 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.3%
      - :doc:`2026-12-26-top-signoff`
+   * - partition-9
+     - lhe_partition
+     - final, row-end straps
+     - +13.58
+     - 0
+     - +27.36
+     - 0
+     - 0
+     - 64.7%
+     - :doc:`2026-12-26-drop-and-hold`
+   * - top-10
+     - lhe_top
+     - final, M8/M9 pairs every 6.25 um, 14 ps hold uncertainty at the partitions
+     - -2.21
+     - -2.21
+     - +31.97
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-drop-and-hold`
+   * - top-11
+     - lhe_top
+     - final, shift hold at the chain inputs only
+     - +0.82
+     - 0
+     - +31.97
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-drop-and-hold`
+   * - top-12
+     - lhe_top
+     - final, M7 pairs every 2.7 um
+     - +4.45
+     - 0
+     - +30.86
+     - 0
+     - 28
+     - 60.2%
+     - :doc:`2026-12-26-drop-and-hold`
+   * - top-13
+     - lhe_top
+     - final, M7 offset clear of the partition edges
+     - +4.19
+     - 0
+     - +24.30
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-drop-and-hold`
