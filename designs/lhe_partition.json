@@ -61,6 +61,7 @@
       "+test=idle",
       "+test=latency",
       "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_part0.g_bank[1],u_part1.u_front.u_flow_table,u_part2.g_lane[1].u_lane.u_octable.g_sram[2],u_part3.g_bank[4],u_packer.g_buffer[0] +sram_fault_ns=10000",
       "+test=resets",
       "+test=review",
       "+test=sleep",

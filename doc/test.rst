@@ -306,3 +306,27 @@ then aborts a run after 800 cycles, checks that a following run gives the same
 count, and shifts through BYPASS. The unit testbench ``tests/unit/mbist_tb.sv``
 forces stuck bits in a partition's table and in an export buffer and checks
 the flags, including their clearing at the next start.
+
+The run ``+test=mbist_fault`` lets the macro models themselves fail. Each
+model reads ``+sram_fault``, a list of instance paths in RTL names separated
+by commas, and is faulty when one of them appears as whole segments in its own
+hierarchical name, so a path can name the wrapper or a block above it
+(``u_part0.g_bank[1]``). Escapes and the ``u_`` that netlist flattening puts
+ahead of cell names are dropped from both names before they are compared, and
+one list therefore finds the same macros in the RTL and in both gate-level
+runs. A faulty model returns bit ``+sram_fault_bit`` (0) of every word it
+reads stuck at ``+sram_fault_value`` (1) until ``+sram_fault_ns``, and reads
+correctly from then on. Without ``+sram_fault`` no model changes.
+
+The run lists one macro for each of the status bits [6:2], so that each of
+these bits rests on a single collar: bank 1 of ``u_part0``, the flow table of
+``u_part1``, table SRAM 5 of ``u_part2``, bank 4 of ``u_part3`` and export
+buffer 0. The three groups of a partition's ``bist_fail`` are all among them.
+After the resets and the walk the bench starts MBIST with no traffic before
+it, since nothing may read a faulty macro. The run must end with ``done``,
+``running`` low and fail flags 011111 in bits [7:2]. The bench reads
+``+sram_fault_ns`` as well, checks that the faults were still present when it
+saw ``done``, and waits until they have healed. A second run must then clear
+every flag at its start and end with none set and the same ``MBIST_CYCLES``.
+Flows, traffic on all four links, a sweep and the counters then show that the
+engine still counts correctly.

@@ -2267,6 +2267,62 @@ module lhe_tb;
     check_all_counters();
   endtask
 
+  // The run's plusargs give one macro behind each of the fail flags [6:2] a
+  // stuck read bit until +sram_fault_ns. Traffic would read those macros, so
+  // none goes ahead of the first run.
+  task automatic test_mbist_fault();
+    logic [23:0] status;
+    logic [31:0] idcode;
+    longint      started;
+    longint      seen_done;
+    real         heal_ns;
+    int          cycles;
+
+    heal_ns = 0.0;
+    check($value$plusargs("sram_fault_ns=%f", heal_ns), "no +sram_fault_ns for the faulty macros");
+    bring_up(0, 4'h0);
+    u_tap.reset_by_tms();
+    u_tap.read_idcode(idcode);
+    check(idcode == 32'h0A5C_0E0F, $sformatf("IDCODE 0x%08h", idcode));
+
+    // faulty macros: bank 1, flow table, table SRAM 5, bank 4, buffer 0
+    run_mbist(status, started, seen_done);
+    check($realtime < heal_ns, $sformatf("faults healed at %0.1f ns, before the first run ended",
+                                         heal_ns));
+    check(status[1:0] == 2'b01, $sformatf("MBIST_STATUS 0x%06h with faults", status));
+    check(status[7:2] == 6'b011111, $sformatf("MBIST fail flags 0b%06b, expected 0b011111",
+                                              status[7:2]));
+    cycles = int'(status[23:8]);
+    check(cycles >= 5120, $sformatf("MBIST_CYCLES %0d with faults", cycles));
+    for (int p = 0; p < 4; p++) begin
+      model_walk(p);
+    end
+    wait_init_done();
+
+    // healed macros, so the next start must clear every flag
+    if ($realtime < heal_ns) begin
+      #(heal_ns - $realtime);
+    end
+    wait_cycles(1);
+    run_mbist(status, started, seen_done);
+    check(status[7:1] == 7'h0, $sformatf("MBIST_STATUS 0x%06h after the faults healed", status));
+    check(int'(status[23:8]) == cycles,
+          $sformatf("MBIST_CYCLES %0d after the faults healed, %0d with them", status[23:8], cycles));
+    for (int p = 0; p < 4; p++) begin
+      model_walk(p);
+    end
+    wait_init_done();
+
+    // traffic through every partition and both buffers
+    for (int p = 0; p < 4; p++) begin
+      install_similar_flows(p, 8);
+    end
+    offer_all(400, default_profile());
+    drain();
+    sweep(0, 1'b1);
+    check_all_counters();
+  endtask
+
   // RESETS
   task automatic test_resets();
     logic [31:0] value;
@@ -2425,15 +2481,16 @@ module lhe_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload": test_workload();
-      "idle":     test_idle();
-      "latency":  test_latency();
-      "mbist":    test_mbist();
-      "resets":   test_resets();
-      "review":   test_review();
-      "sleep":    test_sleep();
-      "axil":     test_axil();
-      default:    bench_error($sformatf("unknown test %s", name));
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "latency":     test_latency();
+      "mbist":       test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "resets":      test_resets();
+      "review":      test_review();
+      "sleep":       test_sleep();
+      "axil":        test_axil();
+      default:       bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
 
