@@ -831,16 +831,23 @@ east, and each partition's scan pins above that partition.
 Power
 ~~~~~
 
-Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating. M9
-(vertical) and M8 (horizontal) form the bump mesh, a VDD and a VSS strap every
-25 um, so that every bump lands on a strap of its net. The top adds M7 straps,
-and the partitions' grid ends at M6 straps, which are their supply pins.
-Partitions route signals on M1 to M6 and the top on M1 to M7.
+Bumps sit on a 50 um checkerboard over the whole block, VDD and VSS
+alternating, with the array centred on the die. We take a bump pad of 16 um,
+which feeds every M9 strap of its net under it. M9 (vertical) and M8
+(horizontal) form the bump mesh, 2 um straps with a VDD and a VSS strap every
+6.25 um, so that every bump is centred on a strap of its net. The top's M7
+straps, a pair every 2.7 um, cross the whole die and land on the partitions'
+M6 straps, which are their supply pins. Nearly all of the block's current
+(1.05 W of 1.08 W at the sign-off power) comes out of the partitions, so the
+top's grid is sized for it. Partitions route signals on M1 to M6 and the top
+on M1 to M7.
 
 Inside a partition the M1 and M2 rails are fed by M5 straps every 2.7 um, which
 join the M6 straps every 5.4 um. The SRAMs' M4 supply pins are crossed by M5
-straps every 1.08 um. With M5 every 5.4 um and no straps over the SRAMs, the
-drop at peak was 1.35%, mostly at the banks.
+straps every 1.08 um. A row that ends beside a macro gets a VDD and a VSS
+strap of its own just inside its end, and the core straps reach the first
+rail above and below a macro. With M5 every 5.4 um and no straps over the
+SRAMs, the drop at peak was 1.35%, mostly at the banks.
 
 Peak power is the higher of full traffic and MBIST on every macro, counting
 2.5 mW per macro. Static drop scales with current, so 3% at 1.25 times peak is

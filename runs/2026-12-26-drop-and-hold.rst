@@ -110,6 +110,34 @@ top-11        -0.08 (SS, event input)    +4.49 (FF shift)
 top-13        +3.30 (SS, event input)    +2.94 (FF, event input)
 ============  =========================  =========================
 
+Slew in the strip
+-----------------
+
+The top's whole run 5 on the layout of top-13 failed its electrical check at SS, in every mode::
+
+    fail slew/func/SS: 44 pins over; worst _25697_/B3 0.3829 ns (at most 0.32),
+         g_link[2].u_link.swp_rdata_out[42]$_DFF_P_/SI 0.3726 ns (at most 0.32)
+
+The flow's own extraction counted 109 pins over the limit already before the routed repair. The nets
+belong to the link registers of partitions 2 and 3 in the strip just above the partitions, where global
+routing reported horizontal congestion of 1 to 2 tracks (x 550 to 585 um, y 169 to 175 um): the QN of
+``g_link[2].u_link.swp_rdata_out[25]`` drives a load 41 um away over 153 um of wire. Two routed repairs
+and one grid change were tried on copies of the build, and none was kept:
+
+=======================================================  =========  ===========  ================
+change tried                                             setup      hold (SS)    pins over (flow)
+=======================================================  =========  ===========  ================
+as built (top-13)                                        +4.19 ps   +24.30 ps    109
+repair_design on the extracted wires                     -54.75 ps  +32.05 ps    7 or more
+M7 pairs every 2.7 um over the partitions only           -13.66 ps  +26.39 ps    7 or more
+drivers of the nets over the limit one size up (39)      +4.71 ps   +1.93 ps     4
+=======================================================  =========  ===========  ================
+
+repair_design also buffered 437 nets that run into or over the partitions and cost setup. Sizing up the
+drivers left four pins over the limit on rerouted nets into the link registers, whose drivers are the
+partition's output pins. The miss is listed (``lhe_top:electrical``); the congestion above the partitions
+is the cause to work on.
+
 Not checked here
 ----------------
 

@@ -117,3 +117,31 @@ one point, not over the partition's 28 M6 pin straps, so the 12% measures the po
 listed as a fault of the command; the top's drop with the partitions' current spread over their pins needs
 an analysis of our own, which is not written yet. drc, mutants, the constraint audits, levels and record had
 not finished when the session's work was landed, so this run is not complete.
+
+Whole run 5
+-----------
+
+A first start on commit ``c0ebc76`` failed the design check within two minutes::
+
+    FAIL  design       13 of 14 items passed
+            fail rtl/tool_switches: 1 places where one tool reads other code than another, assertions
+                 aside: rtl/lhe_xbar.sv:35 `ifndef SYNTHESIS
+
+The crossbar's power-on flag for its FIFO check stood in a simulation-only block of its own; commit
+``5c91636`` moves it into the block of the check, and the rebuilt layouts came out the same as before
+(partition +13.58 ps and +27.36 ps, top +4.19 ps and +24.30 ps in the flow).
+
+Whole run 5 then ran on commit ``5c91636`` with ``-j 6``, the grid of top-13 and the partition linked under
+``build/signoff/lhe_partition`` as its power and drop check of commit ``346c212``. It passed lock, size,
+structure, design, equiv, placement, crossings, grid, rtl, parasitics, corners, bench, coverage and slack
+(96 of 96), and failed electrical::
+
+    FAIL  electrical   21 of 25 items passed
+            fail slew/func/SS: 44 pins over; worst _25697_/B3 0.3829 ns (at most 0.32),
+                 g_link[2].u_link.swp_rdata_out[42]$_DFF_P_/SI 0.3726 ns (at most 0.32)
+
+(the same 44 pins in shift, capture and mbist; the cause is in :doc:`2026-12-26-drop-and-hold`). While the
+command cut the top's GDS into DRC windows its own process held 25.6 GB, two trial layouts of the top and a
+gate-level build ran beside it, and the kernel stopped it for lack of memory. The run ended there, with
+gate simulation, mutants, power, drop, DRC, LVS and the audits not run. Whole run 6 runs with only the
+partition's functional checks (bench, gate simulation, mutants and coverage, ``-j 4``) beside it.
