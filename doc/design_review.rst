@@ -132,8 +132,8 @@ edge.
        leaving 71 ps for skew. The top's tree balances to the partition's
        internal registers.
      - ``make flat-timing``: every boundary path in all four modes at SS and FF
-       meets, the worst top-to-partition setup path by +71.2 ps and the worst
-       partition-to-top one by +21.6 ps (SS, layouts of commit ``bbd96a6``)
+       meets, the worst top-to-partition setup path by +87.7 ps and the worst
+       partition-to-top one by +17.5 ps (SS, layouts of commit ``5c91636``)
    * - Q1
      - Queue 1 sends a read with identifier 5 at t = 0 and queue 2 of the same
        host, target and namespace one with identifier 5 at 40,000 ns. Index
