@@ -145,3 +145,32 @@ command cut the top's GDS into DRC windows its own process held 25.6 GB, two tri
 gate-level build ran beside it, and the kernel stopped it for lack of memory. The run ended there, with
 gate simulation, mutants, power, drop, DRC, LVS and the audits not run. Whole run 6 runs with only the
 partition's functional checks (bench, gate simulation, mutants and coverage, ``-j 4``) beside it.
+
+Whole run 6
+-----------
+
+Whole run 6 ran on commit ``7efd61c`` (the layout of ``5c91636`` and the bench with the run of faulty
+macros) with ``-j 8``, and ran to its end in 100 minutes::
+
+    SIGNOFF FAIL lhe_top (not signed off): 27 passed; failed: record; open: electrical, levels
+    PASS  slack        96 of 96 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 578 of the die's 2889 windows; --seed draws others
+            note: 1565165 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed
+    OPEN  electrical   21 of 25 items passed
+    OPEN  levels       0 of 1 items passed
+    ERROR record       error run: runs/signoff.csv has no row for lhe_top: run once with --record
+
+Gate simulation now passes every run on both netlists from three random starts and from all ones, since the
+partitions' assertions start at the first reset. Mutants: 26 of 30 over all modules (one caught by a hang)
+and 16 of 20 in control logic; the run with faulty macros catches survivor 21 of earlier draws, and 3, 9,
+19 and 29 survive (unused read, equivalent comparator, 2^32 events, 2^24 counts). Worst slack at sign-off is
++3.4 ps setup and +0.8 ps hold. The drop check passed at 0.53% on VDD and 0.59% on VSS with 26.7 mW, that
+is with the partitions at 0 W: the run linked under ``build/signoff/lhe_partition`` was the partition's power
+and drop check, not a whole run of this RTL, and the command gave the partitions no power. The project's own
+analysis (``make top-drop``, 1.57% and 2.04%) is the top's drop with their current. Electrical and levels
+stay listed, and record fails because the run was not started with ``--record``.

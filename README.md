@@ -9,68 +9,73 @@ is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.r
 
 ![lhe_top after routing](doc/images/lhe_top.png)
 
-`lhe_top` after routing (layout of commit `bbd96a6`, picture by `scripts/picture.tcl`): the four partitions
+`lhe_top` after routing (layout of commit `5c91636`, picture by `scripts/picture.tcl`): the four partitions
 in a row along the south edge over their event pins, the spine along the north edge with the two export
-buffers at its centre. The partition after its clock tree is in
-[doc/images/lhe_partition.png](doc/images/lhe_partition.png).
+buffers at its centre, and the M8 and M9 bump mesh over the whole die. The partition after its clock tree,
+with its M5 and M6 straps, is in [doc/images/lhe_partition.png](doc/images/lhe_partition.png).
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit `96bfe91`, the last change under `rtl/`;
-later RTL changes need a reason from a report, a review or a failing test. The die outline is derived in
-the specification (section *Partition size*): `die_area_um2` is 38,897 for the partition and 283,509 for
-the top.
+The design is **not signed off**. RTL freeze is declared at commit `96bfe91`; since then the RTL has
+changed only in its simulation-only assertion code (commits `657b2b0` and `5c91636`), which the top's gate
+simulation failed on. The die outline is derived in the specification (section *Partition size*):
+`die_area_um2` is 38,897 for the partition and 283,509 for the top.
 
-The layout figures below come from the build of commit `bbd96a6` (the partition as built since commit
-`ccf8993`, the top with its wider bump mesh), the sign-off figures from the runs named in the table
-([runs/runs.rst](runs/runs.rst)). Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The layout figures below come from the build of commit `5c91636`, the sign-off figures from the runs named
+in the table ([runs/runs.rst](runs/runs.rst); this session's work is in
+[runs/2026-12-26-drop-and-hold.rst](runs/2026-12-26-drop-and-hold.rst)). Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
-- Closed: the specification, the reference model, the full RTL at `LANES` = 2 (frozen), the top-level
-  testbench (eight runs), both levels built to GDS by `make` at full size with no router violation, setup
-  and hold at sign-off in all four modes at SS, TT and FF at both levels, flat timing across the levels,
-  LVS and DRC of the partition, LVS of the top with its partitions, equivalence of both routed netlists,
-  the scan flush of every chain, coverage, and idle power (6.8% of full load).
-- Partition, whole sign-off run 5: SIGNOFF OPEN, 24 checks pass, among them setup and hold in all four
-  modes at SS, TT and FF, electrical, DRC, LVS, equivalence, crossings, coverage, the bench and power.
-  Open: static drop (0.70% on VDD against the partition's 0.5% share), mutants (24 of 30 against 26), gate
-  simulation (power-on beats taken by the bench's sink, mended in the bench since, not rerun).
-- Top, whole sign-off run 3 (mesh of commit `5b8336b`): 22 checks pass, among them setup and hold in all
-  four modes at SS, TT and FF, electrical, LVS with the partitions drawn, equivalence, crossings, coverage,
-  the bench, routing and constraints. Failed: gate simulation (the partitions' RTL assertions fire from
-  random power-on values before the first reset) and static drop (3.08%, the partitions counted at 0 W).
-  It stopped before drc, mutants and levels when the layout was replaced.
-- Top, whole sign-off run 4 (commit `bbd96a6`, wider bump mesh), not complete when this was written: 19
-  checks pass, among them slack (96 of 96), electrical and LVS; gate simulation fails as in run 3, and the
-  drop is 12.2% on VDD because the sign-off command feeds each partition's 262.5 mW into the top's grid at
-  one M1 node at its centre. That item is listed as a fault of the command (`tool:` in
-  [signoff/pending](signoff/pending)); our own drop analysis with the partitions' current over their M6
-  pins, which is to stand in for it, is not written yet. With the partitions at 0 W the new mesh gives 0.82%.
-- The project's own checks pass on the build of commit `bbd96a6`: flat timing in every mode at SS and FF,
-  scan flush of every chain of both final netlists and its two bad cases, equivalence of both routed
-  netlists, the layout targets, the bump feed points, the four-state reset check and idle power.
-- Open besides: the two levels' drop together at 1.25 times peak, which cannot be formed from the top's
-  point-fed figure; mutants at both levels (partition 24 and top 25 of 30, bar 26); the top's whole run
-  to its end.
+- Top, whole sign-off run 6 (commit `7efd61c`, layout of `5c91636`), complete: SIGNOFF FAIL, 27 checks
+  passed, electrical and levels open, record failed (the run was not started with `--record`, so
+  `runs/signoff.csv` has no row for the top). Passed: setup and hold
+  in all four modes at SS, TT and FF (96 of 96), gate simulation on both netlists from random and all-one
+  starts (the partitions' assertions now start at the first reset), LVS with the partitions drawn,
+  equivalence, crossings, the bench (nine runs, among them the new run with faulty macros), coverage,
+  mutants (26 of 30, one of them by a hang, and 16 of 20 in control logic), power, routing, clocks and
+  the constraint audits, and DRC on the command's 578 sampled windows of 2,889 (1,565,165 markers
+  in 16 rules that stock blocks also break, which it does not judge); worst slack at sign-off +3.4 ps setup
+  and +0.8 ps hold. Open: electrical (44 pins over the slew limit at
+  SS, up to 0.383 ns against 0.32 ns, on nets of the link registers that detour round congestion just
+  above the partitions) and levels (the partition has no passing whole run on this layout). The command's
+  top drop passed at 0.53% and 0.59%, but it counted the partitions at 0 W, since the partition run that it
+  found was a check run; with a whole run of the partition it feeds each partition at one node (12.2% in
+  whole run 4), so neither figure is the top's drop, and the project's own analysis stands in for it.
+- Partition: its last whole sign-off run (5) is on the layout before this session's grid change (SIGNOFF
+  OPEN, 24 checks passed; drop, mutants and gate simulation open). On the final layout every item that run
+  left open now passes in check runs of the command: drop 0.438% on VDD and 0.285% on VSS against 0.5%
+  (power and drop check, commit `346c212`), gate simulation of both netlists from random and all-one starts
+  in every run, mutants 26 of 30 (86.7%) and 17 of 20 in control logic, the bench (nine runs) and coverage
+  (99.7% of lines, 99.5% of branches) (check run on commit `7efd61c`), setup and hold (72 of 72) and
+  electrical (25 of 25). DRC, LVS and the other checks have not been run on the final layout in one whole
+  run, so the partition is not signed off either.
+- The project's own checks pass on the build of commit `5c91636`: flat timing in every mode at SS and FF
+  (+3.30 ps setup, +2.94 ps hold), the scan flush of every chain of both final netlists and its two bad
+  cases, equivalence of both routed netlists, the layout targets and the bump feed points.
+- Own checks that fail: the top's drop with the partitions' current at their pins (`make top-drop`, 1.57%
+  on VDD and 2.04% on VSS against 1.9%, worst at the die's west edge), and so the two levels together at
+  1.25 times the sign-off command's power (`make ir-peak`, 3.09% against 3%; at the specification's peak
+  power the same drops give 1.47%).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | sign-off: partition +2.1 ps setup, +9.7 ps hold over all modes and corners; top met in all 96 items (run 3); flat: worst setup +0.54 ps, worst hold +7.78 ps over all modes at SS and FF | partition whole run 5, top whole run 3, `make flat-timing` |
-| boundary paths (flat) | 0 ps | top to partition +71.2 ps setup, +62.9 ps hold; partition to top +21.6 ps, +37.2 ps | `make flat-timing` |
+| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | sign-off: partition 72 of 72 items on its new layout, top 96 of 96 items; flat: worst setup +3.30 ps, worst hold +2.94 ps over all modes at SS and FF | partition check run of commit `346c212`, top whole run 6, `make flat-timing` |
+| boundary paths (flat) | 0 ps | top to partition +87.7 ps setup, +59.0 ps hold; partition to top +17.5 ps, +51.2 ps; event inputs to partitions +3.3 ps, +2.9 ps | `make flat-timing` |
 | accepted events per 1,000 cycles, slowest link | 1,700 at least | 1,700 | bench `+test=workload` |
 | completion to counter, no contention | 13 cycles at most | 13 | bench `+test=latency` |
 | MBIST, all 102 macros | under 40,000 cycles | 5,133 | bench `+test=mbist` |
 | partition cells | about 72,000 | 75,008 at sign-off (75,033 synthesized) at `LANES` = 2 | partition whole run 5 |
 | top's own cells | about 28,000 | 16,281 synthesized | top-9 |
-| partition utilization | 63% | 62.5% placed, 64.8% routed (cells, taps, macros) | partition-8 |
-| SLVT share | 35% at most | partition 11.9%, top 17.8% | partition-8, top-9 |
-| channels between partitions | 12 um at most | 10.0 um | top-9 |
-| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | partition-8, top-9 |
-| router violations | 0 | partition 0, top 0 | partition-8, top-9 |
-| static IR drop at 1.25 x peak | 3% (0.5% partition and 1.9% top at peak) | partition 0.70% VDD, 0.52% VSS at peak; top 0.82% VDD, 0.96% VSS with the partitions at 0 W, 12.2% with their current fed at one point each (a fault of the command); together not measured | partition whole run 5, top whole run 4 and its drop check alone |
-| idle standard-cell power | 15% of full load at most | 14.2 mW against 208.4 mW, 6.8% (partitions asleep, `CTRL.awake` clear, its reset value) | `make power` |
-| peak power | higher of workload and MBIST, 2.5 mW a macro | MBIST: 255.2 mW of cells + 255 mW, 510.2 mW; workload 463.4 mW | `make power` |
+| partition utilization | 63% | 62.5% placed, 64.7% routed (cells, taps, macros) | partition-9 |
+| SLVT share | 35% at most | partition 11.3%, top 13.4% | partition-9, top-13 |
+| channels between partitions | 12 um at most | 10.0 um | top-13 |
+| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | partition-9, top-13 |
+| router violations | 0 | partition 0, top 0 | partition-9, top-13 |
+| static IR drop at 1.25 x peak | 3% (0.5% partition and 1.9% top at peak) | partition 0.438% VDD, 0.285% VSS; top 1.57% VDD, 2.04% VSS with the partitions' current at their pins (own analysis); together 3.09% at 1.25 times the sign-off command's power, which is 2.1 times the peak | partition check run of commit `346c212`, `make top-drop`, `make ir-peak` |
+| idle standard-cell power | 15% of full load at most | 14.2 mW against 208.4 mW, 6.8% (partitions asleep, `CTRL.awake` clear, its reset value) | `make power` (layouts of commit `5b8336b`) |
+| peak power | higher of workload and MBIST, 2.5 mW a macro | MBIST: 255.2 mW of cells + 255 mW, 510.2 mW; workload 463.4 mW | `make power` (layouts of commit `5b8336b`) |
 
 ## Building and testing
 
@@ -87,6 +92,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make scan-lhe_partition scan-lhe_top scan-broken scan-ungated` | scan flush of every chain of the final netlists, and the two bad cases |
 | `make flat-timing`, `make flat-bad` | flat timing across the levels at SS and FF in every mode, and its bad case |
 | `make power`, `make power-bad` | standard-cell power at full load, idle and in MBIST, and the checker's bad case |
+| `make top-drop`, `make top-drop-bad` | the top's static drop with the partitions' current at their pins, and its bad case |
+| `make ir-peak`, `make ir-peak-bad` | both levels' drop together at 1.25 times peak, and its bad case |
 | `make ci-flow` | the flow, its gates, equivalence and the early sign-off, as CI runs them |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
 
