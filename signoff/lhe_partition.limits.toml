@@ -24,3 +24,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# GOALS
+
+[[goal]]
+figure = "die_area_um2"    # the outline at RTL freeze: 257.256 x 151.2 um, from 63% utilization of the placed partition
+max = 38898

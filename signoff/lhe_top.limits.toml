@@ -94,3 +94,7 @@ max = 13
 [[goal]]
 figure = "bench_mbist_cycles"    # core cycles from the start of the march test to done
 max = 39999
+
+[[goal]]
+figure = "die_area_um2"    # the 4:1 outline at RTL freeze: 1,065.024 x 266.2 um, four partitions, 10 um channels
+max = 283510
