@@ -203,7 +203,8 @@ edge.
      - minor
      - The search first refuses a key whose fold32 equals a chosen key's, and
        gives up after 65,536 seeds.
-     - model seed search with such a pair (planned)
+     - the reference package's unit testbench refuses such a pair, and the
+       model's own report fails unless it does
    * - S3
      - The walk cleared the outstanding and bank words but not the flow table.
        After ``rst_core_n`` software installs a new set of flows, the old ways

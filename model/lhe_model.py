@@ -151,20 +151,43 @@ def seed_fits(keys, seed):
     return True
 
 
+def refused_keys(keys):
+    """Positions of the keys whose fold32 equals that of an earlier key."""
+    folds = set()
+    refused = []
+    for n, key in enumerate(keys):
+        if fold32(key) in folds:
+            refused.append(n)
+        folds.add(fold32(key))
+    return refused
+
+
+# Two keys of one fold32 have one h16 under every seed, so they are refused before the search
+# rather than letting it run to the limit.
+def chosen_keys(keys):
+    refused = set(refused_keys(keys))
+    return [key for n, key in enumerate(keys) if n not in refused]
+
+
 def find_seed(keys, limit=SEED_LIMIT):
-    """Return (seed, seeds tried), or (None, limit) when no seed fits."""
+    """Return (seed, seeds tried), or (None, limit) when no seed fits the keys that are not refused."""
+    chosen = chosen_keys(keys)
     for k in range(limit):
         seed = seed_at(k)
-        if seed_fits(keys, seed):
+        if seed_fits(chosen, seed):
             return seed, k + 1
     return None, limit
 
 
 def assign_slots(keys, seed):
-    """(set, way) of each key, ways taken in key order."""
+    """(set, way) of each key, ways taken in key order. A refused key takes no way and gets None."""
+    refused = set(refused_keys(keys))
     used = [0] * FLOWS
     slots = []
-    for key in keys:
+    for n, key in enumerate(keys):
+        if n in refused:
+            slots.append(None)
+            continue
         s = key_hash16(key, seed) & 0x3F
         slots.append((s, used[s]))
         used[s] += 1
@@ -239,14 +262,16 @@ class Partition:
         self.screen[flow] = key_hash16(key, self.seed) if valid else None
 
     def install(self, keys):
-        """Seed search and table fill as software does them. Flow n gets keys[n]."""
+        """Seed search and table fill as software does them. Flow n gets keys[n], and a refused key's flow
+        stays empty. Returns (seed, seeds tried, refused flows)."""
         seed, tried = find_seed(keys)
         if seed is None:
             raise RuntimeError("no seed places every key")
         self.set_seed(seed)
-        for flow, (key, (set_number, way)) in enumerate(zip(keys, assign_slots(keys, seed))):
-            self.write_flow(set_number, way, flow, True, key)
-        return seed, tried
+        for flow, (key, slot) in enumerate(zip(keys, assign_slots(keys, seed))):
+            if slot is not None:
+                self.write_flow(slot[0], slot[1], flow, True, key)
+        return seed, tried, refused_keys(keys)
 
     def command(self, ev, owner=None):
         self._bump("cmd_count")
@@ -419,7 +444,7 @@ def run_throughput(lanes, seed, cycles, warmup, latency=(100, 5000), offered=(17
     # Event tuple: (is_cpl, idx, stamp, bank, accept edge)
     src = [deque(), deque()]
     skid = [deque(), deque()]
-    fe = [[], [], []]
+    fe = [[], [], [], []]  # stages 1 to 4, then the lane FIFO
     lane_fifo = [deque() for _ in range(lanes)]
     lane_pipe = [[[], [], []] for _ in range(lanes)]
     out_reg = [None] * lanes
@@ -490,13 +515,13 @@ def run_throughput(lanes, seed, cycles, warmup, latency=(100, 5000), offered=(17
             lane_pipe[lane] = [issued, pipe[0], pipe[1]]
 
         # Front end
-        new_stop = [LANE_FIFO_DEPTH - len(f) < FE_INFLIGHT for f in lane_fifo]
-        for event in fe[2]:
+        for event in fe[3]:
             fifo = lane_fifo[lane_of(event[1], lanes)]
             fifo.append(event)
             max_fifo = max(max_fifo, len(fifo))
             if len(fifo) > LANE_FIFO_DEPTH:
                 raise RuntimeError("lane FIFO overflow at edge %d" % edge)
+        new_stop = [LANE_FIFO_DEPTH - len(f) < FE_INFLIGHT for f in lane_fifo]
         ready = [len(skid[0]) < 2, len(skid[1]) < 2]
         taken = []
         if any(stop_reg):
@@ -520,7 +545,7 @@ def run_throughput(lanes, seed, cycles, warmup, latency=(100, 5000), offered=(17
                     taken.append(skid[other].popleft())
                 else:
                     held_edges += measuring
-        fe = [taken, fe[0], fe[1]]
+        fe = [taken, fe[0], fe[1], fe[2]]
         stop_reg = new_stop
 
         # Sources and skids
@@ -675,6 +700,16 @@ def main():
     ways = assign_slots(keys, seed)
     print("  sets used %d, sets with two keys %d" % (len({s for s, _ in ways}), sum(1 for _, w in ways if w)))
 
+    # Target bit 16 and LUN bit 7 of key 2 flipped, which cancel in fold32
+    twins = keys[:8]
+    twins[5] = twins[2] ^ (1 << 32) ^ (1 << 7)
+    model = Partition()
+    seed, tried, refused = model.install(twins)
+    print("Seed search, 8 keys, key 5 with the fold32 of key 2: keys %s refused, seed %08x after %d seeds" % (
+        refused, seed, tried))
+    if refused != [5] or model.lookup(twins[5]) is not None or model.lookup(twins[2]) != 2:
+        failed.append("equal fold32")
+
     print()
     print("Throughput at 0.85 commands and 0.85 completions a cycle, spread tags")
     print("  %-26s %8s %8s %6s %6s %8s %6s %6s %6s" % (
@@ -700,9 +735,11 @@ def main():
                 "", hot, 100 * share, result["bank_updates"][hot] / (args.cycles - 6000)))
         if "capacity" not in name and result["events_per_kcycle"] < 1700:
             failed.append(name)
-        if name == "LANES=4":
+        if name in ("LANES=2", "LANES=4"):
             print("  %-26s completion to write-data flop %d to %d edges" % (
                 "", result["latency_min"], result["latency_max"]))
+            if result["latency_min"] != 13:
+                failed.append(name + " latency")
 
     print()
     result = run_false_match(seed=1, cycles=120000)
@@ -720,9 +757,9 @@ def main():
 
     print()
     if failed:
-        print("R3/R4 FAIL: " + ", ".join(failed))
+        print("MODEL FAIL: " + ", ".join(failed))
         return 1
-    print("R3/R4 PASS")
+    print("MODEL PASS")
     return 0
 
 

@@ -117,11 +117,29 @@ package lhe_ref_pkg;
     return 1'b1;
   endfunction
 
-  // Returns the number of seeds tried, or 0 when no seed within SEED_LIMIT fits.
+  // Two keys of one fold32 have one h16 under every seed, so the later one is refused before the
+  // search rather than letting the search run to SEED_LIMIT.
+  function automatic bit key_refused(input key_list_t keys, input int n);
+    for (int m = 0; m < n; m++) begin
+      if (fold32(keys[m]) == fold32(keys[n])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Returns the number of seeds tried, or 0 when no seed within SEED_LIMIT fits the keys that are
+  // not refused.
   function automatic int find_seed(input key_list_t keys, output logic [31:0] seed);
+    key_list_t chosen;
+    foreach (keys[n]) begin
+      if (!key_refused(keys, n)) begin
+        chosen.push_back(keys[n]);
+      end
+    end
     for (int k = 0; k < SEED_LIMIT; k++) begin
       seed = seed_at(k);
-      if (seed_fits(keys, seed)) begin
+      if (seed_fits(chosen, seed)) begin
         return k + 1;
       end
     end
@@ -129,7 +147,8 @@ package lhe_ref_pkg;
     return 0;
   endfunction
 
-  // Ways are given in key order, so the first key of a set takes way 0.
+  // Ways are given in key order, so the first key of a set takes way 0. A refused key takes no way.
+  // It keeps its place in the lists, at its set and way 0, and must not be written.
   function automatic void assign_slots(input key_list_t keys, input logic [31:0] seed,
                                        output logic [5:0] sets[$], output logic ways[$]);
     int used[FLOWS];
@@ -144,8 +163,12 @@ package lhe_ref_pkg;
       h = key_hash16(keys[n], seed);
       s = h[5:0];
       sets.push_back(s);
-      ways.push_back(used[s] != 0);
-      used[s]++;
+      if (key_refused(keys, n)) begin
+        ways.push_back(1'b0);
+      end else begin
+        ways.push_back(used[s] != 0);
+        used[s]++;
+      end
     end
   endfunction
 
@@ -154,6 +177,7 @@ package lhe_ref_pkg;
 
     logic [1:0] partition;
     logic [31:0] seed;
+    int refused_flows[$];  // flows refused by the last install
 
     // Flow table and screen
     logic ft_valid[FLOWS][2];
@@ -242,12 +266,19 @@ package lhe_ref_pkg;
       screen_hash[flow] = key_hash16(key, seed);
     endfunction
 
-    // Seed search and table fill as software does it; flow n gets keys[n]. Returns seeds tried.
+    // Seed search and table fill as software does it. Flow n gets keys[n], and the flow of a refused
+    // key stays empty. Returns seeds tried.
     function int install(key_list_t keys);
       logic [31:0] found;
       logic [5:0] sets[$];
       logic ways[$];
       int tried;
+      refused_flows.delete();
+      foreach (keys[n]) begin
+        if (key_refused(keys, n)) begin
+          refused_flows.push_back(n);
+        end
+      end
       tried = find_seed(keys, found);
       if (tried == 0) begin
         return 0;
@@ -255,7 +286,9 @@ package lhe_ref_pkg;
       set_seed(found);
       assign_slots(keys, found, sets, ways);
       foreach (keys[n]) begin
-        write_flow(sets[n], ways[n], 6'(n), 1'b1, keys[n]);
+        if (!key_refused(keys, n)) begin
+          write_flow(sets[n], ways[n], 6'(n), 1'b1, keys[n]);
+        end
       end
       return tried;
     endfunction

@@ -8,6 +8,10 @@ module ref_pkg_tb;
   localparam logic [111:0] KEY_STEP = 112'h9E3779B97F4A7C15F39CC0605CED;
   localparam logic [111:0] UNKNOWN_KEY = 112'h0123456789ABCDEF0123456789AB;
 
+  // Target bit 16 and LUN bit 7 cancel in fold32, so no seed separates these two keys.
+  localparam logic [111:0] TWIN_FIRST = 112'h111122223333_444455556666_0000;
+  localparam logic [111:0] TWIN_SECOND = 112'h111122223333_444455546666_0080;
+
   typedef struct packed {
     logic [111:0] key;
     logic [31:0]  seed;
@@ -34,7 +38,9 @@ module ref_pkg_tb;
 
   int errors = 0;
   key_list_t keys;
+  key_list_t twins;
   lhe_ref_partition model;
+  lhe_ref_partition twin_model;
 
   task automatic expect_equal(string what, logic [63:0] got, logic [63:0] want);
     if (got !== want) begin
@@ -118,6 +124,46 @@ module ref_pkg_tb;
       expect_equal($sformatf("screen of flow %0d", n), 64'(model.screen(keys[n], flow)), 64'd1);
       expect_equal($sformatf("screen flow of key %0d", n), 64'(flow), 64'(n));
     end
+
+    // KEY OF EQUAL FOLD32
+    // Flow 2 holds the first key of the pair and flow 5 the second, which must be refused.
+    for (int n = 0; n < 8; n++) begin
+      twins.push_back(KEY_STEP * 112'(n + 1));
+    end
+    twins[2] = TWIN_FIRST;
+    twins[5] = TWIN_SECOND;
+    expect_equal("twin folds", 64'(fold32(TWIN_FIRST)), 64'(fold32(TWIN_SECOND)));
+    expect_equal("first twin refused", 64'(key_refused(twins, 2)), 64'd0);
+    expect_equal("second twin refused", 64'(key_refused(twins, 5)), 64'd1);
+    tried = find_seed(twins, seed);
+    expect_equal("twin seeds tried", 64'(tried), 64'd2);
+    expect_equal("twin seed", 64'(seed), 64'h3c6ef372);
+    assign_slots(twins, seed, sets, ways);
+    taken.delete();
+    foreach (sets[n]) begin
+      if (n != 5) begin
+        expect_equal($sformatf("twin slot of flow %0d free", n), 64'(taken.exists({sets[n], ways[n]})), 64'd0);
+        taken[{sets[n], ways[n]}] = 1'b1;
+      end
+    end
+
+    twin_model = new(2'd2);
+    expect_equal("twin install", 64'(twin_model.install(twins)), 64'd2);
+    expect_equal("refused flows", 64'(twin_model.refused_flows.size()), 64'd1);
+    if (twin_model.refused_flows.size() == 1) begin
+      expect_equal("refused flow", 64'(twin_model.refused_flows[0]), 64'd5);
+    end
+    foreach (twins[n]) begin
+      expect_equal($sformatf("twin lookup of flow %0d", n), 64'(twin_model.lookup(twins[n], flow)),
+                   64'(n != 5));
+      if (n != 5) begin
+        expect_equal($sformatf("twin flow of key %0d", n), 64'(flow), 64'(n));
+      end
+    end
+    twin_model.command(make_event(TWIN_SECOND, 16'h0010, CLASS_READ, 12'd0, 48'd100));
+    twin_model.command(make_event(TWIN_FIRST, 16'h0011, CLASS_READ, 12'd0, 48'd101));
+    expect_equal("twin CMD_MISS", 64'(twin_model.read_config(CFG_CMD_MISS)), 64'd1);
+    expect_equal("twin CMD_COUNT", 64'(twin_model.read_config(CFG_CMD_COUNT)), 64'd2);
 
     // EVENTS
     send_command(3, CLASS_READ, 16'h1234, 12'd5, 48'd1000);
