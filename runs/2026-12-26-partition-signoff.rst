@@ -137,3 +137,21 @@ and ir alone gave::
 VDD falls from 0.70% to 0.51%, and VSS rises from 0.52% to 0.57%, its worst place moving to the row at
 96.12 um beside the east table block. Neither closes; the change is not in the flow yet, since it needs the
 partition's whole run again.
+
+Whole run 6
+-----------
+
+Whole run 6 ran with ``--record`` and ``-j 8`` on commit ``5bbbd71``, on the routed partition of run
+partition-9 (the M5 strap pairs at the row ends beside the macros, the macro grid's 0.54 um halo and the
+port buffers at the scan pins), alone on the machine apart from light trials of the top::
+
+    PASS  lock, placement, size, structure, grid, design, lvs, equiv, crossings, bench, electrical,
+          parasitics, slack, corners, coverage, macros, rtl, power, ir, gatesim, routing, drc, mutants,
+          exceptions, constrained, clocks, sdc, goals
+    figures: setup_slack_ns=0.016462 hold_slack_ns=0.009245 power_mw=262.49 die_area_um2=38897
+    SIGNOFF PASS lhe_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every item that run 5 left open passes: the drop (0.5% a rail), gate simulation of both netlists from every
+start, and the mutants. Setup at sign-off came back from +2.1 ps in run 5 to +16.5 ps, hold is +9.2 ps, and
+``runs/signoff.csv`` holds this run's figures. The run took 5,320 s, most of it in the constraint audits at
+the end.

@@ -2,15 +2,15 @@ name,figure,value
 lhe_partition,bench_completion_latency_cycles,13
 lhe_partition,bench_link_events_per_kcycle,1700
 lhe_partition,bench_mbist_cycles,5133
-lhe_partition,cell_area_um2,13066.9
+lhe_partition,cell_area_um2,13049.9
 lhe_partition,core_area_um2,38457.1
 lhe_partition,die_area_um2,38897.1
 lhe_partition,excepted_endpoints,0
 lhe_partition,exceptions,6
-lhe_partition,hold_slack_ns,0.009667
+lhe_partition,hold_slack_ns,0.009245
 lhe_partition,period_ns,0.714
-lhe_partition,power_mw,262.51
-lhe_partition,setup_slack_ns,0.002067
+lhe_partition,power_mw,262.488
+lhe_partition,setup_slack_ns,0.016462
 lhe_partition,synth_cells,75008
 lhe_partition,timed_endpoints,139244
-lhe_partition,wire_length_um,745516
+lhe_partition,wire_length_um,742153
