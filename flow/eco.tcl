@@ -59,10 +59,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
-# Only the paths that still miss are mended, so that few nets lose their wires.
+# Only the paths that still miss are mended, so that few nets lose their wires. The sign-off extraction
+# reads the spine's long wires slower than this one (partition 3's sweep data into its link register: +4.2 ps
+# here, -4.5 ps at sign-off), so setup is mended to a margin of 12 ps.
+set setup_margin 12
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin 0
 
 # SHIFT HOLD AT THE PARTITIONS' CHAIN INPUTS
@@ -108,7 +111,7 @@ puts "routed repair: [dict size $chain_nets] chain input nets open to shift hold
 # functional mode.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
 detailed_placement
 
 # NETS TO ROUTE AGAIN

@@ -143,7 +143,7 @@ Whole run 6
 
 Whole run 6 ran with ``--record`` and ``-j 8`` on commit ``5bbbd71``, on the routed partition of run
 partition-9 (the M5 strap pairs at the row ends beside the macros, the macro grid's 0.54 um halo and the
-port buffers at the scan pins), alone on the machine apart from light trials of the top::
+port buffers at the scan pins), beside trial layouts of the top and gate-level simulations at four threads each::
 
     PASS  lock, placement, size, structure, grid, design, lvs, equiv, crossings, bench, electrical,
           parasitics, slack, corners, coverage, macros, rtl, power, ir, gatesim, routing, drc, mutants,

@@ -70,6 +70,18 @@ foreach name [lsort -dictionary [dict keys $buffers]] {
     incr slot
 }
 
+# CHANNELS UNDER THE BUFFERS
+# No logic between a buffer and the partitions: the gap carries the sweep buses to the packer, and cells
+# packed there left it short of tracks at both of its ends. The blockage is soft, since the rows there keep
+# their taps.
+set block [ord::get_db_block]
+set channel_bottom [ord::microns_to_dbu [expr {$part_y + $part_height}]]
+foreach inst [dict values $buffers] {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] $channel_bottom [$box xMax] [$box yMin]]
+    $blockage setSoft
+}
+
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2.5 -halo_width_y 1.08
