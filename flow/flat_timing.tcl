@@ -37,9 +37,9 @@ set ::lhe_top_reference 0
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
 set_propagated_clock [all_clocks]
-read_spef $build/lhe_top/handoff/lhe_top.spef
+read_spef $build/lhe_top/handoff/lhe_top_$corner.spef
 foreach copy {0 1 2 3} {
-    read_spef -path u_part$copy $build/lhe_partition/handoff/lhe_partition.spef
+    read_spef -path u_part$copy $build/lhe_partition/handoff/lhe_partition_$corner.spef
 }
 
 # ENDPOINT GROUPS

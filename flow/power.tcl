@@ -18,9 +18,9 @@ set ::LHE_MODE func
 set ::clock_tree_built 1
 read_sdc constraints/lhe_top.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/lhe_top/handoff/lhe_top.spef
+read_spef $build/lhe_top/handoff/lhe_top_TT.spef
 foreach copy {0 1 2 3} {
-    read_spef -path u_part$copy $build/lhe_partition/handoff/lhe_partition.spef
+    read_spef -path u_part$copy $build/lhe_partition/handoff/lhe_partition_TT.spef
 }
 report_parasitic_annotation
 

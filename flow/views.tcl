@@ -1,4 +1,4 @@
-# PARTITION VIEWS
+# TIMING VIEWS AND LEF
 # One corner a session, since with several corners loaded the fast view takes the slow clock-to-output. The
 # constraints are read without their driving cells, which write_timing_model would count into every arc.
 # The functional view holds no scan arcs, so a second session writes the shift view, whose scan arcs
@@ -12,6 +12,9 @@ read_db $out/$stage.odb
 set mode $::env(LHE_VIEW_MODE)
 set ::LHE_MODE $mode
 set ::LHE_NO_DRIVER 1
+# The top's constraints set their driving cells whatever ::LHE_NO_DRIVER says, so the command does nothing here.
+rename set_driving_cell lhe_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc constraints/$level.sdc
 source flow/wires.tcl
 if {[string match *place* $stage]} {
