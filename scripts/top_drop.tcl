@@ -1,23 +1,20 @@
 # INPUTS
+source scripts/drop_common.tcl
 set platform $::env(PLATFORM_DIR)
 set out $::env(LHE_OUT)
+set case $::env(LHE_CASE)
+set mode $::env(LHE_MACRO_POWER)
+set scales [expr {[info exists ::env(LHE_SCALES)] ? $::env(LHE_SCALES) : 1}]
 set supply_volts 0.7
 file mkdir $out
 set_thread_count $::env(LHE_THREADS)
-
-set limit_percent ""
-set handle [open $::env(LHE_TOP_LIMITS)]
-set section ""
-foreach line [split [read $handle] "\n"] {
-    regexp {^\s*\[([^\]]+)\]} $line -> section
-    if {$section eq "limits"} {
-        regexp {^\s*ir_drop_pct\s*=\s*([\d.]+)} $line -> limit_percent
-    }
+if {$case ni {peak signoff}} {
+    error "case '$case', expected peak or signoff"
 }
-close $handle
-if {$limit_percent eq ""} {
-    error "$::env(LHE_TOP_LIMITS): no ir_drop_pct under limits"
+if {[lindex $scales 0] != 1} {
+    error "scales '$scales' must begin with 1, the power of the lists"
 }
+set limit_percent [limit_value $::env(LHE_TOP_LIMITS) limits ir_drop_pct]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -92,38 +89,7 @@ set dbu [$tech getDbUnitsPerMicron]
 set tap_master [$db findMaster partition_current_tap]
 set tap_size [$tap_master getWidth]
 
-# SHEET AND VIA RESISTANCE
-# The platform gives each layer's resistance a micron of minimum-width wire and each via's a cut. A layer or
-# via without a figure (M8, M9, V9) takes that of the nearest one below it, as the sign-off command does.
-set per_micron {}
-set handle [open $platform/setRC.tcl]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
-        dict set per_micron $layer [expr {$value * 1000.0}]
-    }
-    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
-        dict set per_micron $layer [expr {$value * 1000.0}]
-    }
-}
-close $handle
-set last_metal ""
-set last_via 0.0
-foreach layer [$tech getLayers] {
-    set name [$layer getName]
-    if {[$layer getType] eq "ROUTING"} {
-        if {[dict exists $per_micron $name]} {
-            set ohms [expr {[dict get $per_micron $name] * [$layer getWidth] / double($dbu)}]
-        } else {
-            set ohms $last_metal
-        }
-        $layer setResistance $ohms
-        set last_metal $ohms
-    } elseif {[$layer getType] eq "CUT" && [regexp {^V\d$} $name]} {
-        set ohms [expr {[dict exists $per_micron $name] ? [dict get $per_micron $name] : $last_via}]
-        $layer setResistance $ohms
-        set last_via $ohms
-    }
-}
+set_grid_resistance $platform
 
 # PARTITION PIN STRAPS
 # The top's layout holds a partition as its abstract, whose supply pins are M6 straps. Copies of those straps
@@ -202,44 +168,8 @@ proc add_load {name point watts} {
     dict set load $point $watts
 }
 
-# The limits add power.macro_mw to every instance of a macro, on top of its own power.
-proc macro_power {path} {
-    set extra {}
-    set section ""
-    set handle [open $path]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*\[([^\]]+)\]} $line -> section]} {
-            continue
-        }
-        if {$section eq "power.macro_mw" && [regexp {^\s*(\S+)\s*=\s*([-\d.]+)} $line -> cell milliwatts]} {
-            dict set extra $cell [expr {$milliwatts * 1e-3}]
-        }
-    }
-    close $handle
-    return $extra
-}
-proc read_power {path} {
-    set watts {}
-    set handle [open $path]
-    gets $handle header
-    if {[lindex [split $header "\t"] 0] ne "instance" || [lindex [split $header "\t"] end] ne "total_w"} {
-        error "$path: unexpected header '$header'"
-    }
-    while {[gets $handle line] >= 0} {
-        set fields [split $line "\t"]
-        dict set watts [string map {\\ ""} [lindex $fields 0]] [lindex $fields end]
-    }
-    close $handle
-    return $watts
-}
-set partition_watts [read_power $::env(LHE_PARTITION_POWER)]
-set top_watts [read_power $::env(LHE_TOP_POWER)]
-set partition_extra [macro_power $::env(LHE_PARTITION_LIMITS)]
-set top_extra [macro_power $::env(LHE_TOP_LIMITS)]
-set extra_watts 0.0
-
-# Cell centres and sizes from the partition's routed DEF, in its own coordinates.
-set cells {}
+# Cell places from the partition's routed DEF, in its own coordinates.
+set components {}
 set handle [open $::env(LHE_PARTITION_DEF)]
 set inside 0
 while {[gets $handle line] >= 0} {
@@ -250,40 +180,50 @@ while {[gets $handle line] >= 0} {
     if {[string match "END COMPONENTS*" $line]} {
         break
     }
-    if {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $line -> name master x y orient]} {
-        set name [string map {\\ ""} $name]
-        if {![dict exists $partition_watts $name]} {
-            continue
-        }
-        set watts [dict get $partition_watts $name]
-        if {[dict exists $partition_extra $master]} {
-            set watts [expr {$watts + [dict get $partition_extra $master]}]
-            set extra_watts [expr {$extra_watts + [dict get $partition_extra $master]}]
-        }
-        if {$watts == 0.0} {
-            continue
-        }
-        set cell [$db findMaster $master]
-        if {$cell eq "NULL"} {
-            error "partition cell $name has no master $master"
-        }
-        lappend cells [list $x $y [$cell getWidth] [$cell getHeight] $orient $watts]
+    if {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> name master x y]} {
+        dict set components [string map {\\ ""} $name] [list $master $x $y]
     }
 }
 close $handle
-set mapped_watts 0.0
-foreach cell $cells {
-    set mapped_watts [expr {$mapped_watts + [lindex $cell 5]}]
+if {[dict size $components] == 0} {
+    error "no component in $::env(LHE_PARTITION_DEF)"
 }
-set listed_watts 0.0
-foreach watts [dict values $partition_watts] {
-    set listed_watts [expr {$listed_watts + $watts}]
+set component_masters [dict map {name entry} $components {lindex $entry 0}]
+set masters {}
+foreach master [lsort -unique [dict values $component_masters]] {
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "partition cell $master has no abstract"
+    }
+    dict set masters $master $cell
 }
-set listed_watts [expr {$listed_watts + $extra_watts}]
-if {abs($mapped_watts - $listed_watts) > 1e-6 * $listed_watts} {
-    error "partition power placed on the layout ($mapped_watts W) differs from its list ($listed_watts W)"
+
+# One list for every copy of the partition, or one list that stands for all of them.
+set pattern $::env(LHE_PARTITION_POWER)
+set partition_extra [macro_power $::env(LHE_PARTITION_LIMITS)]
+set copy_cells {}
+set copy_total {}
+foreach inst $partitions {
+    set part [$inst getName]
+    set path [string map [list %s $part] $pattern]
+    set listed [read_power $path]
+    check_coverage $path $listed $component_masters
+    set cells {}
+    set total 0.0
+    dict for {name entry} $components {
+        lassign $entry master x y
+        set cell [dict get $masters $master]
+        set watts [instance_watts [lindex [dict get $listed $name] 1] $master $partition_extra $mode \
+            [expr {[$cell getType] eq "BLOCK"}]]
+        if {$watts != 0.0} {
+            lappend cells [list $x $y [$cell getWidth] [$cell getHeight] $watts]
+            set total [expr {$total + $watts}]
+        }
+    }
+    dict set copy_cells $part $cells
+    dict set copy_total $part $total
+    puts [format "power %s: %.3f mW over %d cells (%s)" $part [expr {1e3 * $total}] [llength $cells] $path]
 }
-puts [format "partition power: %.1f mW over %d cells" [expr {$mapped_watts * 1e3}] [llength $cells]]
 
 # A cell feeds the nearest crossing; a macro spreads its current over the crossings that it covers.
 set spread [expr {5 * $dbu}]
@@ -300,8 +240,8 @@ foreach inst $partitions {
         }
         set rows [dict get $strap_rows $part $name]
         set load {}
-        foreach cell $cells {
-            lassign $cell x y width height orient watts
+        foreach cell [dict get $copy_cells $part] {
+            lassign $cell x y width height watts
             lassign [to_top $inst $x $y] x0 y0
             lassign [to_top $inst [expr {$x + $width}] [expr {$y + $height}]] x1 y1
             if {$width > $spread || $height > $spread} {
@@ -331,37 +271,36 @@ foreach inst $partitions {
     }
 }
 
-# POWER
-set scale [expr {[info exists ::env(LHE_SCALE)] ? $::env(LHE_SCALE) : 1.0}]
+# TOP POWER
+# The top's list holds the partitions at no power, or not at all; their current is in the taps.
+set top_listed [read_power $::env(LHE_TOP_POWER)]
+dict for {name entry} $top_listed {
+    if {[lindex $entry 0] eq "lhe_partition"} {
+        dict unset top_listed $name
+    }
+}
+set top_placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lhe_partition"} {
+        dict set top_placed [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName]
+    }
+}
+check_coverage $::env(LHE_TOP_POWER) $top_listed $top_placed
+set top_extra [macro_power $::env(LHE_TOP_LIMITS)]
+set top_watts {}
 set top_total 0.0
 foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $top_watts $name] && $master ne "lhe_partition"} {
-        set watts [dict get $top_watts $name]
-        if {[dict exists $top_extra $master]} {
-            set watts [expr {$watts + [dict get $top_extra $master]}]
-        }
-        set watts [expr {$scale * $watts}]
-        set_pdnsim_inst_power -inst [$inst getName] -power $watts
-        set top_total [expr {$top_total + $watts}]
+    set master [$inst getMaster]
+    if {[$master getName] eq "lhe_partition"} {
+        continue
     }
+    set watts [instance_watts [lindex [dict get $top_listed [string map {\\ ""} [$inst getName]]] 1] \
+        [$master getName] $top_extra $mode [expr {[$master getType] eq "BLOCK"}]]
+    lappend top_watts [$inst getName] $watts
+    set top_total [expr {$top_total + $watts}]
 }
-set top_listed 0.0
-dict for {name watts} $top_watts {
-    set top_listed [expr {$top_listed + $scale * $watts}]
-}
-dict for {cell extra} $top_extra {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $cell} {
-            set top_listed [expr {$top_listed + $scale * $extra}]
-        }
-    }
-}
-if {abs($top_total - $top_listed) > 1e-6 * $top_listed} {
-    error "top power placed on the layout ([expr {$top_total * 1e3}] mW) differs from its list ([expr {$top_listed * 1e3}] mW)"
-}
-puts [format "top cells: %.1f mW" [expr {$top_total * 1e3}]]
+set total_watts [expr {$top_total + [tcl::mathop::+ {*}[dict values $copy_total]]}]
+puts [format "top cells: %.3f mW; with the partitions %.3f mW" [expr {$top_total * 1e3}] [expr {$total_watts * 1e3}]]
 
 # SOURCES
 # Each net is fed at the bump points of the committed bump file, on the top metal, as ideal supplies.
@@ -393,8 +332,7 @@ foreach name $nets {
             $tap setLocation [expr {$x - $tap_size / 2}] [expr {$y - $tap_size / 2}]
             $tap setPlacementStatus FIRM
             [$tap findITerm $name] connect $net
-            set_pdnsim_inst_power -inst [$tap getName] -power [expr {$scale * $watts}]
-            lappend taps $tap
+            lappend taps $tap $watts
         }
     }
 
@@ -405,65 +343,74 @@ foreach name $nets {
         incr count
     }
     close $handle
-    foreach other $nets {
-        set_pdnsim_net_voltage -net $other -voltage [expr {$other eq "VDD" ? $supply_volts : 0.0}]
-    }
-    analyze_power_grid -net $name -vsrc $out/$name.vsrc -voltage_file $out/$name.voltage.csv
 
-    # Worst node, and worst node at the partitions' pins.
-    set worst 0.0
-    set worst_at ""
-    set pin_worst 0.0
-    set pin_at ""
-    set handle [open $out/$name.voltage.csv]
-    gets $handle header
-    while {[gets $handle line] >= 0} {
-        lassign [split $line ","] instance terminal layer x y volts
-        set drop [expr {$name eq "VDD" ? $supply_volts - $volts : $volts}]
-        if {$drop > $worst} {
-            set worst $drop
-            set worst_at "$instance ($x, $y)"
+    foreach scale $scales {
+        foreach {inst watts} $top_watts {
+            set_pdnsim_inst_power -inst $inst -power [expr {$scale * $watts}]
         }
-        if {[string match current_tap_* $instance] && $drop > $pin_worst} {
-            set pin_worst $drop
-            set pin_at "$instance ($x, $y)"
+        foreach {tap watts} $taps {
+            set_pdnsim_inst_power -inst [$tap getName] -power [expr {$scale * $watts}]
         }
-    }
-    close $handle
-    if {$worst_at eq ""} {
-        error "$name: no node in $out/$name.voltage.csv"
-    }
-    dict set results $name [list [expr {100.0 * $worst / $supply_volts}] $worst_at \
-        [expr {100.0 * $pin_worst / $supply_volts}] $pin_at $count [llength $taps]]
+        foreach other $nets {
+            set_pdnsim_net_voltage -net $other -voltage [expr {$other eq "VDD" ? $supply_volts : 0.0}]
+        }
+        set file $out/${name}_x$scale.voltage.csv
+        analyze_power_grid -net $name -vsrc $out/$name.vsrc -voltage_file $file
 
-    foreach tap $taps {
+        # Worst node, and worst node at the partitions' pins
+        lassign [worst_drop $file $name $supply_volts current_tap_*] worst at pin_worst pin_at
+        dict set results $name $scale [list [expr {100.0 * $worst / $supply_volts}] $at \
+            [expr {100.0 * $pin_worst / $supply_volts}] $pin_at $count [expr {[llength $taps] / 2}]]
+    }
+
+    foreach {tap watts} $taps {
         odb::dbInst_destroy $tap
     }
 }
 
 # REPORT
 set failed 0
-set worst_percent 0.0
-set pin_percent 0.0
-set total_mw [expr {1e3 * ($top_total + $scale * [llength $partitions] * $mapped_watts)}]
-set json "\{\"figures\": \{"
+set drops {}
+set json_figures {}
 foreach name $nets {
-    lassign [dict get $results $name] percent at pin_drop pin_place count taps
-    set verdict [expr {$percent <= $limit_percent ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-        set failed 1
+    foreach scale $scales {
+        lassign [dict get $results $name $scale] percent at pin_drop pin_at count taps
+        set power_mw [expr {1e3 * $scale * $total_watts}]
+        if {$scale != 1} {
+            set verdict AT
+        } elseif {$case eq "signoff"} {
+            set verdict CONSERVATIVE
+        } else {
+            set verdict [expr {$percent <= $limit_percent ? "PASS" : "FAIL"}]
+            if {$verdict eq "FAIL"} {
+                set failed 1
+            }
+        }
+        if {$scale == 1} {
+            dict set json_figures ir_drop_pct_$name $percent
+            dict set json_figures pin_drop_pct_$name $pin_drop
+        }
+        puts [format "%s %s x%s: %.3f%% at %s; at the partitions' pins %.3f%% at %s; %.1f mW, %d sources,\
+            %d taps (share %s%% at x1)" $verdict $name $scale $percent $at $pin_drop $pin_at $power_mw $count $taps \
+            $limit_percent]
+        lappend drops [format "{\"net\": \"%s\", \"scale\": %s, \"drop_pct\": %.5f, \"pin_drop_pct\": %.5f,\
+            \"power_mw\": %.3f, \"at\": \"%s\", \"pin_at\": \"%s\"}" $name $scale $percent $pin_drop $power_mw \
+            [string map {\\ \\\\ \" \\\"} $at] [string map {\\ \\\\ \" \\\"} $pin_at]]
     }
-    puts [format "%s %s: %.3f%% at %s (at most %s%%); at the partitions' pins %.3f%% at %s; %d sources, %d taps" \
-        $verdict $name $percent $at $limit_percent $pin_drop $pin_place $count $taps]
-    set worst_percent [expr {max($worst_percent, $percent)}]
-    set pin_percent [expr {max($pin_percent, $pin_drop)}]
-    append json [format "\"ir_drop_pct_%s\": %.5f, \"pin_drop_pct_%s\": %.5f, " $name $percent $name $pin_drop]
 }
-append json [format "\"ir_drop_pct\": %.5f, \"pin_drop_pct\": %.5f, \"power_mw\": %.3f, \"scale\": %.4f\}\}\n" \
-    $worst_percent $pin_percent $total_mw $scale]
+set worst_percent [expr {max([dict get $json_figures ir_drop_pct_VDD], [dict get $json_figures ir_drop_pct_VSS])}]
+set pin_percent [expr {max([dict get $json_figures pin_drop_pct_VDD], [dict get $json_figures pin_drop_pct_VSS])}]
+set json "\{\"level\": \"top\", \"case\": \"$case\", \"macro_power\": \"$mode\", \"limit_pct\": $limit_percent,\n"
+append json " \"figures\": \{"
+dict for {key value} $json_figures {
+    append json [format "\"%s\": %.5f, " $key $value]
+}
+append json [format "\"ir_drop_pct\": %.5f, \"pin_drop_pct\": %.5f, \"power_mw\": %.3f\},\n" \
+    $worst_percent $pin_percent [expr {1e3 * $total_watts}]]
+append json " \"drops\": \[\n  [join $drops ",\n  "]\n\]\}\n"
 set handle [open $out/figures.json w]
 puts -nonewline $handle $json
 close $handle
-puts [format "power %.1f mW, worst %.3f%%" $total_mw $worst_percent]
-puts "TOP DROP [expr {$failed ? "FAIL" : "PASS"}]"
+puts [format "power %.1f mW, worst %.3f%% at x1" [expr {1e3 * $total_watts}] $worst_percent]
+puts "TOP DROP [expr {$case eq "signoff" ? "CONSERVATIVE" : ($failed ? "FAIL" : "PASS")}]"
 exit $failed
