@@ -8,7 +8,7 @@ POWER_THREADS ?= 4
 POWER_RUNS = workload idle idle_awake mbist
 POWER_BUILD ?= $(BUILD)
 POWER_NETLISTS = $(POWER_BUILD)/lhe_top/6_final.v $(POWER_BUILD)/lhe_partition/6_final.v
-POWER_SPEF = $(POWER_BUILD)/lhe_top/handoff/lhe_top.spef $(POWER_BUILD)/lhe_partition/handoff/lhe_partition.spef
+POWER_SPEF = $(POWER_BUILD)/lhe_top/handoff/lhe_top_TT.spef $(POWER_BUILD)/lhe_partition/handoff/lhe_partition_TT.spef
 POWER_BENCH = $(shell python3 -c "import json; print(*json.load(open('designs/lhe_top.json'))['bench']['files'])")
 
 # Every flop starts from a random value, as silicon does, and every variable, the SRAM models' words
@@ -84,6 +84,18 @@ $(POWER_ROOT)/%/power.rpt: $(POWER_ROOT)/%/activity.saif $(POWER_ROOT)/parasitic
 	test -s $@
 	cat $@
 
+# INSTANCE POWER
+# The power of every cell in one run's window, a list for the top's own cells and one for each partition copy
+# (u_part0.tsv to u_part3.tsv), for the static drop at the peak case. It reads the design as the report does.
+$(POWER_ROOT)/%/instances/lhe_top.tsv: $(POWER_ROOT)/%/activity.saif $(POWER_ROOT)/parasitics.stamp \
+		scripts/power_instances.tcl flow/power.tcl flow/platform.tcl constraints/lhe_top.sdc
+	rm -rf $(dir $@)
+	LHE_CORNER=TT LHE_BUILD=$(POWER_BUILD) LHE_ACTIVITY=$< LHE_SCOPE=lhe_tb/dut LHE_REPORT=$(dir $@)power.rpt \
+	LHE_INSTANCES=$(dir $@) LHE_THREADS=$(POWER_THREADS) $(POWER_LAYOUT) scripts/power_instances.tcl \
+	    > $(POWER_ROOT)/$*/instances.log 2>&1
+	grep "^instances " $(POWER_ROOT)/$*/instances.log
+	test -s $@
+
 # One simulation and one layout session at a time, so that no more than two jobs run together
 $(POWER_ROOT)/idle/activity.saif: | $(POWER_ROOT)/workload/activity.saif
 $(POWER_ROOT)/idle_awake/activity.saif: | $(POWER_ROOT)/idle/activity.saif
@@ -91,3 +103,4 @@ $(POWER_ROOT)/mbist/activity.saif: | $(POWER_ROOT)/idle_awake/activity.saif
 $(POWER_ROOT)/idle/power.rpt: | $(POWER_ROOT)/workload/power.rpt
 $(POWER_ROOT)/idle_awake/power.rpt: | $(POWER_ROOT)/idle/power.rpt
 $(POWER_ROOT)/mbist/power.rpt: | $(POWER_ROOT)/idle_awake/power.rpt
+$(POWER_ROOT)/mbist/instances/lhe_top.tsv: | $(POWER_ROOT)/mbist/power.rpt

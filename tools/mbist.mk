@@ -1,0 +1,96 @@
+# GATE-LEVEL MBIST
+# The routed netlists of both levels run the bench's MBIST tests in poppy, started and read through the TAP.
+# These targets check the build as it stands and redo no stage of the flow.
+MBIST_ROOT = $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/mbist
+MBIST_THREADS ?= 4
+MBIST_TIMEOUT ?= 5400
+MBIST_LIMIT = 40000
+MBIST_NETLISTS = $(BUILD)/lhe_top/6_final.v $(BUILD)/lhe_partition/6_final.v
+MBIST_BENCH = $(shell python3 -c "import json; print(*json.load(open('designs/lhe_top.json'))['bench']['files'])")
+MBIST_INPUTS = $(MBIST_ROOT)/files.f $(SCAN_CELLS)/cells.f $(SCAN_MODELS) $(MBIST_NETLISTS) rtl/lhe_pkg.sv \
+	$(MBIST_BENCH)
+
+# The start state is that of the power runs, every flop random and every variable 0, since from x the
+# netlists accepted no event. The lock keeps to one whole-chip simulation at a time, also under make -j.
+MBIST_SIM = flock $(MBIST_ROOT)/sim.lock timeout $(MBIST_TIMEOUT) $(SIMULATOR) -nospecify \
+	--threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) --cache $(MBIST_ROOT)/cache \
+	--timescale 1ns/1ps -initreg random:1 --x-initial 0 -f $(MBIST_ROOT)/files.f --top lhe_tb
+MBIST_LINES = "^(TEST|MBIST_STATUS|FIGURE|MISMATCH|BENCH|cycles)|stuck at"
+
+# FAULTS
+# The flags are per group, not per macro: MBIST_STATUS [7:2] holds export buffer 1, export buffer 0 and
+# u_part3 to u_part0, each partition's flag covering its 25 macros. The flags below are written in that order.
+MBIST_FAULT_MACRO ?= u_part2.g_lane[1].u_lane.u_octable.g_sram[3]
+MBIST_FAULT_FLAGS ?= 000100
+MBIST_WRONG_FLAGS ?= 000010
+MBIST_BAD_MACRO ?= u_packer.g_buffer[1]
+MBIST_BAD_FLAGS ?= 100000
+
+$(MBIST_ROOT)/files.f: FORCE
+	mkdir -p $(dir $@)
+	printf '%s\n' rtl/lhe_pkg.sv $(MBIST_BENCH) > $@.new
+	echo -f $(SCAN_CELLS)/cells.f >> $@.new
+	printf '%s\n' $(SCAN_MODELS) $(MBIST_NETLISTS) >> $@.new
+	cmp -s $@.new $@ || cp $@.new $@
+	rm -f $@.new
+
+# PASSING RUN
+# The bench's whole mbist run: the march with no fail flag, an abort and a second run with the same count.
+.PHONY: mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad
+mbist-gate: $(MBIST_INPUTS)
+	mkdir -p $(MBIST_ROOT)/gate
+	rm -f $(MBIST_ROOT)/gate/status
+	$(MBIST_SIM) +test=mbist --status $(MBIST_ROOT)/gate/status --status-ended \
+	    > $(MBIST_ROOT)/gate/sim.log 2>&1; status=$$?; \
+	    grep -E $(MBIST_LINES) $(MBIST_ROOT)/gate/sim.log; cat $(MBIST_ROOT)/gate/status; exit $$status
+	grep -q "^finish " $(MBIST_ROOT)/gate/status
+	grep -qx "BENCH PASS" $(MBIST_ROOT)/gate/sim.log
+	! grep -E "^(MISMATCH|ERROR)|stuck at" $(MBIST_ROOT)/gate/sim.log
+	awk '/^FIGURE mbist_cycles / {cycles = $$3} \
+	    END {if (cycles == "" || cycles >= $(MBIST_LIMIT)) {print "MBIST FAIL: cycles " cycles; exit 1} \
+	    print "MBIST PASS: " cycles " cycles, limit $(MBIST_LIMIT)"}' $(MBIST_ROOT)/gate/sim.log
+
+# ONE FAULTY MACRO
+# Exactly one model may report its stuck bit, and the bench compares the flags read through the TAP with the
+# expected ones.
+mbist-gate-fault: $(MBIST_INPUTS)
+	mkdir -p $(MBIST_ROOT)/fault
+	rm -f $(MBIST_ROOT)/fault/status
+	$(MBIST_SIM) +test=mbist_flag '+sram_fault=$(MBIST_FAULT_MACRO)' +mbist_flags=$(MBIST_FAULT_FLAGS) \
+	    --status $(MBIST_ROOT)/fault/status --status-ended > $(MBIST_ROOT)/fault/sim.log 2>&1; status=$$?; \
+	    grep -E $(MBIST_LINES) $(MBIST_ROOT)/fault/sim.log; cat $(MBIST_ROOT)/fault/status; exit $$status
+	grep -q "^finish " $(MBIST_ROOT)/fault/status
+	grep -qx "BENCH PASS" $(MBIST_ROOT)/fault/sim.log
+	! grep -E "^(MISMATCH|ERROR)" $(MBIST_ROOT)/fault/sim.log
+	test $$(grep -c "stuck at" $(MBIST_ROOT)/fault/sim.log) -eq 1
+	grep "stuck at" $(MBIST_ROOT)/fault/sim.log | tr -d '\\ ' | grep -qF '.$(MBIST_FAULT_MACRO).'
+	grep -qE "^MBIST_STATUS 0x[0-9a-f]+, fail flags 0b$(MBIST_FAULT_FLAGS)$$" $(MBIST_ROOT)/fault/sim.log
+	@echo "MBIST FAULT PASS: $(MBIST_FAULT_MACRO) sets flags 0b$(MBIST_FAULT_FLAGS) alone"
+
+# BAD CASES
+# Both runs must end at the bench's first mismatch, which must be the one named here, and not by a crash or
+# the time-out. The passing run, given a faulty export buffer, must fail on its flags.
+mbist-gate-bad: $(MBIST_INPUTS)
+	mkdir -p $(MBIST_ROOT)/bad
+	rm -f $(MBIST_ROOT)/bad/status
+	! $(MBIST_SIM) +test=mbist '+sram_fault=$(MBIST_BAD_MACRO)' --stop-after-errors 1 \
+	    --status $(MBIST_ROOT)/bad/status --status-ended > $(MBIST_ROOT)/bad/sim.log 2>&1
+	grep -E $(MBIST_LINES) $(MBIST_ROOT)/bad/sim.log; cat $(MBIST_ROOT)/bad/status
+	grep -q "^errors " $(MBIST_ROOT)/bad/status
+	test $$(grep -c "stuck at" $(MBIST_ROOT)/bad/sim.log) -eq 1
+	test "$$(grep -m1 '^MISMATCH' $(MBIST_ROOT)/bad/sim.log)" = "MISMATCH MBIST fail flags 0b$(MBIST_BAD_FLAGS)"
+	@echo "MBIST BAD CASE: $(MBIST_BAD_MACRO) fails the passing run on flags 0b$(MBIST_BAD_FLAGS)"
+
+# The fault run, told to expect another partition's flag, must fail on its flags.
+mbist-gate-fault-bad: $(MBIST_INPUTS)
+	mkdir -p $(MBIST_ROOT)/fault_bad
+	rm -f $(MBIST_ROOT)/fault_bad/status
+	! $(MBIST_SIM) +test=mbist_flag '+sram_fault=$(MBIST_FAULT_MACRO)' +mbist_flags=$(MBIST_WRONG_FLAGS) \
+	    --stop-after-errors 1 --status $(MBIST_ROOT)/fault_bad/status --status-ended \
+	    > $(MBIST_ROOT)/fault_bad/sim.log 2>&1
+	grep -E $(MBIST_LINES) $(MBIST_ROOT)/fault_bad/sim.log; cat $(MBIST_ROOT)/fault_bad/status
+	grep -q "^errors " $(MBIST_ROOT)/fault_bad/status
+	test $$(grep -c "stuck at" $(MBIST_ROOT)/fault_bad/sim.log) -eq 1
+	test "$$(grep -m1 '^MISMATCH' $(MBIST_ROOT)/fault_bad/sim.log)" = \
+	    "MISMATCH MBIST fail flags 0b$(MBIST_FAULT_FLAGS), expected 0b$(MBIST_WRONG_FLAGS)"
+	@echo "MBIST BAD CASE: flags 0b$(MBIST_WRONG_FLAGS) expected of $(MBIST_FAULT_MACRO) fail the fault run"
