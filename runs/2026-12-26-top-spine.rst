@@ -115,8 +115,21 @@ Fix
 ---
 
 ``flow/lhe_top/floorplan.tcl`` puts a soft placement blockage in the gap between each export buffer and
-the partitions, and ``flow/eco.tcl`` mends setup to 12 ps. The layout of the final build and its whole run
-are in the top's sign-off record.
+the partitions, and ``flow/eco.tcl`` mends setup to 12 ps. The build of commit ``6499e30`` (run top-14)
+came out as trial D1 with the margin, cell for cell: +3.61 ps setup and +30.86 ps hold in the flow, and
+its global routes report
+
+============================== ================ ================
+congested gcells, tracks over  base             top-14
+============================== ================ ================
+first global route             153, 143         70, 70
+after the repair               100, 99          42, 43
+============================== ================ ================
+
+.. image:: ../doc/images/top_spine_after.png
+
+The link registers of partitions 2 and 3 now sit east of the buffer and in the packer, and none under it.
+Its whole sign-off run is in the top's sign-off record.
 
 Unconstrained endpoints of the flow's check
 -------------------------------------------

@@ -239,3 +239,114 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.2%
      - :doc:`2026-12-26-drop-and-hold`
+   * - top-14
+     - lhe_top
+     - final, no cells under the export buffers, routed setup margin 12 ps
+     - +3.61
+     - 0
+     - +30.86
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-top-spine`
+
+Whole sign-off runs
+-------------------
+
+Each run of the sign-off command on every check of a level, in the order started. A run that was stopped
+names the last check it passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit, layout
+     - verdict
+     - checks passed
+     - setup, hold at sign-off (ps)
+     - record
+   * - 1
+     - lhe_partition
+     - partition-4
+     - FAIL (structure, lvs, drc, electrical, slack)
+     -
+     -
+     - :doc:`2026-12-25-partition-signoff`
+   * - 2
+     - lhe_partition
+     - partition-5
+     - every layout, logic and timing check that it could run passed
+     -
+     -
+     - :doc:`2026-12-25-partition-signoff`
+   * - 3
+     - lhe_partition
+     - partition-6
+     - FAIL (coverage, electrical, record; open mutants, gate simulation, drop)
+     - 22
+     - +17.1, +8.0
+     - :doc:`2026-12-26-partition-signoff`
+   * - 4
+     - lhe_partition
+     - partition-7
+     - stopped after 22 passing checks, layout replaced
+     - 22
+     -
+     - :doc:`2026-12-26-partition-signoff`
+   * - 5
+     - lhe_partition
+     - partition-8
+     - OPEN (mutants, gate simulation, drop)
+     - 24
+     - +2.1, +9.7
+     - :doc:`2026-12-26-partition-signoff`
+   * - 6
+     - lhe_partition
+     - ``5bbbd71``, partition-9
+     - PASS
+     - 28
+     - +16.5, +9.2
+     - :doc:`2026-12-26-partition-signoff`
+   * - 1
+     - lhe_top
+     - top-6
+     - stopped once its LVS, structure, crossings and grid faults were known
+     -
+     -
+     - :doc:`2026-12-26-top-signoff`
+   * - 2
+     - lhe_top
+     - top-8
+     - stopped after 13 checks, layout replaced
+     - 13
+     -
+     - :doc:`2026-12-26-top-signoff`
+   * - 3
+     - lhe_top
+     - ``5b8336b``, top-8 with the routed repair
+     - FAIL (gate simulation, drop)
+     -
+     -
+     - :doc:`2026-12-26-top-signoff`
+   * - 4
+     - lhe_top
+     - ``bbd96a6``
+     - not complete when landed (gate simulation, drop failed)
+     -
+     -
+     - :doc:`2026-12-26-top-signoff`
+   * - 5
+     - lhe_top
+     - ``5c91636``, top-13
+     - stopped by the kernel for lack of memory after electrical failed
+     -
+     -
+     - :doc:`2026-12-26-top-signoff`
+   * - 6
+     - lhe_top
+     - ``7efd61c``, top-13
+     - FAIL (record; open electrical, levels)
+     - 27
+     - +3.4, +0.8
+     - :doc:`2026-12-26-top-signoff`
