@@ -174,3 +174,36 @@ is with the partitions at 0 W: the run linked under ``build/signoff/lhe_partitio
 and drop check, not a whole run of this RTL, and the command gave the partitions no power. The project's own
 analysis (``make top-drop``, 1.57% and 2.04%) is the top's drop with their current. Electrical and levels
 stay listed, and record fails because the run was not started with ``--record``.
+
+Whole run 7
+-----------
+
+Whole run 7 ran with ``--record`` and ``-j 8`` on commit ``6499e30``, the layout of run top-14 (no cells
+under the export buffers, routed setup mended to 12 ps, :doc:`2026-12-26-top-spine`), from a checkout of
+that commit, with the partition's whole run 6 (SIGNOFF PASS) linked under ``build/signoff/lhe_partition``::
+
+    PASS  lock, size, structure, design, equiv, placement, rtl, crossings, parasitics, electrical, slack,
+          corners, grid, coverage, bench, lvs, macros, gatesim, power, routing, exceptions, clocks,
+          constrained, sdc, mutants, drc, levels, goals
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 5.4581 % (at most 1.9), 38.2 mV at u_part2 (666.18, 92.577) [open: tool: ...]
+            fail drop/VSS: 5.1611 % (at most 1.9), 36.1 mV at u_part1 (398.916, 92.193) [open: tool: ...]
+    figures: setup_slack_ns=0.005766 hold_slack_ns=0.009074 power_mw=1076.3 die_area_um2=2.8351e+05
+    SIGNOFF OPEN lhe_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt,
+          faults, record
+
+- Electrical passes (25 of 25): the 44 slew misses of runs 5 and 6 are gone, and so is their pending row.
+- Levels passes on the partition's whole run, on the same GDS and RTL, and ``runs/signoff.csv`` now holds
+  the top's figures. Setup at sign-off is +5.8 ps and hold +9.1 ps, against +3.4 ps and +0.8 ps in run 6.
+- Mutants: 26 of 30 (86.7%, at least 85%) and 16 of 20 in control logic (at least 70%), with survivors 3, 9,
+  19 and 29 as before. DRC ran on 578 of the die's 2,889 windows, with 1,572,961 markers in 16 rules that
+  stock blocks also break, which the command does not judge.
+- The drop is the one open item. The command's ``ir/VDD.voltage.csv`` gives each partition a single supply
+  node on M1 at its centre (``u_part2`` at 666.18, 92.577 um, 0.6618 V), where the top has no M1, and its
+  ``ir/VDD.current.csv`` carries the largest M6 current of the die, 20.9 mA, on the centre line of
+  ``u_part3`` (x = 933.444 um). The partition's current thus enters the top's grid at one point rather than
+  over the partition's 28 M6 pin straps a net, so 5.46% measures the point feed; the figure fell from
+  12.2% in run 4 as the top's grid grew. The row ``lhe_top:ir`` lists it as a fault of the command, and
+  ``make top-drop`` stands in for it (0.705% on VDD and 0.939% on VSS at the specification's peak,
+  :doc:`2026-12-26-drop-peak`).
+- The run took 7,010 s, 2,100 s of it in DRC.

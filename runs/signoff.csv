@@ -14,3 +14,20 @@ lhe_partition,setup_slack_ns,0.016462
 lhe_partition,synth_cells,75008
 lhe_partition,timed_endpoints,139244
 lhe_partition,wire_length_um,742153
+lhe_top,bench_completion_latency_cycles,13
+lhe_top,bench_link_events_per_kcycle,1700
+lhe_top,bench_mbist_cycles,5133
+lhe_top,cell_area_um2,3929.43
+lhe_top,core_area_um2,275063
+lhe_top,die_area_um2,283509
+lhe_top,excepted_endpoints,1072
+lhe_top,exceptions,19
+lhe_top,hold_slack_ns,0.009074
+lhe_top,max_delays_ns,0.714
+lhe_top,multicycles,3
+lhe_top,period_ns,0.714
+lhe_top,power_mw,1076.35
+lhe_top,setup_slack_ns,0.005766
+lhe_top,synth_cells,16365
+lhe_top,timed_endpoints,49144
+lhe_top,wire_length_um,614968
