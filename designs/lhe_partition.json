@@ -65,7 +65,9 @@
       "+test=resets",
       "+test=review",
       "+test=sleep",
-      "+test=axil"
+      "+test=axil",
+      "+test=counts +sram_preload=u_part0,u_part1,u_part2,u_part3 +sram_preload_word=5 +sram_preload_data=FFFFFFFDFEFFFFFE +sram_preload_ns=2500",
+      "+test=mbist_heal +sram_fault=u_part0.g_bank[8],u_part1.u_front.u_flow_table,u_part2.g_bank[15],u_part3.g_bank[0] +sram_fault_ns=3000 +mbist_flags=001111"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,6 +29,19 @@ module fakeregfile_128x64 (
   integer fault_from;
   integer fault_at;
 
+  // PRELOAD
+  // +sram_preload lists bank instances in the same way. A listed model
+  // writes +sram_preload_data into word +sram_preload_word at its first
+  // write-clock edge from +sram_preload_ns on, which a bench places after
+  // the walk, so that counters can start near their limits.
+  reg        preload_on = 1'b0;
+  reg        preload_done = 1'b0;
+  reg [6:0]  preload_word = 7'd0;
+  reg [63:0] preload_data = 64'd0;
+  real       preload_ns = 0.0;
+  real       preload_end = 0.0;
+  string     preload_list;
+
   // A netlist path loses its escapes, and the u_ that flattening puts ahead
   // of a cell name is dropped from every segment, so that it compares equal
   // to the RTL path.
@@ -76,6 +89,26 @@ module fakeregfile_128x64 (
         end
       end
     end
+    if ($value$plusargs("sram_preload=%s", preload_list)) begin
+      preload_list = {preload_list, ","};
+      fault_from = 0;
+      for (fault_at = 0; fault_at < preload_list.len(); fault_at = fault_at + 1) begin
+        if (preload_list.getc(fault_at) == ",") begin
+          fault_name = preload_list.substr(fault_from, fault_at - 1);
+          if (fault_at > fault_from && fault_named(fault_self, fault_name)) begin
+            preload_on = 1'b1;
+          end
+          fault_from = fault_at + 1;
+        end
+      end
+    end
+    if (preload_on) begin
+      void'($value$plusargs("sram_preload_word=%d", preload_word));
+      void'($value$plusargs("sram_preload_data=%h", preload_data));
+      void'($value$plusargs("sram_preload_ns=%f", preload_ns));
+      preload_end = preload_ns * 1ns;
+      $display("%m: word %0d set to 0x%016h at %0.1f ns", preload_word, preload_data, preload_ns);
+    end
     if (fault_on) begin
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
       void'($value$plusargs("sram_fault_value=%d", fault_value));
@@ -102,6 +135,10 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+    if (preload_on && !preload_done && $realtime >= preload_end) begin
+      mem[preload_word] <= preload_data;
+      preload_done = 1'b1;
     end
   end
 

@@ -2121,6 +2121,115 @@ module lhe_tb;
     check_all_counters();
   endtask
 
+  // LARGE COUNTS
+  // The bank models named by +sram_preload set word +sram_preload_word to
+  // +sram_preload_data at +sram_preload_ns, once the walk is over, and the
+  // model takes the same counts. Completions into both counters of each such
+  // word then carry them across 2^24 or into saturation.
+  localparam int PRELOAD_STEPS = 4;
+
+  function automatic int preload_banks(output bit banks[4][16]);
+    string list;
+    int    count;
+    count = 0;
+    foreach (banks[p, b]) begin
+      banks[p][b] = 1'b0;
+    end
+    if ($value$plusargs("sram_preload=%s", list)) begin
+      foreach (banks[p, b]) begin
+        banks[p][b] = path_listed($sformatf("lhe_tb.dut.u_part%0d.g_bank[%0d].u_bank.u_sram.g_macro.u_macro",
+                                            p, b), list);
+        count += int'(banks[p][b]);
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic test_counts();
+    bit           banks[4][16];
+    int           targets;
+    int           word;
+    logic [63:0]  data;
+    real          load_ns;
+    logic [3:0]   opclass;
+    logic [31:0]  value;
+    logic [31:0]  expected;
+
+    word = 0;
+    data = '0;
+    load_ns = 0.0;
+    check($value$plusargs("sram_preload_word=%d", word), "no +sram_preload_word");
+    check($value$plusargs("sram_preload_data=%h", data), "no +sram_preload_data");
+    check($value$plusargs("sram_preload_ns=%f", load_ns), "no +sram_preload_ns");
+    targets = preload_banks(banks);
+    check(targets > 0, "+sram_preload names no histogram bank");
+    check(word >= 0 && word < 16, $sformatf("+sram_preload_word %0d is not a word of flows 0 to 7", word));
+    opclass = word % 2 == 1 ? CLASS_WRITE : CLASS_READ;
+    bring_up(8, 4'hF);
+
+    // preloaded words
+    check($realtime < load_ns, $sformatf("flows installed at %0.1f ns, after the preload at %0.1f ns",
+                                         $realtime, load_ns));
+    if ($realtime < load_ns) begin
+      #(load_ns - $realtime);
+    end
+    wait_cycles(4);
+    foreach (banks[p, b]) begin
+      if (banks[p][b]) begin
+        sb.model[p].hist[word][2 * b] = data[31:0];
+        sb.model[p].hist[word][2 * b + 1] = data[63:32];
+      end
+    end
+    $display("%0d banks preloaded at word %0d with 0x%016h", targets, word, data);
+
+    // completions back to back into each counter, then one more after the
+    // sweep has cleared it
+    for (int round = 0; round < 2; round++) begin
+      logic [191:0] completions[4][$];
+      for (int p = 0; p < 4; p++) begin
+        key_t        key;
+        logic [47:0] start_time;
+        key = flow_keys[p][word / 2];
+        start_time = u_events.now(p);
+        for (int b = 0; b < 16; b++) begin
+          for (int bin = 2 * b; bin < 2 * b + 2 && banks[p][b]; bin++) begin
+            for (int n = 0; n < (round == 0 ? PRELOAD_STEPS : 1); n++) begin
+              logic [15:0] tag;
+              tag = tag_for_index(key, 12'h0, fresh_index(p), 5'(random_below(32)));
+              u_events.push_command(p, make_event(key, tag, opclass, 12'h0, start_time));
+              completions[p].push_back(make_event(key, tag, opclass, 12'h0,
+                                                  start_time + bin_latency(bin)));
+            end
+          end
+        end
+      end
+      drain();
+      for (int p = 0; p < 4; p++) begin
+        foreach (completions[p][n]) begin
+          u_events.push_completion(p, completions[p][n]);
+        end
+      end
+      drain();
+      sweep();
+    end
+
+    // completions that the screen drops, so CPL_MISS is read non-zero
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 2 + p; n++) begin
+        u_events.push_completion(p, directed(p, stray_keys[p][n], 16'(n), CLASS_READ, 12'h0));
+      end
+    end
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      part_read(p, PART_CPL_MISS, value);
+      expected = sb.model[p].read_config(PART_CPL_MISS);
+      check(value == expected && expected == 32'(2 + p),
+            $sformatf("partition %0d CPL_MISS: %0d, model %0d, %0d stray completions", p, value,
+                      expected, 2 + p));
+    end
+    check_all_counters();
+  endtask
+
   // MBIST
   // The walk after MBIST clears the flow table, the outstanding table and the
   // banks. The screen, SEED and the counters keep their values.
@@ -2267,6 +2376,69 @@ module lhe_tb;
     check_all_counters();
   endtask
 
+  // The faults of +sram_fault heal at +sram_fault_ns, and the start's
+  // Update-DR goes HEAL_AT cycles ahead of it, so that they heal early in
+  // M1. A collar with fewer than 256 words reads word a at address a, so
+  // each faulty macro is read before the heal, and the flags of +mbist_flags
+  // (bits [7:2], MSB first) must be set.
+  localparam int HEAL_AT = 330;
+  localparam int HEAL_SLACK = 20;
+
+  task automatic test_mbist_heal();
+    logic [23:0] status;
+    logic [63:0] captured;
+    logic [5:0]  expected;
+    real         heal_ns;
+    real         start_ns;
+    longint      heal_at;
+    longint      started;
+    longint      seen_done;
+    int          polls;
+
+    heal_ns = 0.0;
+    expected = '0;
+    check($value$plusargs("sram_fault_ns=%f", heal_ns), "no +sram_fault_ns for the faulty macros");
+    check($value$plusargs("mbist_flags=%b", expected), "no +mbist_flags for the faulty macros");
+    bring_up(0, 4'h0);
+    u_tap.reset_by_tms();
+    u_tap.load_ir(IR_MBIST_CTRL);
+
+    // a two-bit DR scan reaches Update-DR in six TCK cycles
+    start_ns = heal_ns - real'(HEAL_AT) * period_ns - 6.0 * 2.0 * u_tap.half_period;
+    check($realtime < start_ns, $sformatf("bench ready at %0.1f ns, after the start due at %0.1f ns",
+                                          $realtime, start_ns));
+    if ($realtime < start_ns) begin
+      #(start_ns - $realtime);
+    end
+    u_tap.shift_dr(2, 64'h1, captured);
+    heal_at = longint'((heal_ns - u_tap.update_time) / period_ns);
+    check(heal_at >= HEAL_AT - HEAL_SLACK && heal_at <= HEAL_AT + HEAL_SLACK,
+          $sformatf("faults healed %0d cycles after the start, expected %0d", heal_at, HEAL_AT));
+    u_tap.load_ir(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      u_tap.shift_dr(24, 64'h0, captured);
+      status = captured[23:0];
+      polls++;
+    end while (!status[0] && polls < 200);
+    $display("MBIST_STATUS 0x%06h with faults healed %0d cycles after the start", status, heal_at);
+    check(status[1:0] == 2'b01, $sformatf("MBIST_STATUS 0x%06h at the end", status));
+    check(status[7:2] == expected, $sformatf("MBIST fail flags 0b%06b, expected 0b%06b", status[7:2],
+                                             expected));
+    for (int p = 0; p < 4; p++) begin
+      model_walk(p);
+    end
+    wait_init_done();
+
+    // healed for the whole of the next run
+    run_mbist(status, started, seen_done);
+    check(status[7:1] == 7'h0, $sformatf("MBIST_STATUS 0x%06h after the faults healed", status));
+    for (int p = 0; p < 4; p++) begin
+      model_walk(p);
+    end
+    wait_init_done();
+  endtask
+
   // The run's plusargs give one macro behind each of the fail flags [6:2] a
   // stuck read bit until +sram_fault_ns. Traffic would read those macros, so
   // none goes ahead of the first run.
@@ -2321,6 +2493,37 @@ module lhe_tb;
     drain();
     sweep(0, 1'b1);
     check_all_counters();
+  endtask
+
+  // The macros named by +sram_fault stay faulty, and the fail flags read
+  // through the TAP must be exactly +mbist_flags (bits [7:2], MSB first).
+  task automatic test_mbist_flag();
+    logic [23:0] status;
+    logic [31:0] idcode;
+    logic [5:0]  expected;
+    longint      started;
+    longint      seen_done;
+    int          cycles;
+
+    expected = 6'h0;
+    check($value$plusargs("mbist_flags=%b", expected), "no +mbist_flags for the faulty macros");
+    bring_up(0, 4'h0);
+    u_tap.reset_by_tms();
+    u_tap.read_idcode(idcode);
+    check(idcode == 32'h0A5C_0E0F, $sformatf("IDCODE 0x%08h", idcode));
+    u_tap.read_mbist_status(status);
+    check(status[1:0] == 2'b00, $sformatf("MBIST_STATUS 0x%06h before any run", status));
+
+    run_mbist(status, started, seen_done);
+    cycles = int'(status[23:8]);
+    $display("MBIST_STATUS 0x%06h, fail flags 0b%06b", status, status[7:2]);
+    check(status[1:0] == 2'b01, $sformatf("MBIST_STATUS 0x%06h at the end", status));
+    check(status[7:2] == expected, $sformatf("MBIST fail flags 0b%06b, expected 0b%06b", status[7:2],
+                                             expected));
+    check(cycles >= 5120 && longint'(cycles) <= seen_done - started,
+          $sformatf("MBIST_CYCLES %0d, run seen between edges %0d and %0d", cycles, started,
+                    seen_done));
+    $display("FIGURE mbist_cycles %0d", cycles);
   endtask
 
   // RESETS
@@ -2486,10 +2689,13 @@ module lhe_tb;
       "latency":     test_latency();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist_fault();
+      "mbist_flag":  test_mbist_flag();
       "resets":      test_resets();
       "review":      test_review();
       "sleep":       test_sleep();
       "axil":        test_axil();
+      "counts":      test_counts();
+      "mbist_heal":  test_mbist_heal();
       default:       bench_error($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -97,6 +97,51 @@ package lhe_tb_pkg;
     return wide[KEY_W-1:0];
   endfunction
 
+  // MACRO MODEL NAMES
+  // The same rule as the macro models' +sram_fault and +sram_preload: a list
+  // entry names an instance when it appears as whole segments of its path,
+  // with escapes and the u_ ahead of each segment dropped.
+  function automatic string path_segments(string path);
+    string result;
+    int    i;
+    result = ".";
+    i = 0;
+    while (i < path.len()) begin
+      if (path.getc(i) == "\\" || path.getc(i) == " ") begin
+        i = i + 1;
+      end else if (result.getc(result.len() - 1) == "." && path.substr(i, i + 1) == "u_") begin
+        i = i + 2;
+      end else begin
+        result = {result, path.substr(i, i)};
+        i = i + 1;
+      end
+    end
+    return {result, "."};
+  endfunction
+
+  function automatic bit path_listed(string path, string list);
+    string self;
+    string part;
+    int    from;
+    self = path_segments(path);
+    list = {list, ","};
+    from = 0;
+    for (int at = 0; at < list.len(); at++) begin
+      if (list.getc(at) == ",") begin
+        if (at > from) begin
+          part = path_segments(list.substr(from, at - 1));
+          for (int i = 0; i + part.len() <= self.len(); i++) begin
+            if (self.substr(i, i + part.len() - 1) == part) begin
+              return 1'b1;
+            end
+          end
+        end
+        from = at + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // REGISTER MAP
   localparam logic [15:0] REG_ID          = 16'h0000;
   localparam logic [15:0] REG_CTRL        = 16'h0004;

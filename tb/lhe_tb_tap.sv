@@ -11,6 +11,7 @@ module lhe_tb_tap (
 
   realtime half_period;
   longint  update_cycle;          // core edge count at the last Update-DR
+  realtime update_time;
 
   initial begin
     tck = 1'b0;
@@ -19,6 +20,7 @@ module lhe_tb_tap (
     trst_n = 1'b0;
     half_period = 20.0;
     update_cycle = 0;
+    update_time = 0;
   end
 
   // One TCK cycle: TMS and TDI change while TCK is low, TDO is sampled
@@ -86,6 +88,7 @@ module lhe_tb_tap (
     end
     step(1'b1);
     update_cycle = longint'(cycle);
+    update_time = $realtime;
     step(1'b0);
   endtask
 
