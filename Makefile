@@ -5,6 +5,7 @@ include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/power.mk
+include tools/mbist.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LHE_THREADS ?= 8
@@ -12,7 +13,7 @@ PARTITION := lhe_partition
 TOP := lhe_top
 FLOW_SCRIPTS := flow/platform.tcl flow/wires.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps top-drop top-drop-bad ir-peak ir-peak-bad FORCE
+.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps partition-drop top-drop drop-signoff top-drop-bad drop-peak drop-peak-bad ir-peak ir-peak-bad FORCE
 .SECONDARY:
 all: partition top
 
@@ -91,29 +92,82 @@ top: $(BUILD)/$(TOP)/6_final.gds
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
-# PARTITION VIEWS
-# A session for each corner and mode; the shift view's scan arcs join the functional view under scan_en.
-$(BUILD)/$(PARTITION)/views.stamp: $(BUILD)/$(PARTITION)/6_final.odb flow/views.tcl scripts/merge_views.py
-	for corner in SS TT FF; do \
+# HAND-OFF
+# Each level's LEF and timing views, its parasitics of every corner, the constraints of every mode and the
+# listing of its scan chains, beside the netlist and GDS. A stage is redone when its database is rewritten or
+# the content of its scripts or constraints changes. Its .stamp follows the content of what it wrote, so that
+# views written anew but unchanged redo nothing after them (the top's synthesis reads the partition's).
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift capture mbist
+level_views = $(BUILD)/$(1)/views/$(1).lef $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/views/$(1)_%.lib)
+level_handoff = $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/handoff/$(1)_%.spef) \
+	$(HANDOFF_MODES:%=$(BUILD)/$(1)/handoff/$(1)_%.sdc)
+level_files = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(call level_views,$(1)) \
+	$(call level_handoff,$(1)) $(BUILD)/$(1)/handoff/$(1).chains
+
+# Timing views: a session for each corner and mode; the shift view's scan arcs join the functional view
+# under scan_en.
+$(BUILD)/%/views.inputs: FORCE
+	@scripts/stamp.sh $@ flow/views.tcl scripts/merge_views.py $(FLOW_SCRIPTS) constraints/$*.sdc
+
+$(BUILD)/%/views.done: $(BUILD)/%/6_final.odb $(BUILD)/%/views.inputs
+	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in func shift; do \
-	    LHE_LEVEL=$(PARTITION) LHE_OUT=$(BUILD)/$(PARTITION) LHE_VIEW_STAGE=6_final LHE_CORNER=$$corner \
-	    LHE_VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > $(BUILD)/$(PARTITION)/views_$${corner}_$$mode.log 2>&1 \
-	    || exit 1; \
+	    LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_VIEW_STAGE=6_final LHE_CORNER=$$corner LHE_VIEW_MODE=$$mode \
+	    $(LEVEL_ENV_$*) $(LAYOUT) flow/views.tcl > $(BUILD)/$*/views_$${corner}_$$mode.log 2>&1 || exit 1; \
 	  done; \
-	  python3 scripts/merge_views.py --func $(BUILD)/$(PARTITION)/views/$(PARTITION)_$${corner}_func.lib \
-	      --shift $(BUILD)/$(PARTITION)/views/$(PARTITION)_$${corner}_shift.lib \
-	      --output $(BUILD)/$(PARTITION)/views/$(PARTITION)_$$corner.lib || exit 1; \
+	  python3 scripts/merge_views.py --func $(BUILD)/$*/views/$*_$${corner}_func.lib \
+	      --shift $(BUILD)/$*/views/$*_$${corner}_shift.lib --output $(BUILD)/$*/views/$*_$$corner.lib || exit 1; \
 	done
 	touch $@
 
-# HAND-OFF
-# Parasitics and the constraints of each mode, beside the netlist, LEF, Liberty and GDS.
-$(BUILD)/%/handoff.stamp: $(BUILD)/%/6_final.odb flow/handoff.tcl
-	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* $(LEVEL_ENV_$*) $(LAYOUT) flow/handoff.tcl > $(BUILD)/$*/handoff.log 2>&1
+$(BUILD)/%/views.stamp: $(BUILD)/%/views.done
+	@scripts/stamp.sh $@ $(call level_views,$*)
+
+# Parasitics of each corner in a session of its own, and the constraints of each mode
+$(BUILD)/%/handoff.inputs: FORCE
+	@scripts/stamp.sh $@ flow/handoff.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
+
+$(BUILD)/%/handoff.done: $(BUILD)/%/6_final.odb $(BUILD)/%/handoff.inputs
+	for corner in $(HANDOFF_CORNERS); do \
+	  LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_CORNER=$$corner $(LEVEL_ENV_$*) $(LAYOUT) flow/handoff.tcl \
+	      > $(BUILD)/$*/handoff_$$corner.log 2>&1 || exit 1; \
+	done
 	touch $@
 
-handoff: $(BUILD)/$(PARTITION)/handoff.stamp $(BUILD)/$(TOP)/handoff.stamp $(BUILD)/$(PARTITION)/views.stamp \
-	    $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+$(BUILD)/%/handoff.stamp: $(BUILD)/%/handoff.done
+	@scripts/stamp.sh $@ $(call level_handoff,$*)
+
+# The top's sessions read the partition's LEF and timing views.
+$(BUILD)/$(TOP)/views.done $(BUILD)/$(TOP)/handoff.done: $(BUILD)/$(PARTITION)/views.stamp
+
+# Chain listing: every chain's cells in shift order, traced in the final netlists
+$(BUILD)/$(PARTITION)/handoff/$(PARTITION).chains: $(BUILD)/$(PARTITION)/6_final.odb scripts/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py --top $(PARTITION) --listing $@ $(BUILD)/$(PARTITION)/6_final.v \
+	    > $(BUILD)/$(PARTITION)/chains.log
+
+$(BUILD)/$(TOP)/handoff/$(TOP).chains: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(PARTITION)/6_final.odb \
+		scripts/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py --top $(TOP) --listing $@ $(BUILD)/$(TOP)/6_final.v \
+	    $(BUILD)/$(PARTITION)/6_final.v > $(BUILD)/$(TOP)/chains.log
+
+# The final stage writes the netlist beside the database, so it is checked here rather than made.
+HANDOFF_FILES = $(foreach level,$(PARTITION) $(TOP),$(call level_files,$(level)))
+handoff_check = (for file in $(1); do test -s $$file || { echo "FAIL missing or empty: $$file"; exit 1; }; \
+	echo "$$file"; done)
+
+handoff: $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/views.stamp \
+	    $(BUILD)/$(level)/handoff.stamp $(BUILD)/$(level)/handoff/$(level).chains)
+	@$(call handoff_check,$(HANDOFF_FILES))
+
+# A view that was never written must fail the check.
+.PHONY: handoff-bad
+handoff-bad:
+	! $(call handoff_check,$(HANDOFF_FILES) $(BUILD)/$(TOP)/views/$(TOP)_missing.lib) > $(BUILD)/handoff_bad.log
+	tail -1 $(BUILD)/handoff_bad.log
+	grep -qx "FAIL missing or empty: $(BUILD)/$(TOP)/views/$(TOP)_missing.lib" $(BUILD)/handoff_bad.log
 
 # FLAT TIMING
 # The top's netlist with the partitions' netlists and parasitics, at each corner and in each mode.
@@ -184,53 +238,121 @@ $(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(PARTITION)/6
 	    -rd platform=$(PLATFORM_DIR) -rd extra_lef=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
 	    -rd extra_gds=$(BUILD)/$(PARTITION)/6_final.gds > $(BUILD)/$(TOP)/6_gds.log 2>&1
 
+# PICTURES
+# KLayout draws each routed DEF as it stands, without the supply mesh. The zoom shows ZOOM_AREA (x0 y0 x1 y1
+# in um) of ZOOM_LEVEL with the signal wiring of ZOOM_LAYERS, the instances that match the ZOOM_HIGHLIGHT
+# patterns and, where ZOOM_CONGESTION names a congestion report of global route, its congestion.
+.PHONY: pictures picture-zoom
+PICTURE := python3 scripts/picture.py --platform $(PLATFORM_DIR)
+PICTURE_LEF_$(TOP) := --block-lef $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+ZOOM_LEVEL ?= $(TOP)
+ZOOM_AREA ?= 420 150 760 270
+ZOOM_LAYERS ?= M2 M4 M6
+ZOOM_HIGHLIGHT ?=
+ZOOM_CONGESTION ?=
+ZOOM_OUT ?= $(BUILD)/$(ZOOM_LEVEL)/zoom.png
+
+pictures:
+	$(PICTURE) --def $(BUILD)/$(TOP)/6_final.def $(PICTURE_LEF_$(TOP)) --out doc/images/$(TOP).png
+	$(PICTURE) --def $(BUILD)/$(PARTITION)/6_final.def --out doc/images/$(PARTITION).png
+
+picture-zoom:
+	$(PICTURE) --def $(BUILD)/$(ZOOM_LEVEL)/6_final.def $(PICTURE_LEF_$(ZOOM_LEVEL)) --out $(ZOOM_OUT) \
+	    --area $(ZOOM_AREA) --wiring $(ZOOM_LAYERS) $(foreach pattern,$(ZOOM_HIGHLIGHT),--highlight '$(pattern)') \
+	    $(if $(ZOOM_CONGESTION),--congestion $(ZOOM_CONGESTION))
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, partition first, and the project's own
 # checks of the final layouts and netlists.
+# A failing level or check does not stop the rest; the target fails at the end if any failed.
 signoff: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
-	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION)
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) check-layout xcheck scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) \
-	    flat-timing flat-bad power power-bad top-drop top-drop-bad ir-peak ir-peak-bad
+	status=0; \
+	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -k handoff handoff-bad check-layout check-bumps xcheck scan-$(PARTITION) scan-$(TOP) scan-broken \
+	    scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power power-bad drop-peak drop-peak-bad \
+	    top-drop-bad ir-peak-bad mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad || status=1; \
+	exit $$status
 
 # TOP STATIC DROP WITH THE PARTITIONS' CURRENT
 # The sign-off command feeds each partition's whole current into the top's grid at one node. This analysis
 # spreads it over the crossings of the top's M7 straps with the partition's pin straps, by the partition's
-# own power map, at the power of both sign-off runs.
+# own power map. The peak case takes the per-instance power of the peak run, a map for every partition copy,
+# with 2.5 mW at each macro in place of its model power. The conservative case takes the lists of both
+# sign-off runs, where each macro carries its model power and 2.5 mW. The partition is solved on its own routed
+# database, fed at its pin straps. Both levels solve at 1 and 1.25 times.
+DROP_PEAK_RUN ?= mbist
+DROP_PEAK_MAPS = $(POWER_ROOT)/$(DROP_PEAK_RUN)/instances
 DROP_PARTITION_RUN ?= $(BUILD)/signoff/$(PARTITION)
 DROP_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
-DROP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LHE_THREADS=4 \
+DROP_SCRIPTS = scripts/drop_common.tcl scripts/partition_drop.tcl scripts/top_drop.tcl
+DROP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LHE_THREADS=4 LHE_SCALES="1 1.25" \
 	LHE_TOP_DEF=$(BUILD)/$(TOP)/6_final.def LHE_PARTITION_DEF=$(BUILD)/$(PARTITION)/6_final.def \
-	LHE_PARTITION_LEF=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
-	LHE_PARTITION_POWER=$(DROP_PARTITION_RUN)/power/instances.tsv LHE_TOP_POWER=$(DROP_TOP_RUN)/power/instances.tsv \
-	LHE_PARTITION_LIMITS=signoff/$(PARTITION).limits.toml LHE_TOP_LIMITS=signoff/$(TOP).limits.toml
-top-drop: scripts/top_drop.tcl
-	$(DROP_ENV) LHE_OUT=$(BUILD)/top_drop LHE_BUMPS=signoff/$(TOP).bumps.toml \
-	    $(LAYOUT) scripts/top_drop.tcl > $(BUILD)/top_drop.log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL) |^power |^TOP DROP" $(BUILD)/top_drop.log; exit $$status
+	LHE_PARTITION_LEF=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef LHE_PARTITION_ODB=$(BUILD)/$(PARTITION)/6_final.odb \
+	LHE_PARTITION_LIMITS=signoff/$(PARTITION).limits.toml LHE_TOP_LIMITS=signoff/$(TOP).limits.toml \
+	LHE_BUMPS=signoff/$(TOP).bumps.toml LHE_COPIES="u_part0 u_part1 u_part2 u_part3"
+DROP_PEAK_ENV = $(DROP_ENV) LHE_CASE=peak LHE_MACRO_POWER=replace \
+	LHE_PARTITION_POWER=$(DROP_PEAK_MAPS)/%s.tsv LHE_TOP_POWER=$(DROP_PEAK_MAPS)/$(TOP).tsv
+DROP_SIGNOFF_ENV = $(DROP_ENV) LHE_CASE=signoff LHE_MACRO_POWER=add \
+	LHE_PARTITION_POWER=$(DROP_PARTITION_RUN)/power/instances.tsv LHE_TOP_POWER=$(DROP_TOP_RUN)/power/instances.tsv
+
+# Each level against its share at the peak.
+partition-drop: $(DROP_PEAK_MAPS)/$(TOP).tsv $(DROP_SCRIPTS)
+	mkdir -p $(BUILD)/drop_peak
+	$(DROP_PEAK_ENV) LHE_OUT=$(BUILD)/drop_peak/partition $(LAYOUT) scripts/partition_drop.tcl \
+	    > $(BUILD)/drop_peak/partition.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|AT) |^power |^PARTITION DROP" $(BUILD)/drop_peak/partition.log; exit $$status
+
+top-drop: $(DROP_PEAK_MAPS)/$(TOP).tsv $(DROP_SCRIPTS)
+	mkdir -p $(BUILD)/drop_peak
+	$(DROP_PEAK_ENV) LHE_OUT=$(BUILD)/drop_peak/top $(LAYOUT) scripts/top_drop.tcl \
+	    > $(BUILD)/drop_peak/top.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|AT) |^power |^TOP DROP" $(BUILD)/drop_peak/top.log; exit $$status
+
+# Both levels at the sign-off command's power, reported beside the peak case and held to no limit.
+drop-signoff: $(DROP_SCRIPTS)
+	mkdir -p $(BUILD)/drop_signoff
+	$(DROP_SIGNOFF_ENV) LHE_OUT=$(BUILD)/drop_signoff/partition $(LAYOUT) scripts/partition_drop.tcl \
+	    > $(BUILD)/drop_signoff/partition.log 2>&1 || { tail -5 $(BUILD)/drop_signoff/partition.log; exit 1; }
+	grep -E "^(CONSERVATIVE|AT) |^power " $(BUILD)/drop_signoff/partition.log
+	$(DROP_SIGNOFF_ENV) LHE_OUT=$(BUILD)/drop_signoff/top $(LAYOUT) scripts/top_drop.tcl \
+	    > $(BUILD)/drop_signoff/top.log 2>&1 || { tail -5 $(BUILD)/drop_signoff/top.log; exit 1; }
+	grep -E "^(CONSERVATIVE|AT) |^power " $(BUILD)/drop_signoff/top.log
 
 # A single bump a net must fail.
-top-drop-bad: scripts/top_drop.tcl tests/cases/top_bumps_single.toml
-	! $(DROP_ENV) LHE_OUT=$(BUILD)/top_drop_bad LHE_BUMPS=tests/cases/top_bumps_single.toml \
-	    $(LAYOUT) scripts/top_drop.tcl > $(BUILD)/top_drop_bad.log 2>&1
-	grep -E "^(PASS|FAIL) |^TOP DROP" $(BUILD)/top_drop_bad.log
-	grep -q "^TOP DROP FAIL" $(BUILD)/top_drop_bad.log
+top-drop-bad: $(DROP_PEAK_MAPS)/$(TOP).tsv $(DROP_SCRIPTS) tests/cases/top_bumps_single.toml
+	mkdir -p $(BUILD)/drop_bad
+	! $(DROP_PEAK_ENV) LHE_OUT=$(BUILD)/drop_bad/top LHE_BUMPS=tests/cases/top_bumps_single.toml \
+	    $(LAYOUT) scripts/top_drop.tcl > $(BUILD)/drop_bad/top.log 2>&1
+	grep -E "^(PASS|FAIL) |^TOP DROP" $(BUILD)/drop_bad/top.log
+	grep -q "^TOP DROP FAIL" $(BUILD)/drop_bad/top.log
 
 # STATIC DROP AT 1.25 TIMES PEAK
-# The partition's drop from its sign-off run and the top's from the analysis above, scaled to the higher of
-# the workload and MBIST peaks.
-IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(PARTITION)/report.json
-IR_TOP_REPORT ?= $(BUILD)/top_drop/figures.json
-ir-peak: scripts/ir_peak.py
-	python3 scripts/ir_peak.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) \
-	    --power $(POWER_ROOT)/figures.txt
+# Both levels of the peak case, each solved at 1.25 times its map, against 3% a rail together, and each
+# against its share at the peak; the conservative case is printed beside them.
+drop-peak:
+	$(MAKE) -k partition-drop top-drop drop-signoff; status=$$?; $(MAKE) ir-peak || status=1; exit $$status
 
-# A top drop of 2.2% at the sign-off command's power must fail.
+ir-peak: scripts/ir_peak.py
+	python3 scripts/ir_peak.py --peak-partition $(BUILD)/drop_peak/partition/figures.json \
+	    --peak-top $(BUILD)/drop_peak/top/figures.json --signoff-partition $(BUILD)/drop_signoff/partition/figures.json \
+	    --signoff-top $(BUILD)/drop_signoff/top/figures.json --power $(POWER_ROOT)/figures.txt --run $(DROP_PEAK_RUN)
+
+# A partition power list that does not match the layout must be refused.
+drop-peak-bad: $(DROP_SCRIPTS) tests/cases/partition_power_stale.tsv
+	mkdir -p $(BUILD)/drop_bad
+	! $(DROP_PEAK_ENV) LHE_PARTITION_POWER=tests/cases/partition_power_stale.tsv LHE_OUT=$(BUILD)/drop_bad/partition \
+	    $(LAYOUT) scripts/partition_drop.tcl > $(BUILD)/drop_bad/partition.log 2>&1
+	grep -E "does not match the layout" $(BUILD)/drop_bad/partition.log
+
+# A top drop of 2.1% at the peak, over the top's share, must fail.
 ir-peak-bad: scripts/ir_peak.py tests/cases/ir_peak_high_top.json
-	! python3 scripts/ir_peak.py --partition $(IR_PARTITION_REPORT) --top tests/cases/ir_peak_high_top.json \
-	    --power $(POWER_ROOT)/figures.txt > $(BUILD)/ir_peak_bad.log
+	! python3 scripts/ir_peak.py --peak-partition $(BUILD)/drop_peak/partition/figures.json \
+	    --peak-top tests/cases/ir_peak_high_top.json --signoff-partition $(BUILD)/drop_signoff/partition/figures.json \
+	    --signoff-top $(BUILD)/drop_signoff/top/figures.json --power $(POWER_ROOT)/figures.txt --run $(DROP_PEAK_RUN) \
+	    > $(BUILD)/ir_peak_bad.log
 	cat $(BUILD)/ir_peak_bad.log
-	grep -q "^IR PEAK FAIL" $(BUILD)/ir_peak_bad.log
+	grep -q "^FAIL top_VSS: 2.100% at peak" $(BUILD)/ir_peak_bad.log
 
 # The top's bump feed points, generated from its routed DEF, must match the committed copy.
 check-bumps: $(BUILD)/$(TOP)/6_final.odb scripts/bump_sources.py

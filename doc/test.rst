@@ -2,12 +2,12 @@ Patna-LHE scan and MBIST
 ========================
 
 The engine's logic is tested through 52 scan chains, twelve in each of the four
-partitions and four in the top. They shift at 100 MHz and capture at the
-functional period of 714 ps. The 102 SRAM macros are not in the chains. The
-MBIST controller in the top tests all of them in parallel with March C-, and
-it is started and read through the IEEE 1149.1 TAP. Ports are listed in
-*Patna-LHE ports and registers*, section *Top ports*, and the modes are
-defined in *Patna-LHE specification*, section *Clocks and modes*.
+partitions and four in the top. They shift at 100 MHz (10 ns) and capture at
+1.4 GHz, the functional period of 714 ps. The 102 SRAM macros are not in the
+chains. The MBIST controller in the top tests all of them in parallel with
+March C-, and it is started and read through the IEEE 1149.1 TAP. Ports are
+listed in *Patna-LHE ports and registers*, section *Top ports*, and the modes
+are defined in *Patna-LHE specification*, section *Clocks and modes*.
 
 Scan
 ----
@@ -15,9 +15,7 @@ Scan
 Pins
 ~~~~
 
-``test_mode`` opens the four root gates, so every partition is clocked in
-shift and in capture. With ``scan_en`` it also makes the divider gate pass
-every ``core_clk`` edge, so the flops on ``axil_clk`` shift with the rest.
+The top's pins are held as follows in the two scan modes.
 
 ======================================== ================== ==================
 pin                                      shift              capture
@@ -40,42 +38,113 @@ In shift every scan port has 4 ns against ``core_clk``. The tester changes
 ``scan_in`` at most 4 ns after a rising edge and strobes ``scan_out`` in the
 last 4 ns before the next rising edge.
 
+Clock gates in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every scan flop is clocked through one of five ICG cells in ``u_clock``, and
+test mode overrides them through the cells' ``SE`` pin.
+
+=============================== ============ ================= ========== ==============================
+gate in ``u_clock``             clock of     ``SE``            shift      capture
+=============================== ============ ================= ========== ==============================
+``g_part[p].u_root_gate.u_icg`` partition p  ``test_mode``     every edge every edge
+``u_div_gate.u_icg``            ``axil_clk`` ``test_mode`` and every edge edges with ``div_enable`` at 1
+                                             ``scan_en``
+=============================== ============ ================= ========== ==============================
+
+With ``test_mode`` at 1 the root gates' own enable (the sleep handshake, the
+reset and ``bist_active``) has no effect, so a sleeping partition shifts and
+captures like the others. The divider is overridden only in shift. In capture
+it runs as in functional operation: ``u_clock.div_enable`` toggles at every
+``core_clk`` pulse while the reset control's ``div_run``
+(``u_reset.run_pipe[7]``) is 1, and is cleared while it is 0. A capture pulse
+reaches the 98 flops on ``axil_clk`` when ``div_enable`` is 1 ahead of it.
+Both registers are scan flops, so the pattern decides which pulses pass.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+A pattern is applied in these steps.
+
+1. With ``core_clk`` stopped low, hold the inputs as in the table above and
+   set ``test_mode`` to 1.
+2. Set ``scan_en`` to 1 at least 10 ns before the first shift edge. Each
+   chain's input gate now passes ``scan_in``, and its output gate the tail
+   latch.
+3. Shift 1,349 cycles at 10 ns (100 MHz), with ``scan_in`` and ``scan_out``
+   timed as above. The top's own chains are shorter, so their data is preceded
+   by 163 or 164 filler bits.
+4. Stop ``core_clk`` low and set ``scan_en`` to 0 at least 10 ns before the
+   first capture edge. Every ``scan_out`` is then 0.
+5. Apply the capture pulses of the pattern at 714 ps (1.4 GHz), with
+   ``scan_en`` at 0 throughout, and stop ``core_clk`` low.
+6. Set ``scan_en`` to 1 and unload the chains while the next pattern is
+   loaded (step 3).
+
 ``test_mode`` and ``scan_en`` are held constant in the timing of every mode, so
 their delay through the buffer trees to the scan flops and clock gates is not
 timed. We therefore change ``test_mode`` only with ``core_clk`` stopped low,
 and ``scan_en`` only between pulses, at least 10 ns before the next rising
-edge. Between the capture pulses ``scan_en`` stays at 0.
-
-In capture the divider gate passes every other edge, as in functional
-operation, so the 98 flops on ``axil_clk`` take one capture pulse in two.
-Which pulses pass depends on the divider's flops, which are scan flops.
+edge.
 
 Chains
 ~~~~~~
 
-Chain k of partition p is top port 12p + k and partition port k. The top
-carries these 48 chains between its ports and the partition pins through
-buffers only. Its own four chains are on ports 48 to 51.
+Every chain runs from ``scan_in`` to ``scan_out`` of one port number, at both
+levels. Chain k of partition p is top port 12p + k and partition port k. The
+top carries these 48 chains between its ports and the partition pins through
+buffers only. Its own four chains are on ports 48 to 51. Lengths, cells and
+latches below are taken from the chain listing that ``make handoff`` wrote from
+the final netlists of the partition's layout of commit ``5c91636`` and the top's
+layout of commit ``6499e30``.
 
-============ ========= ============= ======= ======= ======== ===================================== ========================
-ports        level     instance      chains  flops   output   clock of the flops                    lockup latches
-============ ========= ============= ======= ======= ======== ===================================== ========================
-0 to 11      partition ``u_part0``   12      1,349   inverted the partition's clock pin             one at the tail
-12 to 23     partition ``u_part1``   12      1,349   inverted the partition's clock pin             one at the tail
-24 to 35     partition ``u_part2``   12      1,349   inverted the partition's clock pin             one at the tail
-36 to 47     partition ``u_part3``   12      1,349   inverted the partition's clock pin             one at the tail
-48           top                     1       1,185   inverted ``axil_clk`` (98 flops), then          one at the clock change,
-                                                              ``core_clk`` (1,087 flops)             one at the tail
-49 to 51     top                     3       1,186   true     ``core_clk``                          one at the tail
-============ ========= ============= ======= ======= ======== ===================================== ========================
+Every chain of the partition holds 1,349 flops on the partition's
+``core_clk`` pin, gives its data inverted at ``scan_out`` and has one lockup
+latch, ``scan_lockup_k`` on ``core_clk``, behind its last flop (1,349).
 
-That is 64,752 scan flops in the partitions and 4,743 in the top. A bit that
-a chain's first flop takes at a rising edge is strobed at ``scan_out`` just
-before the rising edge N cycles later, N being the chain's length, and is
-inverted where the table says so. The tail latch makes ``scan_out`` change
-after the falling edge and hold across the next rising edge. A full load or
-unload is 1,349 shift cycles for all 52 chains together (13.5 us), and the
-top's chains take 163 or 164 filler bits ahead of their data.
+==== ==================================================================== ===================================================
+port first cell                                                           last cell
+==== ==================================================================== ===================================================
+0    ``g_lane[0].u_lane.u_octable.g_sram[0].u_sram.expect_q2[1]$_DFF_P_`` ``g_lane[0].u_lane.fifo_mem[6][15]$_DFFE_PP_``
+1    ``g_lane[0].u_lane.cpl5_stamp[31]$_DFF_P_``                          ``u_sweep_port.swp_rdata[30]$_DFFE_PP_``
+2    ``g_bank[4].u_bank.u_sram.wmask_q[2]$_DFF_P_``                       ``g_lane[0].u_lane.fifo_mem[7][40]$_DFFE_PP_``
+3    ``g_lane[0].u_lane.fifo_mem[9][43]$_DFFE_PP_``                       ``u_xbar.g_lane[1].g_bank[3].slot[0][0]$_DFFE_PP_``
+4    ``u_xbar.g_lane[0].g_bank[0].fill[1]$_DFFE_PP_``                     ``u_sweep_port.req_word[6]$_DFF_P_``
+5    ``g_bank[7].u_bank.b_addr[0]$_DFF_P_``                               ``u_front.u_cmd_skid.head_data[155]$_DFFE_PP_``
+6    ``u_front.u_cmd_skid.head_data[150]$_DFFE_PP_``                      ``g_bank[7].u_bank.u_sram.wdata_q[24]$_DFF_P_``
+7    ``g_bank[7].u_bank.u_sram.wdata_q[30]$_DFF_P_``                      ``g_lane[1].u_lane.fifo_mem[4][24]$_DFFE_PP_``
+8    ``g_lane[1].u_lane.fifo_mem[10][24]$_DFFE_PP_``                      ``g_bank[11].u_bank.u_sram.wmask_q[10]$_DFF_P_``
+9    ``g_bank[11].u_bank.u_sram.wmask_q[8]$_DFF_P_``                      ``g_lane[1].u_lane.fifo_mem[15][41]$_DFFE_PP_``
+10   ``g_lane[1].u_lane.fifo_mem[11][41]$_DFFE_PP_``                      ``g_lane[1].u_lane.entry_valid[282]$_DFFE_PP_``
+11   ``g_lane[1].u_lane.entry_valid[429]$_DFFE_PP_``                      ``g_bank[15].u_bank.u_sram.wmask_q[63]$_DFF_P_``
+==== ==================================================================== ===================================================
+
+In the top, chain 12p + k is chain k of ``u_partp``: the same length, output
+polarity and cells, under ``u_partp/``, clocked by the root gate
+``u_clock.g_part[p].u_root_gate``. The top's own chains are these.
+
+==== ===== ======== ======================== ============================ ==================================================== ====================================================
+port flops output   clock of the flops       lockup latch after flop      first cell                                           last cell
+==== ===== ======== ======================== ============================ ==================================================== ====================================================
+48   1,185 inverted ``axil_clk`` for flops 1 98, ``scan_domain_lockup_0`` ``u_reset.master_rst_q$_DFF_P_``                      ``u_clock.g_part[3].idle_left[3]$_DFFE_PP_``
+                    to 98, ``core_clk`` for  on ``axil_clk``; 1,185,
+                    99 to 1,185              ``scan_lockup_0``
+49   1,186 true     ``core_clk``             1,186, ``scan_lockup_1``     ``u_axil.idle_time[0]$_DFFE_PP_``                     ``u_packer.stage[64]$_DFFE_PP_``
+50   1,186 true     ``core_clk``             1,186, ``scan_lockup_2``     ``u_packer.total[11]$_DFFE_PP_``                      ``u_packer.g_buffer[1].u_sram.wdata_q[108]$_DFF_P_``
+51   1,186 true     ``core_clk``             1,186, ``scan_lockup_3``     ``u_packer.g_buffer[1].u_sram.wdata_q[107]$_DFF_P_`` ``u_clock.g_part[3].force_open$_DFF_P_``
+==== ===== ======== ======================== ============================ ==================================================== ====================================================
+
+The twelve chains of the partition are of equal length, and the top's four
+differ by one flop (0.08%), inside the 2% allowed between the chains of a
+level. That is 64,752 scan flops in the partitions and 4,743 in the top. A
+full load or unload takes 1,349 shift cycles for all 52 chains together
+(13.5 us), set by the partitions' chains.
+
+A bit that a chain's first flop takes at a rising edge is strobed at
+``scan_out`` just before the rising edge N cycles later, N being the chain's
+length, and is inverted where the tables say so. The tail latch makes
+``scan_out`` change after the falling edge and hold across the next rising
+edge.
 
 How the chains are built
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,8 +169,35 @@ Scan is inserted after placement at each level.
   partition's chain cross into the top, and with ``scan_en`` low every
   ``scan_out`` is 0.
 
+Chain listing
+~~~~~~~~~~~~~
+
 The chain order and the polarity of each flop follow placement, so patterns
 are generated from the final netlists of the build that is taped out.
+``make handoff`` traces the chains in them with ``scripts/scan_chains.py
+--listing`` and writes ``build/lhe_partition/handoff/lhe_partition.chains`` and
+``build/lhe_top/handoff/lhe_top.chains``. A listing begins with one summary
+line for each chain (ports, length, polarity, clocks, lockup latches, first and
+last cell) and then has one line for each flop and latch in shift order:
+
+=========== ====================================================================
+field       content
+=========== ====================================================================
+chain       the chain's port number
+position    the flop's place from ``scan_in``, counted from 1; a lockup latch
+            takes the position of the flop ahead of it
+kind        ``flop`` or ``lockup``
+instance    the netlist name, with ``/`` between the levels
+cell        the library cell
+clock       the gate or port that clocks it
+load        ``true`` or ``inverted``: the bit the flop takes against ``scan_in``
+unload      ``true`` or ``inverted``: the flop's value as it reaches ``scan_out``
+=========== ====================================================================
+
+A flop at position n of a chain of length L is at ``scan_out`` after L - n
+shift pulses of an unload. The flush checks confirm the polarity of every
+chain as a whole. The polarity of each flop is derived from the traced
+netlist and has no simulation of its own.
 
 Outside the chains
 ~~~~~~~~~~~~~~~~~~
@@ -170,39 +266,78 @@ TAP registers
 ~~~~~~~~~~~~~
 
 TCK runs at 40 ns. TMS and TDI are sampled at the rising edge and change at
-most 16 ns after it. TDO changes at the falling edge. Every register shifts
-least significant bit first, and the instruction register captures 0001.
+most 16 ns after it. TDO changes at the falling edge. The instruction register
+is 4 bits long and captures 0001, so an instruction scan shifts out 1 and then
+0 in its first two bits. The instruction register and MBIST_CTRL take their
+new value at the falling edge of TCK in Update-IR and Update-DR. Every
+register shifts least significant bit first.
 
-====== ============== ==== ================================================================
-IR     register       bits content
-====== ============== ==== ================================================================
-0001   IDCODE         32   0x0A5C_0E0F, selected after Test-Logic-Reset
-1000   MBIST_CTRL     2    [0] start, [1] abort, acted on at Update-DR
-1001   MBIST_STATUS   24   [0] done, [1] running, [7:2] fail flags, [23:8] ``MBIST_CYCLES``
-1111   BYPASS         1    also selected by every code not listed
-====== ============== ==== ================================================================
+====== ============== ==== =========================================================
+IR     register       bits captured value
+====== ============== ==== =========================================================
+0001   IDCODE         32   0x0A5C_0E0F; the instruction after Test-Logic-Reset
+1000   MBIST_CTRL     2    the value of its last update
+1001   MBIST_STATUS   24   the controller's status, through two flops on TCK
+1111   BYPASS         1    0; every code not listed selects BYPASS as well
+====== ============== ==== =========================================================
 
-Every DR scan passes Update-DR, so a scan of MBIST_CTRL always acts on the
-bits shifted in. To read the register back without effect, shift in 00.
-Shifting its captured 01 back in would start another run. Test-Logic-Reset
-clears the register and neither starts nor stops a run.
+IDCODE holds version 0 in [31:28], part number 0xA5C0 in [27:12], the
+manufacturer field 0x707 in [11:1] and 1 in bit 0, as IEEE 1149.1 lays it
+out.
+
+MBIST_CTRL acts on the controller at each Update-DR:
+
+===== ======= =====================================================================
+bit   name    at Update-DR
+===== ======= =====================================================================
+[0]   start   1 starts a run; ignored while a run is in progress
+[1]   abort   1 ends a run at once; with start in the same update it is an abort
+===== ======= =====================================================================
+
+MBIST_STATUS carries the controller's result registers:
+
+====== ================ ===============================================================
+bits   field            content
+====== ================ ===============================================================
+[0]    done             1 once a run has ended without an abort; cleared by a start
+[1]    running          1 from a start until the run ends or is aborted
+[7:2]  fail             sticky fail flags of the last run, listed under *Failures*
+[23:8] ``MBIST_CYCLES`` ``core_clk`` cycles of the last run, from the lead to the drain
+====== ================ ===============================================================
+
+The core reset clears all four fields. The status synchronizer is cleared by
+``trst_n``, so MBIST_STATUS reads 0 until two TCK cycles after ``trst_n``
+rises, while the controller itself goes on.
+
+Every DR scan passes Update-DR unless ``trst_n`` resets the TAP during it, so
+a scan of MBIST_CTRL always acts on the bits shifted in. To read the register
+back without effect, shift in 00. Shifting its captured 01 back in would start
+another run. Test-Logic-Reset clears the register and neither starts nor stops
+a run.
 
 Procedure
 ~~~~~~~~~
+
+From Run-Test/Idle an instruction scan takes TMS 1, 1, 0, 0, then the four
+instruction bits with TMS 1 on the last, then TMS 1 (Update-IR) and 0. A data
+scan takes TMS 1, 0, 0, then its bits with TMS 1 on the last, then TMS 1
+(Update-DR) and 0. The testbench's TAP driver scans in exactly this way.
 
 1. Reset the TAP by holding ``trst_n`` low for at least 20 ns with TCK
    stopped, or by five TCK cycles with TMS high. One cycle with TMS low then
    reaches Run-Test/Idle.
 2. Check the TAP with a 32-bit DR scan, which returns IDCODE 0x0A5C_0E0F.
 3. Scan 1000 into the instruction register, then scan 01 into MBIST_CTRL.
-   The run starts at that Update-DR.
+   The controller leaves idle about four ``core_clk`` cycles after that
+   Update-DR, and the march starts on all 102 macros four cycles later.
 4. Scan 1001 into the instruction register and stay in Run-Test/Idle for at
    least 100 TCK cycles (4 us). The run itself takes 3.67 us.
 5. Scan MBIST_STATUS with zeros shifted in. If ``done`` is 0, return to
    Run-Test/Idle and scan again.
-6. A passing run reads 0x140D01, which is ``done`` with 5,133 cycles and no
-   flag set. A set fail flag names a group of macros, as listed under
-   *Failures* below.
+6. Read ``done`` in bit 0 and the fail flags in bits [7:2]. A passing run
+   reads 0x140D01, which is ``done`` with ``running`` 0, no flag set and
+   ``MBIST_CYCLES`` at 5,133 (0x140D). A set fail flag names a group of
+   macros, as listed under *Failures* below.
 
 To abort, scan 10 into MBIST_CTRL. The run stops at once, ``done`` stays 0
 and ``running`` falls. The flags keep what was found, and ``MBIST_CYCLES``
@@ -265,8 +400,9 @@ drain of the read, compare and flags   9
 ``MBIST_CYCLES``, lead to drain        5,133
 ====================================== ===================
 
-The run takes 3.67 us at 714 ps, far inside the limit given in *Patna-LHE
-specification*, section *Figures from the testbench*. The status reaches TCK
+The RTL bench run ``+test=mbist`` reads ``MBIST_CYCLES`` = 5,133, as counted
+above. The run takes 3.67 us at 714 ps, far inside the limit given in
+*Patna-LHE specification*, section *Figures from the testbench*. The status reaches TCK
 through two-flop synchronizers, and the flags and count settle a cycle before
 ``done`` rises, so they are valid in any scan that shows ``done`` = 1. When
 ``bist_active`` falls, every partition runs its walk, and ``STATUS.init``
@@ -275,25 +411,75 @@ clears 264 cycles later.
 Failures
 ~~~~~~~~
 
-============ ======================================================
-status bit   set by a mismatch in
-============ ======================================================
-[2]          any of the 25 macros of ``u_part0``
-[3]          any of the 25 macros of ``u_part1``
-[4]          any of the 25 macros of ``u_part2``
-[5]          any of the 25 macros of ``u_part3``
-[6]          export buffer 0
-[7]          export buffer 1
-============ ======================================================
+========== ======================= ========================================================================
+status bit ``u_mbist`` ``fail_in`` macros whose collars set it
+========== ======================= ========================================================================
+[2]        [0]                     the 25 macros of ``u_part0``, through ``g_link[0].u_link.bist_fail_out``
+[3]        [1]                     the 25 macros of ``u_part1``, through ``g_link[1].u_link.bist_fail_out``
+[4]        [2]                     the 25 macros of ``u_part2``, through ``g_link[2].u_link.bist_fail_out``
+[5]        [3]                     the 25 macros of ``u_part3``, through ``g_link[3].u_link.bist_fail_out``
+[6]        [4]                     export buffer 0, ``u_packer.g_buffer[0].u_sram.g_macro.u_macro``
+[7]        [5]                     export buffer 1, ``u_packer.g_buffer[1].u_sram.g_macro.u_macro``
+========== ======================= ========================================================================
 
-Within a partition the 25 flags are gathered into ``bist_fail`` [0] flow
-table, [1] outstanding table and [2] banks, which the top ORs into one status
-bit. Every collar flag and both registers of ``bist_fail`` (the partition's
-and the top's) are scan flops, and they keep their values until the next
-start or core reset. To find the failing macro we stop ``core_clk`` low after
-``done``, set ``test_mode`` and ``scan_en`` to 1 and unload the chains with no
-capture pulse. Each flag's chain and position come from the final netlist.
-This unload has no test in the project yet.
+A partition's status bit is the OR of its three ``bist_fail`` outputs. The
+partition's distributor (``u_bist_dist``) registers each of them from the OR of
+a group of collar flags, and ``g_link[p].u_link`` registers them again in the
+top.
+
+============= =============================================================== ==================
+``bist_fail`` macros under ``u_partp/``                                       cell
+============= =============================================================== ==================
+[0]           ``u_front.u_flow_table.g_macro.u_macro``                        fakeram7_64x256
+[1]           ``g_lane[l].u_lane.u_octable.g_sram[s].u_sram.g_macro.u_macro`` fakeram_256x64
+              for l = 0, 1 and s = 0 to 3 (table SRAM 2s + l)
+[2]           ``g_bank[b].u_bank.u_sram.g_macro.u_macro`` for b = 0 to 15     fakeregfile_128x64
+============= =============================================================== ==================
+
+The status names the partition but not the macro in it. Every collar flag,
+both registers of ``bist_fail`` and the controller's flags are scan flops, and
+they keep their values until the next start or core reset. To find the failing
+macro we stop ``core_clk`` low after ``done``, set ``test_mode`` and
+``scan_en`` to 1 and unload the chains with no capture pulse. A set flag
+reads 1 at ``scan_out`` where its unload polarity is true and 0 where it is
+inverted. In the partition's layout of commit ``5c91636`` and the top's of
+commit ``6499e30`` the collar flags lie as below,
+partition ports first (top port 12p + k for chain k of ``u_partp``). For any
+other layout the chain listing of its build gives them. This unload has no
+test in the project yet.
+
+=============== =================================================================== ================ ======== ============= ========
+macro           collar flag                                                         port             position pulses before unload
+                                                                                                              ``scan_out``
+=============== =================================================================== ================ ======== ============= ========
+flow table      ``u_front.u_flow_table.bist_fail$_DFFE_PP_``                        5, top 12p + 5   498      851           true
+table SRAM 0    ``g_lane[0].u_lane.u_octable.g_sram[0].u_sram.bist_fail$_DFFE_PP_`` 8, top 12p + 8   34       1,315         true
+table SRAM 1    ``g_lane[1].u_lane.u_octable.g_sram[0].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,018    331           true
+table SRAM 2    ``g_lane[0].u_lane.u_octable.g_sram[1].u_sram.bist_fail$_DFFE_PP_`` 7, top 12p + 7   1,338    11            true
+table SRAM 3    ``g_lane[1].u_lane.u_octable.g_sram[1].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,025    324           inverted
+table SRAM 4    ``g_lane[0].u_lane.u_octable.g_sram[2].u_sram.bist_fail$_DFFE_PP_`` 8, top 12p + 8   108      1,241         true
+table SRAM 5    ``g_lane[1].u_lane.u_octable.g_sram[2].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,009    340           inverted
+table SRAM 6    ``g_lane[0].u_lane.u_octable.g_sram[3].u_sram.bist_fail$_DFFE_PP_`` 8, top 12p + 8   107      1,242         inverted
+table SRAM 7    ``g_lane[1].u_lane.u_octable.g_sram[3].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,010    339           true
+bank 0          ``g_bank[0].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,199    150           inverted
+bank 1          ``g_bank[1].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,194    155           true
+bank 2          ``g_bank[2].u_bank.u_sram.bist_fail$_DFFE_PP_``                     6, top 12p + 6   719      630           inverted
+bank 3          ``g_bank[3].u_bank.u_sram.bist_fail$_DFFE_PP_``                     8, top 12p + 8   832      517           true
+bank 4          ``g_bank[4].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,211    138           inverted
+bank 5          ``g_bank[5].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,207    142           inverted
+bank 6          ``g_bank[6].u_bank.u_sram.bist_fail$_DFFE_PP_``                     6, top 12p + 6   735      614           inverted
+bank 7          ``g_bank[7].u_bank.u_sram.bist_fail$_DFFE_PP_``                     7, top 12p + 7   301      1,048         inverted
+bank 8          ``g_bank[8].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,196    153           true
+bank 9          ``g_bank[9].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,241    108           inverted
+bank 10         ``g_bank[10].u_bank.u_sram.bist_fail$_DFFE_PP_``                    7, top 12p + 7   355      994           inverted
+bank 11         ``g_bank[11].u_bank.u_sram.bist_fail$_DFFE_PP_``                    8, top 12p + 8   929      420           inverted
+bank 12         ``g_bank[12].u_bank.u_sram.bist_fail$_DFFE_PP_``                    4, top 12p + 4   1,154    195           true
+bank 13         ``g_bank[13].u_bank.u_sram.bist_fail$_DFFE_PP_``                    6, top 12p + 6   707      642           inverted
+bank 14         ``g_bank[14].u_bank.u_sram.bist_fail$_DFFE_PP_``                    8, top 12p + 8   915      434           inverted
+bank 15         ``g_bank[15].u_bank.u_sram.bist_fail$_DFFE_PP_``                    9, top 12p + 9   288      1,061         true
+export buffer 0 ``u_packer.g_buffer[0].u_sram.bist_fail$_DFFE_PP_``                 top 49           653      533           true
+export buffer 1 ``u_packer.g_buffer[1].u_sram.bist_fail$_DFFE_PP_``                 top 49           972      214           inverted
+=============== =================================================================== ================ ======== ============= ========
 
 Testbench checks
 ~~~~~~~~~~~~~~~~
@@ -330,3 +516,69 @@ saw ``done``, and waits until they have healed. A second run must then clear
 every flag at its start and end with none set and the same ``MBIST_CYCLES``.
 Flows, traffic on all four links, a sweep and the counters then show that the
 engine still counts correctly.
+
+The run ``+test=mbist_heal`` lets the faults heal inside the march. It lists
+bank 8 of ``u_part0``, the flow table of ``u_part1``, bank 15 of ``u_part2``
+and bank 0 of ``u_part3``, and the bench places the start's Update-DR 330
+``core_clk`` cycles before ``+sram_fault_ns``. M1's first reads reach the
+macros about 270 cycles after the Update-DR, so the heal falls after the
+reads of the first 30 or so words and before address 64. Since a collar with
+fewer than 256 words reads word a at address a, each of these macros is read
+while faulty, and the flags must read 001111. A second run after the heal
+must end with none.
+
+Gate-level MBIST run
+~~~~~~~~~~~~~~~~~~~~
+
+The MBIST run passes on the final netlists. The top's routed netlist runs in
+the simulator with the partition's routed netlist under ``u_part0`` to
+``u_part3``, the SRAM models and the kit's cell models, without specify
+blocks. Every flop starts from a random value and every variable from 0, as in
+the power runs, and the testbench starts and reads MBIST through the TAP as it
+does at RTL. The bench's ``+test=mbist_flag`` keeps the macros named by
+``+sram_fault`` faulty for the whole run, and the flags read from
+MBIST_STATUS must equal ``+mbist_flags`` (bits [7:2], most significant first).
+The flags are per group, so a fault in ``u_part2`` can only be checked on
+status bit [4], not on its collar.
+
+============================= ==============================================================
+target                        passes when
+============================= ==============================================================
+``make mbist-gate``           the whole ``+test=mbist`` ends in BENCH PASS with no fail flag,
+                              no faulty model and ``MBIST_CYCLES`` below 40,000
+``make mbist-gate-fault``     ``+test=mbist_flag`` with table SRAM 7 of ``u_part2``
+                              (``u_part2.g_lane[1].u_lane.u_octable.g_sram[3]``) faulty ends
+                              in BENCH PASS, exactly that model reports its fault, and the
+                              flags read 000100
+``make mbist-gate-bad``       ``+test=mbist`` with export buffer 1 faulty stops at its first
+                              mismatch, which must be the fail flags 100000
+``make mbist-gate-fault-bad`` the fault run told to expect 000010 (``u_part1``) stops at its
+                              first mismatch, which must be its fail flags
+============================= ==============================================================
+
+Every target also fails when the simulator crashes, does not compile its
+inputs or reaches its time-out (5,400 s), or when the run ends in another way
+than the one expected. We ran them on the final netlists of commit
+``5bbbd71``, which are the layouts of partition-9 and top-13 in *Runs*, with 4
+threads and one simulation at a time, the first with an empty simulator cache.
+
+======================== ============= =========================================== ====== ======
+target                   cycles run    result                                      time   memory
+======================== ============= =========================================== ====== ======
+``mbist-gate``           60,196        BENCH PASS, ``MBIST_CYCLES`` 5,133 as at    13.5 s 1.1 GB
+                                       RTL, no flag
+``mbist-gate-fault``     13,851        BENCH PASS, MBIST_STATUS 0x140D11, flags    6.6 s  0.7 GB
+                                       000100, one faulty model
+``mbist-gate-bad``       20,072        fails as required: fail flags 100000        9.1 s  1.1 GB
+``mbist-gate-fault-bad`` 13,851        fails as required: flags 000100, expected   6.3 s  0.7 GB
+                                       000010
+======================== ============= =========================================== ====== ======
+
+The four targets were run again on the final netlists of the top's layout of
+commit ``6499e30`` (top-14) with the same partition, with the same results:
+``MBIST PASS: 5133 cycles``, flags 000100 for the faulty table SRAM alone, and
+both bad cases failing on their expected mismatch.
+
+The flags show the partition of a faulty macro but not the macro. The collar
+flags inside the partition were not read, since the scan unload that would
+read them has no test.
