@@ -753,7 +753,11 @@ over its link's event pins, with 10 um channels between them. Under them a strip
 of top rows, 15 um tall so that its rows get taps, holds the event port
 buffers, hold buffers and wake flops. The spine runs along the north edge and
 holds both export buffers at its centre with the packer between them, and the
-sweep, AXI4-Lite, TAP, MBIST and clock control around them.
+sweep, AXI4-Lite, TAP, MBIST and clock control around them. The 5 um gap
+between each buffer and the partitions holds no cells, so that the sweep buses
+of the outer partitions pass under the buffers to the packer. Left to the
+placer, the link registers of partitions 2 and 3 filled that gap and the
+buffer's lower corners, and their wires ran short of horizontal tracks there.
 
 Partition size
 ~~~~~~~~~~~~~~

@@ -155,3 +155,9 @@ Every item that run 5 left open passes: the drop (0.5% a rail), gate simulation 
 start, and the mutants. Setup at sign-off came back from +2.1 ps in run 5 to +16.5 ps, hold is +9.2 ps, and
 ``runs/signoff.csv`` holds this run's figures. The run took 5,320 s, most of it in the constraint audits at
 the end.
+
+Its folder under ``build/signoff/lhe_partition`` was emptied later in the session, when a dry run of
+``make signoff`` (``make -n``, which still runs a recipe line that calls ``$(MAKE)``) started the command
+again; that start was stopped after 30 minutes. The top's whole run 7 had already read the passing run. The
+figures above are those that run 6 printed and wrote to ``runs/signoff.csv``.
+
