@@ -130,7 +130,7 @@ less than 0.3 um short of an M5 strap of its net was extended onto it and joined
 668 rail ends, half of them VDD.
 
 ==========================================  ==========  ==========
-partition, laypnr's solver                  VDD         VSS
+partition, the layout tool's solver         VDD         VSS
 ==========================================  ==========  ==========
 peak, as built                              0.673%      0.386%
 peak, rail ends joined to the strap         0.405%      0.386%
@@ -162,15 +162,15 @@ The partition's figures depend on the solver. The same script and power lists ru
 layout read from its DEF, give the sign-off command's own figures at its power and lower figures at the peak:
 
 ==========================================  ==================  ==================
-partition, u_part0                          laypnr              OpenROAD
+partition, u_part0                          layout tool         OpenROAD
 ==========================================  ==================  ==================
 sign-off command's power, VDD and VSS       0.503%, 0.315%      0.438%, 0.285%
 peak, VDD and VSS                           0.673%, 0.386%      0.609%, 0.322%
 ==========================================  ==================  ==================
 
 The worst VDD node is the same row in both. Against the sign-off command's own voltage file at its power,
-laypnr's node voltages agree on average (0.015 mV apart over 185,910 pins) and differ by up to 0.7 mV at
-single nodes. The checks use laypnr, which reads the higher figure.
+the layout tool's node voltages agree on average (0.015 mV apart over 185,910 pins) and differ by up to 0.7 mV at
+single nodes. The checks use the layout tool, which reads the higher figure.
 
 Bad cases
 ---------

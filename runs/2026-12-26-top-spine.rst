@@ -1,5 +1,5 @@
 Top: congestion round the east export buffer, and the flow's unconstrained endpoints
-===================================================================================
+====================================================================================
 
 Whole runs 5 and 6 of the top (layout of commit ``5c91636``) left 44 pins over the slew limit at SS in every
 mode::
