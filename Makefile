@@ -13,7 +13,7 @@ PARTITION := lhe_partition
 TOP := lhe_top
 FLOW_SCRIPTS := flow/platform.tcl flow/wires.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: all partition top test signoff signoff-early clean handoff flat-timing flat-bad check-bumps partition-drop top-drop drop-signoff top-drop-bad drop-peak drop-peak-bad ir-peak ir-peak-bad FORCE
+.PHONY: all partition top test signoff signoff-levels signoff-checks signoff-early clean handoff flat-timing flat-bad check-bumps partition-drop top-drop drop-signoff top-drop-bad drop-peak drop-peak-bad ir-peak ir-peak-bad FORCE
 .SECONDARY:
 all: partition top
 
@@ -60,19 +60,16 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/cts.inputs
 $(BUILD)/%/route.inputs: FORCE
 	@scripts/stamp.sh $@ flow/route.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/route.inputs
+# The last setup and hold misses of each level are mended on the routed database, which the routed repair
+# replaces.
+$(BUILD)/%/eco.inputs: FORCE
+	@scripts/stamp.sh $@ flow/eco.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/route.inputs $(BUILD)/%/eco.inputs
 	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_CORNERS="SS FF" $(LEVEL_ENV_$*) \
 	$(LAYOUT) flow/route.tcl > $(BUILD)/$*/5_route.log 2>&1
-
-# The top's last setup and hold misses are mended on the routed database, which the routed repair replaces.
-$(BUILD)/$(TOP)/eco.inputs: FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl $(FLOW_SCRIPTS) constraints/$(TOP).sdc
-
-$(BUILD)/$(TOP)/5_route.odb: $(BUILD)/$(TOP)/4_cts.odb $(BUILD)/$(TOP)/route.inputs $(BUILD)/$(TOP)/eco.inputs
-	LHE_LEVEL=$(TOP) LHE_OUT=$(BUILD)/$(TOP) LHE_CORNERS="SS FF" $(LEVEL_ENV_$(TOP)) \
-	$(LAYOUT) flow/route.tcl > $(BUILD)/$(TOP)/5_route.log 2>&1
-	LHE_LEVEL=$(TOP) LHE_OUT=$(BUILD)/$(TOP) LHE_CORNERS="SS FF" $(LEVEL_ENV_$(TOP)) \
-	$(LAYOUT) flow/eco.tcl >> $(BUILD)/$(TOP)/5_route.log 2>&1
+	LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_CORNERS="SS FF" $(LEVEL_ENV_$*) \
+	$(LAYOUT) flow/eco.tcl >> $(BUILD)/$*/5_route.log 2>&1
 
 $(BUILD)/%/final.inputs: FORCE
 	@scripts/stamp.sh $@ flow/final.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
@@ -263,16 +260,33 @@ picture-zoom:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, partition first, and the project's own
-# checks of the final layouts and netlists.
-# A failing level or check does not stop the rest; the target fails at the end if any failed.
-signoff: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+# checks of the final layouts and netlists. Under make -j 2 the command's runs and the checks of the final
+# netlists go side by side. The drop at the peak comes last, since its conservative case reads the power
+# lists of both runs. A failing level or check does not stop the rest; the target fails at the end if any
+# failed.
+SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+
+signoff: signoff-levels signoff-checks
+	$(MAKE) -k drop-peak drop-peak-bad top-drop-bad ir-peak-bad; status=$$?; \
+	    cat $(SIGNOFF_STATUS)/levels $(SIGNOFF_STATUS)/checks; \
+	    grep -qx "levels 0" $(SIGNOFF_STATUS)/levels && grep -qx "checks 0" $(SIGNOFF_STATUS)/checks && exit $$status; \
+	    exit 1
+
+signoff-levels: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/levels
 	status=0; \
-	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	echo "levels $$status" > $(SIGNOFF_STATUS)/levels
+
+signoff-checks: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/checks
 	$(MAKE) -k handoff handoff-bad check-layout check-bumps xcheck scan-$(PARTITION) scan-$(TOP) scan-broken \
-	    scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power power-bad drop-peak drop-peak-bad \
-	    top-drop-bad ir-peak-bad mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad || status=1; \
-	exit $$status
+	    scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power power-bad mbist-gate \
+	    mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad; echo "checks $$?" > $(SIGNOFF_STATUS)/checks
 
 # TOP STATIC DROP WITH THE PARTITIONS' CURRENT
 # The sign-off command feeds each partition's whole current into the top's grid at one node. This analysis

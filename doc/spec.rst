@@ -849,8 +849,9 @@ on M1 to M7.
 Inside a partition the M1 and M2 rails are fed by M5 straps every 2.7 um, which
 join the M6 straps every 5.4 um. The SRAMs' M4 supply pins are crossed by M5
 straps every 1.08 um. A row that ends beside a macro gets a VDD and a VSS
-strap of its own just inside its end, and the core straps reach the first
-rail above and below a macro. With M5 every 5.4 um and no straps over the
+strap of its own just inside its end, each net placed on its own, so that a
+macro grid's strap of one net inside the row end leaves room for the other.
+The core straps reach the first rail above and below a macro. With M5 every 5.4 um and no straps over the
 SRAMs, the drop at peak was 1.35%, mostly at the banks.
 
 Peak power is the higher of full traffic and MBIST on every macro, counting

@@ -73,39 +73,42 @@ repair_timing -hold -hold_margin 0
 # partition's view (scan_in[35] into partition 2: 8.8 ps against the view, -0.2 ps flat). The nets from the
 # scan input ports to those pins carry shift data only, so in the shift mode they alone get hold buffers, up
 # to a 10 ps margin. A margin at every partition pin would cost the event inputs their setup.
-unset_case_analysis [get_ports {test_mode scan_en}]
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-set chain_nets [dict create]
-foreach iterm [$block getITerms] {
-    if {![string match lhe_partition [[[$iterm getInst] getMaster] getName]] ||
-        ![string match scan_in* [[$iterm getMTerm] getName]]} {
-        continue
-    }
-    set net [$iterm getNet]
-    while {$net ne "NULL" && ![dict exists $chain_nets [$net getName]]} {
-        dict set chain_nets [$net getName] $net
-        set driver "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
+# The partition has no partition pins, so the step is the top's alone.
+if {$level eq "lhe_top"} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set_case_analysis 1 [get_ports {test_mode scan_en}]
+    set chain_nets [dict create]
+    foreach iterm [$block getITerms] {
+        if {![string match lhe_partition [[[$iterm getInst] getMaster] getName]] ||
+            ![string match scan_in* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL" && ![dict exists $chain_nets [$net getName]]} {
+            dict set chain_nets [$net getName] $net
+            set driver "NULL"
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
             }
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-            break
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $chain_nets [$net getName]]} {
+            lappend held_nets [get_nets [$net getName]]
         }
-        set net [[$driver findITerm A] getNet]
     }
+    set_dont_touch $held_nets
+    repair_timing -hold -hold_margin 10
+    unset_dont_touch $held_nets
+    puts "routed repair: [dict size $chain_nets] chain input nets open to shift hold repair"
 }
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![dict exists $chain_nets [$net getName]]} {
-        lappend held_nets [get_nets [$net getName]]
-    }
-}
-set_dont_touch $held_nets
-repair_timing -hold -hold_margin 10
-unset_dont_touch $held_nets
-puts "routed repair: [dict size $chain_nets] chain input nets open to shift hold repair"
 
 # The hold passes can take back some setup at the event inputs, so setup is mended once more in the
 # functional mode.

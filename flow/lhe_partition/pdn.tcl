@@ -31,26 +31,30 @@ pdngen
 
 # ROW-END STRAPS
 # Rows stop 2.5 um short of a macro's sides, so a row that ends beside a macro is fed from one side only, by a
-# strap up to a pitch away; its last cells (clock leaf buffers among them) dropped most. A strap pair just
-# inside every such row end, on M5 down to the rails and up to the M6 straps, feeds it from both sides.
+# strap up to a pitch away; its last cells (clock leaf buffers among them) dropped most. A strap of each net
+# just inside every such row end, on M5 down to the rails and up to the M6 straps, feeds it from both sides.
+# Each net is placed on its own: where a macro grid's strap of one net already stands inside the row end,
+# only the other net is added, moved inward past it. Skipping the pair there had left the VDD rails between
+# two table SRAMs 0.054 um short of their strap.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m5 [$tech findLayer M5]
 set core [$block getCoreArea]
 set strap_width [ord::microns_to_dbu 0.12]
 set strap_spacing [ord::microns_to_dbu 0.072]
+set strap_step [expr {$strap_width + $strap_spacing}]
 set end_inset [ord::microns_to_dbu 0.2]
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set end_reach [ord::microns_to_dbu 1.0]
 set overhang [ord::microns_to_dbu 0.1]
 
 set ends {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] > [$core xMin]} {
-        dict lappend ends [expr {[$box xMin] + $end_inset}] [list [$box yMin] [$box yMax]]
+        dict lappend ends [list start [$box xMin]] [list [$box yMin] [$box yMax]]
     }
     if {[$box xMax] < [$core xMax]} {
-        dict lappend ends [expr {[$box xMax] - $end_inset - $pair_width}] [list [$box yMin] [$box yMax]]
+        dict lappend ends [list end [$box xMax]] [list [$box yMin] [$box yMax]]
     }
 }
 
@@ -59,16 +63,17 @@ foreach name {VDD VSS} {
     foreach wire [[$block findNet $name] getSWires] {
         foreach shape [$wire getWires] {
             if {![$shape isVia] && [$shape getTechLayer] eq $m5} {
-                lappend existing [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+                lappend existing [list $name [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
             }
         }
     }
 }
 
 set added 0
-foreach left [lsort -integer [dict keys $ends]] {
+foreach key [lsort -index 1 -integer [dict keys $ends]] {
+    lassign $key side edge
     set runs {}
-    foreach span [lsort -integer -index 0 [dict get $ends $left]] {
+    foreach span [lsort -integer -index 0 [dict get $ends $key]] {
         lassign $span bottom top
         if {[llength $runs] > 0 && [lindex $runs end 1] >= $bottom} {
             lset runs end 1 [expr {max([lindex $runs end 1], $top)}]
@@ -76,29 +81,59 @@ foreach left [lsort -integer [dict keys $ends]] {
             lappend runs [list $bottom $top]
         }
     }
+    if {$side eq "start"} {
+        set zone [list $edge [expr {$edge + $end_reach}]]
+        set inward $strap_step
+        set first [expr {$edge + $end_inset}]
+        set offsets {VSS 0 VDD 1}
+    } else {
+        set zone [list [expr {$edge - $end_reach}] $edge]
+        set inward [expr {-$strap_step}]
+        set first [expr {$edge - $end_inset - $strap_width}]
+        set offsets {VSS 1 VDD 0}
+    }
     foreach run $runs {
-        lassign $run bottom top
-        set bottom [expr {max($bottom - $overhang, [$core yMin])}]
-        set top [expr {min($top + $overhang, [$core yMax])}]
-        set clash 0
-        foreach box $existing {
-            lassign $box x0 x1 y0 y1
-            if {$x0 < $left + $pair_width + $strap_spacing && $x1 > $left - $strap_spacing && $y0 < $top && $y1 > $bottom} {
-                set clash 1
-                break
+        lassign $run row_bottom row_top
+        set bottom [expr {max($row_bottom - $overhang, [$core yMin])}]
+        set top [expr {min($row_top + $overhang, [$core yMax])}]
+        dict for {name offset} $offsets {
+            set served 0
+            foreach box $existing {
+                lassign $box net x0 x1 y0 y1
+                if {$net eq $name && $x0 >= [lindex $zone 0] && $x1 <= [lindex $zone 1] && $y0 <= $row_bottom && $y1 >= $row_top} {
+                    set served 1
+                    break
+                }
             }
-        }
-        if {$clash} {
-            continue
-        }
-        foreach name {VSS VDD} x [list $left [expr {$left + $strap_width + $strap_spacing}]] {
+            if {$served} {
+                continue
+            }
+            for {set try $offset} {$try < $offset + 5} {incr try} {
+                set x [expr {$first + $try * $inward}]
+                set clash 0
+                foreach box $existing {
+                    lassign $box net x0 x1 y0 y1
+                    if {$x0 < $x + $strap_width + $strap_spacing && $x1 > $x - $strap_spacing && $y0 < $top && $y1 > $bottom} {
+                        set clash 1
+                        break
+                    }
+                }
+                if {!$clash} {
+                    break
+                }
+            }
+            if {$clash} {
+                puts "row end at [ord::dbu_to_microns $edge] um: no room for a $name strap"
+                continue
+            }
             set wire [lindex [[$block findNet $name] getSWires] 0]
             odb::dbSBox_create $wire $m5 $x $bottom [expr {$x + $strap_width}] $top STRIPE
+            lappend existing [list $name $x [expr {$x + $strap_width}] $bottom $top]
+            incr added
         }
-        incr added
     }
 }
-puts "row-end strap pairs: $added"
+puts "row-end straps: $added"
 
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
