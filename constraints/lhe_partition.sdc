@@ -66,6 +66,12 @@ if {$mode eq "shift"} {
     set event_outputs [get_ports {ev_cmd_ready ev_cpl_ready}]
     set_input_delay {*}$outside -max 335 $event_inputs
     set_input_delay {*}$outside -min 0 $event_inputs
+    # The valid inputs reach the skid buffers' load enables, whose paths take nearly the whole budget at SS,
+    # and the accept registers, 60 ps from the pin at FF. At FF the top clocks the partitions' registers
+    # about 40 ps later against its own than at SS, so the top had to delay each valid input by 32 ps at FF,
+    # which took 70 ps of the 76 ps that the long paths leave it at SS. Padding the short paths in here
+    # instead leaves the long paths as they are.
+    set_input_delay {*}$outside -min -30 [get_ports {ev_cmd_valid ev_cpl_valid}]
     set_output_delay {*}$outside -max 335 $event_outputs
     set_output_delay {*}$outside -min 0 $event_outputs
 

@@ -68,6 +68,92 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin 0
 
+# HOLD ON CHOSEN NETS
+# Repairs hold on the given nets alone: every other net and every cell that drives none of them is held, since
+# hold repair also downsizes cells, and downsizing on the event paths took 12 ps of setup from them at SS.
+proc repair_hold_on_nets {nets margin} {
+    set block [ord::get_db_block]
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+            lappend held_nets [get_nets [$net getName]]
+        }
+    }
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        set drives 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $nets [[$iterm getNet] getName]]} {
+                set drives 1
+            }
+        }
+        if {!$drives} {
+            lappend held_cells [get_cells [$inst getName]]
+        }
+    }
+    set_dont_touch $held_nets
+    set_dont_touch $held_cells
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $held_cells
+    unset_dont_touch $held_nets
+}
+
+# EVENT INPUT HOLD
+# Routing's hold repair works on estimated wires and leaves more hold buffers at the partitions' event pins
+# than the extracted layout needs at FF (ev3_cpl_data[117]: four, 130 ps at SS, with 26 ps of hold to spare
+# at FF alone). Where a pin misses the setup margin, the hold buffer next to it is taken out while its hold
+# slack stays above one buffer's delay at FF (16 ps at most) and 12 ps. The pins' paths are then mended to a
+# 10 ps hold margin: both corners loaded put the mean-arrival reference 5 ps later at FF than FF alone does,
+# and the valid pins met hold at FF alone by -3 ps.
+set trimmed_nets {}
+if {$level eq "lhe_top"} {
+    set trim_floor 28
+    set removed 0
+    foreach pin [get_pins {u_part*/ev_*}] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [$block findITerm [get_full_name $pin]]
+        while {[get_property $pin slack_max] < $setup_margin && [get_property $pin slack_min] > $trim_floor} {
+            set driver "NULL"
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![string match hold* [$driver getName]]} {
+                break
+            }
+            lappend trimmed_nets [[[$driver findITerm A] getNet] getName] [[$iterm getNet] getName]
+            remove_buffers [$driver getName]
+            incr removed
+        }
+    }
+    puts "routed repair: $removed hold buffers taken out at the partitions' event pins"
+
+    set event_nets [dict create]
+    foreach pin [get_pins {u_part*/ev_*}] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [[$block findITerm [get_full_name $pin]] getNet]
+        while {$net ne "NULL" && ![dict exists $event_nets [$net getName]]} {
+            dict set event_nets [$net getName] $net
+            set driver "NULL"
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    repair_hold_on_nets $event_nets 10
+}
+
 # SHIFT HOLD AT THE PARTITIONS' CHAIN INPUTS
 # Flat timing reads hold into a partition's chain input about 9 ps worse than the top reads it against the
 # partition's view (scan_in[35] into partition 2: 8.8 ps against the view, -0.2 ps flat). The nets from the
@@ -98,15 +184,7 @@ if {$level eq "lhe_top"} {
             set net [[$driver findITerm A] getNet]
         }
     }
-    set held_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && ![dict exists $chain_nets [$net getName]]} {
-            lappend held_nets [get_nets [$net getName]]
-        }
-    }
-    set_dont_touch $held_nets
-    repair_timing -hold -hold_margin 10
-    unset_dont_touch $held_nets
+    repair_hold_on_nets $chain_nets 10
     puts "routed repair: [dict size $chain_nets] chain input nets open to shift hold repair"
 }
 
@@ -131,6 +209,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach name $trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 foreach net [dict values $touched] {
