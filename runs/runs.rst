@@ -249,6 +249,56 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.2%
      - :doc:`2026-12-26-top-spine`
+   * - partition-10
+     - lhe_partition
+     - final, row-end straps per net
+     - +1.90
+     - 0
+     - +26.98
+     - 0
+     - 0
+     - 64.7%
+     - :doc:`2026-12-26-event-window`
+   * - partition-11
+     - lhe_partition
+     - final, after the routed repair
+     - +9.52
+     - 0
+     - +26.98
+     - 0
+     - 0
+     - 64.8%
+     - :doc:`2026-12-26-event-window`
+   * - top-15
+     - lhe_top
+     - final, with partition-11
+     - -0.01
+     - -0.01
+     - +24.65
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-event-window`
+   * - partition-12
+     - lhe_partition
+     - final, valid inputs padded inside
+     - +11.92
+     - 0
+     - +27.23
+     - 0
+     - 0
+     - 64.8%
+     - :doc:`2026-12-26-event-window`
+   * - top-16
+     - lhe_top
+     - final, event-pin hold mended alone
+     - +10.10
+     - 0
+     - +24.73
+     - 0
+     - 0
+     - 60.2%
+     - :doc:`2026-12-26-event-window`
 
 Whole sign-off runs
 -------------------
