@@ -874,6 +874,15 @@ partition's internal registers to the top's registers, using the insertion
 delay in the partition's timing view, so the root gate and trunk are charged
 to neither side.
 
+That balance holds at SS. At FF the partitions' registers are clocked about
+70 ps after the top's mean arrival (29 ps at SS), so an input from a top port
+must reach a partition later at FF than the partition's own budget assumes.
+The valid inputs ``ev_cmd_valid`` and ``ev_cpl_valid`` are timed inside the
+partition with a minimum input delay of -30 ps. They reach both the skid
+buffers' load enables, whose paths take nearly the whole budget, and the
+accept registers close to the pin, so the hold delay is added on the short
+paths inside the partition, where it costs the long paths nothing.
+
 ============== ======================================================
 port group     budget
 ============== ======================================================
