@@ -261,14 +261,14 @@ picture-zoom:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, partition first, and the project's own
 # checks of the final layouts and netlists. Under make -j 2 the command's runs and the checks of the final
-# netlists go side by side. The drop at the peak comes last, since its conservative case reads the power
-# lists of both runs. A failing level or check does not stop the rest; the target fails at the end if any
-# failed.
+# netlists go side by side. The checks run one at a time, since each bad case reads the files of the check
+# before it. The drop at the peak comes last, since its conservative case reads the power lists of both
+# runs. A failing level or check does not stop the rest; the target fails at the end if any failed.
 SIGNOFF_FLAGS ?= -j 8
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 
 signoff: signoff-levels signoff-checks
-	$(MAKE) -k drop-peak drop-peak-bad top-drop-bad ir-peak-bad; status=$$?; \
+	$(MAKE) -j1 -k drop-peak drop-peak-bad top-drop-bad ir-peak-bad; status=$$?; \
 	    cat $(SIGNOFF_STATUS)/levels $(SIGNOFF_STATUS)/checks; \
 	    grep -qx "levels 0" $(SIGNOFF_STATUS)/levels && grep -qx "checks 0" $(SIGNOFF_STATUS)/checks && exit $$status; \
 	    exit 1
@@ -284,7 +284,7 @@ signoff-levels: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
 signoff-checks: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
 	mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/checks
-	$(MAKE) -k handoff handoff-bad check-layout check-bumps xcheck scan-$(PARTITION) scan-$(TOP) scan-broken \
+	$(MAKE) -j1 -k handoff handoff-bad check-layout check-bumps xcheck scan-$(PARTITION) scan-$(TOP) scan-broken \
 	    scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power power-bad mbist-gate \
 	    mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad; echo "checks $$?" > $(SIGNOFF_STATUS)/checks
 
