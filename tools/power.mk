@@ -52,7 +52,10 @@ power-bad: $(POWER_ROOT)/workload/power.rpt $(POWER_ROOT)/mbist/power.rpt script
 $(POWER_ROOT)/netlists.stamp: FORCE
 	@scripts/stamp.sh $@ $(POWER_NETLISTS)
 
-$(POWER_ROOT)/parasitics.stamp: $(POWER_ROOT)/netlists.stamp FORCE
+# The parasitics are the hand-off's, which must be written anew after a new layout: stale ones were read
+# without a word once.
+$(POWER_ROOT)/parasitics.stamp: $(POWER_ROOT)/netlists.stamp FORCE \
+		$(if $(filter $(BUILD),$(POWER_BUILD)),$(BUILD)/lhe_top/handoff.done $(BUILD)/lhe_partition/handoff.done)
 	@scripts/stamp.sh $@ $(POWER_NETLISTS) $(POWER_SPEF)
 
 # ACTIVITY
