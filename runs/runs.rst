@@ -400,3 +400,24 @@ names the last check it passed.
      - 27
      - +3.4, +0.8
      - :doc:`2026-12-26-top-signoff`
+   * - 7
+     - lhe_top
+     - ``6499e30``, top-14
+     - OPEN (ir, a fault of the command)
+     - 28
+     - +5.8, +9.1
+     - :doc:`2026-12-26-top-signoff`
+   * - 7
+     - lhe_partition
+     - ``04a61fd``, partition-12, release 1.0
+     - PASS
+     - 28
+     - +5.9, +9.1
+     - :doc:`2026-12-26-release-1.0`
+   * - 8
+     - lhe_top
+     - ``04a61fd``, top-16, release 1.0
+     - OPEN (ir, a fault of the command)
+     - 28
+     - +10.1, +5.6
+     - :doc:`2026-12-26-release-1.0`

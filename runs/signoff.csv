@@ -2,32 +2,32 @@ name,figure,value
 lhe_partition,bench_completion_latency_cycles,13
 lhe_partition,bench_link_events_per_kcycle,1700
 lhe_partition,bench_mbist_cycles,5133
-lhe_partition,cell_area_um2,13049.9
+lhe_partition,cell_area_um2,13080.4
 lhe_partition,core_area_um2,38457.1
 lhe_partition,die_area_um2,38897.1
 lhe_partition,excepted_endpoints,0
 lhe_partition,exceptions,6
-lhe_partition,hold_slack_ns,0.009245
+lhe_partition,hold_slack_ns,0.009091
 lhe_partition,period_ns,0.714
-lhe_partition,power_mw,262.488
-lhe_partition,setup_slack_ns,0.016462
+lhe_partition,power_mw,262.573
+lhe_partition,setup_slack_ns,0.005911
 lhe_partition,synth_cells,75008
 lhe_partition,timed_endpoints,139244
-lhe_partition,wire_length_um,742153
+lhe_partition,wire_length_um,747171
 lhe_top,bench_completion_latency_cycles,13
 lhe_top,bench_link_events_per_kcycle,1700
 lhe_top,bench_mbist_cycles,5133
-lhe_top,cell_area_um2,3929.43
+lhe_top,cell_area_um2,4091.99
 lhe_top,core_area_um2,275063
 lhe_top,die_area_um2,283509
 lhe_top,excepted_endpoints,1072
 lhe_top,exceptions,19
-lhe_top,hold_slack_ns,0.009074
+lhe_top,hold_slack_ns,0.005648
 lhe_top,max_delays_ns,0.714
 lhe_top,multicycles,3
 lhe_top,period_ns,0.714
-lhe_top,power_mw,1076.35
-lhe_top,setup_slack_ns,0.005766
-lhe_top,synth_cells,16365
+lhe_top,power_mw,1076.97
+lhe_top,setup_slack_ns,0.010149
+lhe_top,synth_cells,16298
 lhe_top,timed_endpoints,49144
-lhe_top,wire_length_um,614968
+lhe_top,wire_length_um,616765
