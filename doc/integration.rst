@@ -14,14 +14,14 @@ wires over the block.
 These notes give what the chip has to supply and meet at the block's
 boundary. The ports and registers are defined in *Patna-LHE ports and
 registers* and the behaviour behind them in *Patna-LHE specification*. The
-block is not signed off yet, and the items still open are listed under *Open
-items* below.
+block is not signed off as a whole, and the one item of the sign-off command
+still open is listed under *Open items* below.
 
 Pins
 ----
 
 The positions below were read from the top's routed DEF of the layout of
-commit ``6499e30``, which holds the partitions' layout of commit ``5c91636``.
+commit ``04a61fd``, the layout of release 1.0.
 The origin is the block's south-west corner with the block unrotated, and x is
 the centre of a pin. The block has 2,041 signal pins and no supply pins. Every
 pin is a rectangle that touches the die edge, 0.024 x 0.084 um on M5 and
@@ -64,24 +64,24 @@ ports                                       dir   layers         from (um)   to 
 ``scan_out[11:0]``                          out   M5 7, M7 5     42.156      42.768    0.612
 ``scan_in[23:12]``                          in    M5 7, M7 5     280.332     310.188   29.856
 ``scan_out[23:12]``                         out   M5 7, M7 5     309.324     309.904   0.580
-``axil_awaddr[15:0]``                       in    M5 9, M7 7     332.556     435.276   102.720
-``axil_araddr[15:0]``                       in    M5 10, M7 6    332.652     435.564   102.912
-AXI4-Lite valid and ready, ten pins         both  M5 6, M7 4     429.900     430.572   0.672
+``axil_awaddr[15:0]``                       in    M5 12, M7 4    332.556     432.972   100.416
+``axil_araddr[15:0]``                       in    M5 7, M7 9     332.652     432.912   100.260
+AXI4-Lite valid and ready, ten pins         both  M5 6, M7 4     429.900     430.864   0.964
 ``axil_rst_n_out``                          out   M7             429.968
-``axil_wstrb[3:0]``                         in    M5 2, M7 2     430.608     436.908   6.300
-``axil_wdata[31:0]``                        in    M5 18, M7 14   430.668     437.484   6.816
-``axil_rdata[31:0]``                        out   M5 19, M7 13   432.204     436.880   4.676
-``axil_rresp[1:0]``                         out   M5 1, M7 1     433.260     435.984   2.724
-``axil_bresp[1:0]``                         out   M5 1, M7 1     433.296     436.044   2.748
-``axil_clk_out``                            out   M5             433.740
+``axil_clk_out``                            out   M7             432.016
+``axil_rdata[31:0]``                        out   M5 21, M7 11   433.296     436.812   3.516
+``axil_rresp[1:0]``                         out   M7 2           433.552     433.808   0.256
+``axil_bresp[1:0]``                         out   M7 2           433.680     433.936   0.256
+``axil_wdata[31:0]``                        in    M5 19, M7 13   434.320     437.484   3.164
+``axil_wstrb[3:0]``                         in    M5 3, M7 1     435.372     435.600   0.228
 ``core_clk``                                in    M7             445.200
-``exp_tdata[255:0]``                        out   M5 154, M7 102 519.180     544.044   24.864
-``exp_tready``                              in    M7             537.616
-``exp_tvalid``                              out   M5             537.996
-``exp_tlast``                               out   M5             540.108
+``exp_tdata[255:0]``                        out   M5 145, M7 111 517.740     543.660   25.920
+``exp_tlast``                               out   M5             539.244
+``exp_tvalid``                              out   M7             539.280
+``exp_tready``                              in    M5             539.340
 ``rst_axil_n``, ``rst_core_n``              in    M5, M7         627.564     627.600   0.036
 the five TAP pins                           both  M5 3, M7 2     627.660     627.856   0.196
-``scan_out[51:48]``                         out   M5 2, M7 2     628.112     628.240   0.128
+``scan_out[51:48]``                         out   M5 2, M7 2     628.496     628.624   0.128
 ``test_mode``, ``scan_en``                  in    M7, M5         650.640     650.700   0.060
 ``scan_in[51:48]``                          in    M5 2, M7 2     711.952     712.464   0.512
 ``scan_in[35:24]``                          in    M5 7, M7 5     754.832     784.716   29.884
@@ -225,24 +225,24 @@ Power
 
 The figures are standard-cell power at the typical corner, from the switching
 activity of the routed netlists of both levels under the top-level testbench
-(``make power`` on the layouts of commit ``5b8336b``, run record *Chip power:
-workload, idle and MBIST on the routed netlists*). The peak and full-load
-totals add 2.5 mW for each of the 102 macros.
+(``make power`` in the release 1.0 run on commit ``04a61fd``, run record
+*Release 1.0*). The peak and full-load totals add 2.5 mW for each of the 102
+macros.
 
 ============ ================================================== ============= ===========
 case         what runs                                          standard      with the
                                                                 cells (mW)    macros (mW)
 ============ ================================================== ============= ===========
-peak, MBIST  March C- on all 102 macros                         255.2         510.2
-full load    all four links at 1,700 events a kilocycle         208.4         463.4
-idle         partitions asleep (``CTRL.awake`` clear), host     14.2          not counted
+peak, MBIST  March C- on all 102 macros                         255.3         510.3
+full load    all four links at 1,700 events a kilocycle         209.2         464.2
+idle         partitions asleep (``CTRL.awake`` clear), host     14.4          not counted
              reading ``STATUS``
-idle, awake  as idle with ``CTRL.awake`` = F                    176.4         not counted
+idle, awake  as idle with ``CTRL.awake`` = F                    176.8         not counted
 ============ ================================================== ============= ===========
 
-Idle is 6.8% of the full load against a limit of 15%, and the limit is on
+Idle is 6.87% of the full load against a limit of 15%, and the limit is on
 standard-cell power alone. With ``CTRL.awake`` set the root gates stay open and
-idle power is 84.6% of the full load, so software must leave ``CTRL.awake``
+idle power is 84.5% of the full load, so software must leave ``CTRL.awake``
 clear on idle links (its reset value). The figures leave out glitch power,
 and the export stream and the sweeps are idle in every window, so the packer's
 power is in none of them. The macros' Liberty views give 639 mW for the 102
@@ -253,45 +253,39 @@ Static drop
 
 The block's limit is 3% a rail at 1.25 times the peak, which is 2.4% at the
 peak. We give 0.5% of it to each partition and 1.9% to the top, since the two
-levels' drops add. The measured drops are at the sign-off command's power of
-1,076.7 mW, which counts every macro at its Liberty power and 2.5 mW, 2.1
-times the peak of 510.2 mW. The records give 0.70% as 4.92 mV, so 1% is
-7.0 mV.
+levels' drops add. The peak is the MBIST case, 510.3 mW with 2.5 mW at each
+macro. ``make drop-peak`` solves each level with that case's own current map:
+every cell at its power from the run's activity, 2.5 mW at each macro in
+place of the macro model's power, the partition fed at its M6 pin straps, and
+at the top each partition's current at the crossings of the top's M7 straps
+with its pin straps. The figures are from the release 1.0 run (run record
+*Release 1.0*).
 
-========== ============== ========= ========= ==================================================
-level      share at peak  VDD       VSS       run
-========== ============== ========= ========= ==================================================
-partition  0.5%           0.438%    0.285%    the partition's power and drop check of commit
-                                              ``346c212``
-top        1.9%           1.566%    2.037%    ``make top-drop`` on the layout of commit
-                                              ``5c91636``
-========== ============== ========= ========= ==================================================
+========== ============== ============ ============ ============ ============
+level      share at peak  VDD at peak  VSS at peak  VDD x1.25    VSS x1.25
+========== ============== ============ ============ ============ ============
+partition  0.5%           0.412%       0.392%       0.515%       0.490%
+top        1.9%           0.809%       0.994%       1.011%       1.242%
+together   2.4%           1.221%       1.386%       1.526%       1.733%
+========== ============== ============ ============ ============ ============
 
-Both drops scale with current. The table below adds the worse rail of each
-level (0.438% and 2.037%).
+At 1.25 times the peak the two levels leave 1.47% (VDD) and 1.27% (VSS) of
+the 3% a rail for the chip's own drop outside the block. At the sign-off
+command's power of 1,077 mW, which counts every macro at its Liberty power and
+2.5 mW, 2.1 times the peak, the same analysis gives 1.855% (VDD) and 2.356%
+(VSS) for both levels together; we keep that conservative case beside the
+peak and hold it to no limit. Its worst nodes are at the west edge of
+``u_part0``, where the first bump column stands 30 um away.
 
-============================================== ======== ======== ===================
-power                                          drop     limit    run
-============================================== ======== ======== ===================
-the sign-off command's, 1,076.7 mW             2.475%
-1.25 times the sign-off command's              3.09%    3%       ``make ir-peak``
-1.25 times the peak of 510.2 mW, scaled        1.47%    3%
-============================================== ======== ======== ===================
+The sign-off command's own drop check passes at the partition (0.285% at its
+power of 262.6 mW). At the top it feeds each partition's whole current into
+one node (see *Open items*), so its figure is not the top's drop.
 
-Scaled to 1.25 times the peak, the two levels leave 1.53% of the 3% for
-margin. The check in ``make ir-peak`` does not scale a drop down, so it fails
-at 3.09%. At the sign-off command's power the top's VSS drop stands above its
-share at the west edge of ``u_part0``, over bank 0, where the first bump
-column stands 30 um away and only every other bump of that column is VSS.
-
-These figures are estimates. Both rest on the Liberty power of the SRAM
-macros, which have a typical view only, and the top's rests also on the
-assumed 16 um bump pad. The top's drop is the project's own analysis, which
-feeds the partitions' current over the crossings of the top's M7 straps with
-their M6 pins. The sign-off command's own top drop passed at 0.53% and 0.59%
-in the top's whole run 6, but it counted the partitions at 0 W, so it is not
-the top's drop. The steps that led to this grid are in the run record *Static
-drop of both levels and hold at the partitions' inputs*.
+These figures are estimates. Both rest on the SRAM macros, whose views are
+typical only, and the top's rests also on the assumed 16 um bump pad. The
+grid is described in *Patna-LHE specification*, section *Power*, and the steps
+that led to it are in the run records *Static drop of both levels and hold at
+the partitions' inputs* and *Static drop at the specification's peak*.
 
 Scan, TAP and MBIST
 -------------------
@@ -351,45 +345,34 @@ Open items
 ----------
 
 The open items are the rows of the pending list in ``signoff/pending``, with
-the figures of commit ``6499e30``. These figures may change before release, so
-the list itself is the reference.
+the figures of release 1.0 (commit ``04a61fd``).
 
 ``lhe_top:ir``
   The sign-off command's drop check cannot serve the top, so the row is marked
   as a limit of the tool. With a whole run of the partition linked, the
-  command counts each partition's 262.5 mW into the top's grid at a single M1
-  node at the partition's centre. In a power and drop check of the top on the
-  layout before commit ``346c212`` this gave 12.17% on VDD and 13.13% on VSS,
-  and it put the die's largest M6 and M7 currents on the partitions' centre
-  lines, where the partition's 28 M6 pin straps a net spread that current.
-  ``make top-drop`` stands in for the check (row ``top_drop``).
+  command counts each partition's 262.6 mW into the top's grid at a single M1
+  node at the partition's centre, where the top has no M1, and reads 5.461%
+  on VDD and 5.163% on VSS. It puts the die's largest M6 current, 20.9 mA, on
+  a partition's centre line, where the partition's 28 M6 pin straps a net
+  spread that current. ``make top-drop`` stands in for the check (0.809% and
+  0.994% at the peak, see *Static drop*).
 
 ``lhe_top_check_setup``
   The flow's ``check_setup`` lists three endpoints as unconstrained that are
   timed. The first stages of the two reset synchronizers are timed in the
-  max-delay group from the board resets (714 ps bound, +671 ps at SS on the
-  layout of commit ``5c91636``), and ``axil_clk_out`` is the port on which the
-  forwarded AXI4-Lite clock is generated. An input delay on the resets would
-  make them clocked ports, which keep their hold check under the sign-off
-  command's rules, and an output delay on ``axil_clk_out`` would time the
-  clock against itself, so the report is wrong for these three.
+  max-delay group from the board resets (714 ps bound, +604 ps at SS), and
+  ``axil_clk_out`` is the port on which the forwarded AXI4-Lite clock is
+  generated. An input delay on the resets would make them clocked ports,
+  which keep their hold check under the sign-off command's rules, and an
+  output delay on ``axil_clk_out`` would time the clock against itself, so the
+  report is wrong for these three.
 
-``ir_drop_peak``
-  Both levels together give 3.09% at 1.25 times the sign-off command's power
-  against 3%, and 1.47% once scaled to 1.25 times the peak.
-
-``top_drop``
-  The top's own drop analysis gives 1.566% on VDD and 2.037% on VSS against
-  its 1.9% share, worst at the west edge of ``u_part0``.
-
-The partition is signed off. Its whole run 6 on commit ``5bbbd71`` says
-SIGNOFF PASS with 28 checks passed, setup +16.5 ps and hold +9.2 ps (run
-record *Partition: whole sign-off run 3 and the denser grid*, section *Whole
-run 6*).
+The partition is signed off: its sign-off in the release 1.0 run says SIGNOFF
+PASS with 28 checks passed, setup +5.9 ps and hold +9.1 ps. The top's run
+says SIGNOFF OPEN with 28 checks passed and only ``ir`` open (setup +10.1 ps,
+hold +5.6 ps). Every own check of the release passed (run record *Release
+1.0*).
 
 The documents also name these open points, which have no row of their own:
 
-- The top's last whole sign-off run with a result (run 6) is on the layout
-  of commit ``5c91636``, so the top's layout of commit ``6499e30`` has no
-  whole-run result yet.
 - The scan unload that finds a failing macro after MBIST has no test yet.
