@@ -43,8 +43,8 @@ as a whole**: the partition is, and the top leaves one item open that is a fault
   1.733% on VSS at 1.25 times the peak), the layout targets, the bump feed points and the hand-off views,
   and every bad case of these checks fails as it must.
 - The flow's own `check_setup` lists three endpoints that the timer does time (the first stages of the
-  reset synchronizers, bounded by `set_max_delay` from the board resets, and the forwarded clock's port
-  `axil_clk_out`); the row `lhe_top_check_setup` names them for the flow gate, and
+  reset synchronizers, bounded by `set_max_delay` from the board resets with +604 ps to spare at SS, and
+  the forwarded clock's port `axil_clk_out`); the row `lhe_top_check_setup` names them for the flow gate, and
   [runs/2026-12-26-top-spine.rst](runs/2026-12-26-top-spine.rst) shows why the report is wrong for them.
 
 RTL freeze is declared at commit `96bfe91`; since then the RTL has changed only in its simulation-only
