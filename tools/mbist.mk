@@ -94,3 +94,57 @@ mbist-gate-fault-bad: $(MBIST_INPUTS)
 	test "$$(grep -m1 '^MISMATCH' $(MBIST_ROOT)/fault_bad/sim.log)" = \
 	    "MISMATCH MBIST fail flags 0b$(MBIST_FAULT_FLAGS), expected 0b$(MBIST_WRONG_FLAGS)"
 	@echo "MBIST BAD CASE: flags 0b$(MBIST_WRONG_FLAGS) expected of $(MBIST_FAULT_MACRO) fail the fault run"
+
+# COLLAR FLAG UNLOAD
+# A run with one faulty macro, read through the TAP, then core_clk stopped low and the chains unloaded with
+# no capture pulse. Every collar flag is read at its scan_out after the pulses of the unload table, and the
+# flags of +unload_flags alone must read set.
+UNLOAD_ROOT ?= $(MBIST_ROOT)/unload
+UNLOAD_NETLISTS ?= $(BUILD)/lhe_top/6_final.v $(BUILD)/lhe_partition/6_final.v
+UNLOAD_BENCH = rtl/lhe_pkg.sv tb/lhe_tb_pkg.sv tb/lhe_tb_tap.sv tests/scan/unload_tb.sv
+UNLOAD_INPUTS = $(UNLOAD_ROOT)/files.f $(SCAN_CELLS)/cells.f $(SCAN_MODELS) $(UNLOAD_NETLISTS) $(UNLOAD_BENCH) \
+	$(UNLOAD_TABLE)
+UNLOAD_WRONG_MACRO ?= u_part2.g_lane[0].u_lane.u_octable.g_sram[3]
+UNLOAD_SIM = flock $(MBIST_ROOT)/sim.lock timeout $(MBIST_TIMEOUT) $(SIMULATOR) -nospecify \
+	--threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) --cache $(UNLOAD_ROOT)/cache \
+	--timescale 1ns/1ps -initreg random:1 --x-initial 0 -f $(UNLOAD_ROOT)/files.f --top unload_tb \
+	+unload_table=$(UNLOAD_TABLE)
+UNLOAD_LINES = "^(TEST|MBIST_STATUS|UNLOAD|MISMATCH|BENCH|cycles)|stuck at"
+
+$(UNLOAD_ROOT)/files.f: FORCE
+	mkdir -p $(dir $@)
+	printf '%s\n' $(UNLOAD_BENCH) > $@.new
+	echo -f $(SCAN_CELLS)/cells.f >> $@.new
+	printf '%s\n' $(SCAN_MODELS) $(UNLOAD_NETLISTS) >> $@.new
+	cmp -s $@.new $@ || cp $@.new $@
+	rm -f $@.new
+
+.PHONY: mbist-gate-unload mbist-gate-unload-bad
+mbist-gate-unload: $(UNLOAD_INPUTS)
+	mkdir -p $(UNLOAD_ROOT)/fault
+	rm -f $(UNLOAD_ROOT)/fault/status
+	$(UNLOAD_SIM) '+sram_fault=$(MBIST_FAULT_MACRO)' '+unload_flags=$(MBIST_FAULT_MACRO)' \
+	    --status $(UNLOAD_ROOT)/fault/status --status-ended > $(UNLOAD_ROOT)/fault/sim.log 2>&1; status=$$?; \
+	    grep -E $(UNLOAD_LINES) $(UNLOAD_ROOT)/fault/sim.log; cat $(UNLOAD_ROOT)/fault/status; exit $$status
+	grep -q "^finish " $(UNLOAD_ROOT)/fault/status
+	grep -qx "BENCH PASS" $(UNLOAD_ROOT)/fault/sim.log
+	! grep -E "^(MISMATCH|ERROR)" $(UNLOAD_ROOT)/fault/sim.log
+	test $$(grep -c "stuck at" $(UNLOAD_ROOT)/fault/sim.log) -eq 1
+	grep "stuck at" $(UNLOAD_ROOT)/fault/sim.log | tr -d '\\ ' | grep -qF '.$(MBIST_FAULT_MACRO).'
+	grep -qx "UNLOAD PASS: 1 of 102 collar flags set, as named" $(UNLOAD_ROOT)/fault/sim.log
+	grep "flag set: " $(UNLOAD_ROOT)/fault/sim.log | grep -qF 'UNLOAD $(MBIST_FAULT_MACRO)'
+	@echo "MBIST UNLOAD PASS: the collar flag of $(MBIST_FAULT_MACRO) alone reads set"
+
+# The same run, told to expect the flag of another macro in the same group, must stop at that flag, which
+# reads clear, and not by a crash or the time-out.
+mbist-gate-unload-bad: $(UNLOAD_INPUTS)
+	mkdir -p $(UNLOAD_ROOT)/bad
+	rm -f $(UNLOAD_ROOT)/bad/status
+	! $(UNLOAD_SIM) '+sram_fault=$(MBIST_FAULT_MACRO)' '+unload_flags=$(UNLOAD_WRONG_MACRO)' \
+	    --stop-after-errors 1 --status $(UNLOAD_ROOT)/bad/status --status-ended > $(UNLOAD_ROOT)/bad/sim.log 2>&1
+	grep -E $(UNLOAD_LINES) $(UNLOAD_ROOT)/bad/sim.log; cat $(UNLOAD_ROOT)/bad/status
+	grep -q "^errors " $(UNLOAD_ROOT)/bad/status
+	test $$(grep -c "stuck at" $(UNLOAD_ROOT)/bad/sim.log) -eq 1
+	grep -m1 '^MISMATCH' $(UNLOAD_ROOT)/bad/sim.log | grep -qF 'MISMATCH unload $(UNLOAD_WRONG_MACRO)'
+	grep -m1 '^MISMATCH' $(UNLOAD_ROOT)/bad/sim.log | grep -q " flag clear, expected set (macro "
+	@echo "MBIST UNLOAD BAD CASE: the flag of $(UNLOAD_WRONG_MACRO) expected with $(MBIST_FAULT_MACRO) faulty fails"
