@@ -306,12 +306,13 @@ neither is timed to its flops. The chain order follows placement, so patterns
 must be generated from the final netlists of the build that is taped out.
 
 The TAP has a 4-bit instruction register with IDCODE (0x0A5C_0E0F),
-MBIST_CTRL, MBIST_STATUS and BYPASS. ``tdo`` changes at the falling edge of
+MBIST_CTRL, MBIST_STATUS, MBIST_FAILS (release 1.1) and BYPASS. ``tdo`` changes at the falling edge of
 ``tck`` and is 0 outside Shift-IR and Shift-DR, and the block has no ``tdo``
 enable. The boundary register belongs to the chip's pad ring, so EXTEST and
-SAMPLE are not in this block. MBIST tests all 102 macros in 5,133 ``core_clk``
-cycles (3.67 us) with ``core_clk`` at 714 ps and ``rst_core_n`` high, and a
-passing run reads 0x140D01 in MBIST_STATUS. The chains, the procedure and
+SAMPLE are not in this block. MBIST tests all 102 macros in 5,164 ``core_clk``
+cycles (3.69 us) with ``core_clk`` at 714 ps and ``rst_core_n`` high, and a
+passing run reads 0x142C01 in MBIST_STATUS (5,133 cycles and 0x140D01 in
+release 1.0). MBIST_FAILS then names each failing macro. The chains, the procedure and
 the fail flags are in *Patna-LHE scan and MBIST*, sections *Scan* and
 *MBIST*.
 

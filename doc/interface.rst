@@ -121,12 +121,16 @@ port                dir   width  description
 ``cfg_err``         out   1      with ``cfg_ack``: initializing, MBIST or unmapped address
 ``cfg_rdata``       out   32     with ``cfg_ack``, 0 on a write or an error
 ``bist_active``     in    1      MBIST running, the collars own every macro
-``bist_valid``      in    1      one march operation this cycle
+``bist_valid``      in    1      one march operation this cycle; with ``bist_active`` 0 a
+                                 read-out request for collar flag ``bist_addr``
 ``bist_write``      in    1      1 write, 0 read and compare
 ``bist_addr``       in    8      collars with fewer words ignore addresses above their depth
 ``bist_invert``     in    1      data is background XOR invert
 ``bist_checker``    in    1      background: 0 solid zeros, 1 checkerboard
-``bist_fail``       out   3      sticky: [0] flow table, [1] outstanding table, [2] banks
+``bist_fail``       out   3      sticky: [0] flow table, [1] outstanding table, [2] banks;
+                                 after a read-out request sampled at edge e, the flag in [0]
+                                 and 0 in [2:1] for the cycle after edge e + 2; the groups
+                                 return one edge after the last request
 ``pwr_sleep``       in    1      drain and stop accepting
 ``pwr_idle``        out   1      drained, the root gate may close
 ``test_mode``       in    1
@@ -231,11 +235,34 @@ IR     instruction    DR     capture                            update
 1001   MBIST_STATUS   24     [0] done, [1] running,             none
                              [7:2] fail flags, [23:8]
                              ``MBIST_CYCLES``
+1010   MBIST_FAILS    102    per-macro fail flags of the last   none
+                             run while ``fails valid`` is 1,
+                             else 0
 1111   BYPASS         1      0                                  none
 ====== ============== ====== ================================== ================================================
 
 The fail flags are, from bit 2 up: partitions 0 to 3 (any bit of their
-``bist_fail``), export buffer 0 and export buffer 1. The status reaches
+``bist_fail``), export buffer 0 and export buffer 1.
+
+``MBIST_FAILS`` has one bit for each macro and shifts out least significant
+bit first. Release 1.0 has no such register, and its code 1010 selects BYPASS.
+
+=========== ================================================ ==============================================
+bits        macro                                            instance under ``u_partp`` or the top
+=========== ================================================ ==============================================
+25p         flow table of partition p                        ``u_front.u_flow_table``
+25p + 1 + t table SRAM t of partition p, t = 0 to 7          ``g_lane[t % 2].u_lane.u_octable.g_sram[t / 2].u_sram``
+25p + 9 + b bank b of partition p, b = 0 to 15               ``g_bank[b].u_bank.u_sram``
+100         export buffer 0                                  ``u_packer.g_buffer[0].u_sram``
+101         export buffer 1                                  ``u_packer.g_buffer[1].u_sram``
+=========== ================================================ ==============================================
+
+At the end of a run the OR of bits 25p to 25p + 24 equals status flag
+[2 + p], and bits 100 and 101 equal status flags [6] and [7]. The register is
+loaded at the read-out's last write, before ``done`` rises, so a scan that shows
+``done`` = 1 in ``MBIST_STATUS`` is followed by a valid ``MBIST_FAILS``
+capture. What a capture returns at each point of a run is given in *Patna-LHE
+specification*, section *Per-macro fail register*. The status reaches
 ``tck`` through per-bit synchronizers, so it is read after ``done`` = 1, when
 it no longer changes. IDCODE is the register selected after Test-Logic-Reset.
 The instruction register and ``MBIST_CTRL`` are updated on the falling edge
@@ -304,6 +331,23 @@ MBIST against configuration
   the walk, so every completion counts in ``CPL_MISS`` until the keys are loaded
   again. The top's own registers are accessed as usual, and an MBIST start
   through the TAP is taken whatever the AXI4-Lite side is doing.
+
+MBIST read-out against start, abort, resets and reads
+  The read-out belongs to the run, with ``running`` 1 and ``done`` 0 until its
+  last write. A start in the drain or the read-out is ignored, and an abort
+  there has no effect. An abort in the lead or the march stops the operations
+  at once and is followed by the drain and the read-out, so the per-macro
+  flags and the status flags agree. The core reset ends a run in any cycle,
+  read-out included, and clears ``fails valid``, so ``MBIST_FAILS`` reads 0 until
+  the next read-out ends. ``trst_n`` does not change what ``MBIST_FAILS``
+  captures: it resets the TAP to IDCODE, and the next capture of ``MBIST_FAILS``
+  comes at least 12 TCK cycles later, when its synchronizer has settled. A
+  capture while ``fails valid`` changes loads all the flags of the last read-out
+  or 0, never a mix.
+  A run ends at the edge after the read-out's last write: ``running`` falls
+  there, and ``done`` rises unless the run was aborted. After an abort,
+  ``running`` = 0 in ``MBIST_STATUS`` shows that ``MBIST_FAILS`` is valid, as
+  ``done`` = 1 does after a complete run.
 
 Reset against transfers
   A port never accepts a transfer while the logic behind it is in reset. The

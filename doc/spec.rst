@@ -322,6 +322,26 @@ distributor pipelines the top's ``bist_*`` operations by two registers to all
 25 collars of the partition and ORs their sticky failure flags into
 ``bist_fail``.
 
+The distributor also reads single collar flags back to the top. A bus cycle
+with ``bist_valid`` 1 and ``bist_active`` 0 is a read-out request for flag
+``bist_addr``. The march never issues it, and every collar ignores
+``bist_valid`` while ``bist_active`` is 0. For a request sampled at the
+partition's inputs at edge e, ``bist_fail`` holds that flag in bit 0, with
+bits 2:1 at 0, for the cycle after edge e + 2. The three ORed groups return
+one edge after the last request. Flag k is macro k of the partition:
+
+===== =====================================================
+k     macro
+===== =====================================================
+0     the flow table
+1-8   table SRAMs 0 to 7 (table SRAM t is flag t + 1)
+9-24  banks 0 to 15 (bank b is flag b + 9)
+===== =====================================================
+
+An index above 24 returns 0. Outside read-out cycles ``bist_fail`` carries the
+three ORed groups as before. The selector takes about 30 cells and no flop, and
+the partition keeps its ports and pins.
+
 The march data of word a is the background XOR ``bist_invert``. The solid
 background is all zeros. The checkerboard has bit j of word a equal to
 ``(a ^ j) & 1``. A collar with fewer than 256 words ignores the addresses above
@@ -541,39 +561,134 @@ on all 102 macros in parallel at ``core_clk``:
 
 over addresses 0 to 255, first with the solid background and then with the
 checkerboard. That is 10 operations a word and 5,120 operation cycles. A run
-takes 5,133 ``core_clk`` cycles, against a limit of 40,000:
+takes 5,164 ``core_clk`` cycles, against a limit of 40,000:
 
-- 4 lead cycles, so that the root gate of a sleeping partition is open before
-  the first operation,
-- 5,120 march cycles,
-- 9 drain cycles for the top's registers on the bus and on the flags at each
-  partition, the two distribution registers, the collars' read and compare
-  stages and the failure flags.
+============ ====== ===================================================================
+phase        cycles content
+============ ====== ===================================================================
+lead         4      the root gate of a sleeping partition opens before the first operation
+march        5,120  one operation a cycle on every macro
+drain        9      the top's registers on the bus and on the flags at each partition, the
+                    two distribution registers, the collars' read and compare stages and
+                    the failure flags
+read-out     31     25 read-out requests, one a cycle, and the 6 cycles of the last return
+============ ====== ===================================================================
 
 - ``bist_active`` rises when the start reaches the controller, forces every
-  root gate open and clears the failure flags.
-- Each partition's ``bist_fail`` is ORed into one flag per partition. The two
-  export buffers have their own collars and flags.
-- At the end ``bist_active`` falls, ``done`` is set, and ``MBIST_CYCLES`` holds
-  the run's cycles (5,133). The count and the flags settle at least one cycle
-  before ``done`` rises. They reach ``tck`` through per-bit synchronizers, so
-  software reads them once ``done`` = 1.
-- An abort ends the run at once. ``done`` stays 0, the flags keep what was
-  found, and ``MBIST_CYCLES`` holds the cycles up to the abort.
-- A start while a run is in progress is ignored. A start and an abort in one
-  update are an abort.
+  root gate open and clears the collar flags. It falls at the end of the drain.
+- During the march and the drain each partition's ``bist_fail`` is ORed into
+  one status flag per partition. The two export buffers have their own collars
+  and status flags.
+- The read-out then copies every collar flag into the per-macro fail register
+  (below). ``running`` stays 1 and ``done`` 0 until its last write.
+- At the end ``done`` is set, ``running`` falls, and ``MBIST_CYCLES`` holds the
+  run's cycles (5,164). The read-out adds 31 cycles before ``done`` against
+  release 1.0. The count and the status flags settle at least one cycle before
+  ``done`` rises. They reach ``tck`` through per-bit synchronizers, so software
+  reads them once ``done`` = 1.
+- An abort stops issuing operations at once: the operation of the edge that
+  takes the abort is not issued. The run still passes its drain, so that every
+  compare already issued reaches the collars and the status flags, and then its
+  read-out. ``running`` falls 41 cycles after the edge that takes the abort (9
+  drain, 31 read-out and 1 closing cycle), ``done`` stays 0, and
+  ``MBIST_CYCLES`` holds the cycles up to the abort, the edge that takes it
+  not counted, as in release 1.0. ``running`` = 0 then shows that the
+  per-macro flags are valid, as ``done`` = 1 does after a complete run.
+- A run ends at the edge after the read-out's last write (the closing cycle),
+  at which ``running`` falls and ``done`` rises. A start taken at that edge is
+  still ignored, and one in the next cycle starts a run.
+- An abort is taken in the lead and the march only. In the drain and the
+  read-out it has no effect, so a run whose march has ended sets ``done``.
+- A start while a run is in progress, read-out included, is ignored. A start
+  and an abort in one update are an abort, which leaves an idle controller
+  idle.
 - When ``bist_active`` falls, every partition runs its walk, and software
-  reloads the flow tables. The export buffers need no clearing, since every
-  sweep writes all 512 words before the packer reads them.
+  reloads the flow tables. The walk keeps the root gates open for 264 cycles,
+  past the read-out. The export buffers need no clearing, since every sweep
+  writes all 512 words before the packer reads them.
 
 The testbench reports ``mbist_cycles`` from ``MBIST_CYCLES``.
+
+Per-macro fail register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The status flags name a partition or an export buffer. To name the failing
+macro, the TAP register ``MBIST_FAILS`` holds one bit for each of the 102
+macros. Bit 25p + k is flag k of partition p, and bits 100 and 101 are export
+buffers 0 and 1 (*Patna-LHE ports and registers*, section *TAP
+instructions*).
+
+The flags are read out over the MBIST bus and the partitions' ``bist_fail``
+outputs, so the partitions keep their ports, pins and timing views. New
+partition pins beside the MBIST pins would also have served, but they would
+change the hardened partition's abstract and the top's routing to 100 more
+pins, and the bus is idle after the drain while the collar flags hold still.
+
+- After the drain the controller issues read-out requests with ``bist_addr``
+  0 to 24, one a cycle, to all four partitions at once.
+- Flag k of every partition returns at the controller 6 cycles after its
+  request: the controller's bus register, the link register, two distribution
+  registers, the partition's ``bist_fail`` register and the link's fail
+  register.
+- The controller shifts each partition's returns into a 25-bit field from the
+  top, so that bit k holds flag k after the 25th return. At that last write it
+  also copies the export buffers' collar flags and sets ``fails valid``.
+- ``fails valid`` is cleared by a start and by the core reset. The 102 data
+  flops have no reset and change only during a read-out.
+
+The register is in the core domain and does not get a synchronizer for each
+bit. ``fails valid`` reaches ``tck`` through a two-flop synchronizer, cleared
+by ``trst_n``. Capture-DR of ``MBIST_FAILS`` loads the 102 bits only while the
+synchronized flag is 1, and zeros otherwise. Data and flag change in the same
+core cycle when a read-out ends. The data next changes in the read-out of the
+next run, which a start must precede. That read-out writes its first bit 5,140
+cycles after the edge that takes the start, or 16 cycles after the edge that
+takes an abort, and an abort follows the start by a whole DR scan (5 TCK
+cycles at least). The synchronized flag
+therefore falls well before the data can change, and every capture loads
+either all the bits of one read-out or zeros.
+The data paths into the capture flops are bounded by one core period, as
+those of ``MBIST_STATUS``.
+
+A capture returns the following.
+
+=========================================================== ==========================================
+when                                                        ``MBIST_FAILS`` returns
+=========================================================== ==========================================
+no run has ended since the core reset                       0
+from a start until the read-out's last write reaches tck    0
+after a run that ended with ``done``                        its collar flags
+after an aborted run                                        the flags found up to the abort and its
+                                                            drain
+in the 3 TCK cycles after the last write                    0 or the run's flags
+after ``rst_core_n``                                        0, from 3 TCK cycles after the core domain
+                                                            enters reset
+after ``trst_n``                                            as before it, since a capture of
+                                                            ``MBIST_FAILS`` needs 12 TCK cycles at least
+with partitions asleep                                      as above; the register is in the top
+=========================================================== ==========================================
+
+At the end of every run, aborted or not, the OR of a partition's 25 bits equals
+its status flag, and each buffer's bit equals its status flag. A read during a
+run therefore returns a subset of the run's final flags (the empty one).
+
+Cost: the partition adds about 40 cells and no flop. The top adds about 650
+cells before buffering: 104 core flops (the 102 flags, ``fails valid`` and the
+abort flag, all scan flops), 102 data flops and 2 synchronizer flops on
+``tck`` (outside the chains, like the rest of the TAP), the flags' hold and
+capture multiplexers and the controller's changed next-state logic. The TAP's
+``tdo`` flop takes the new register's bit 0, so its cone is replaced as well.
+The 104 core flops join the top's four chains in four runs of 26, one run a
+chain, so the chains stay equal at 1,213 flops.
 
 TAP
 ~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
 instructions and data registers are listed in *Patna-LHE ports and
-registers*, section *TAP instructions*. The instruction register and the
+registers*, section *TAP instructions*. ``MBIST_FAILS`` has its own 102-bit shift
+register, so the 1.0 data registers keep their cones, and only ``tdo`` takes a
+new input. The instruction register and the
 MBIST control register are updated on the falling edge of TCK.
 Test-Logic-Reset, reached through ``trst_n`` or by five TCK cycles with TMS
 high, loads IDCODE into the instruction register and clears the MBIST control
@@ -581,7 +696,9 @@ register. Neither starts, stops or aborts a test. The whole TAP, with its
 ``core_clk`` side (request synchronizer and pulse flops), sits outside the scan
 chains, as do the first stages of the two reset synchronizers and the event
 wake flops. Every data crossing between ``tck`` and ``core_clk`` goes through a
-two-flop synchronizer. The one exception is the core reset, which clears the
+two-flop synchronizer, except ``MBIST_FAILS``, whose capture is qualified by
+its synchronized ``fails valid`` flag as described above. The other exception
+is the core reset, which clears the
 TAP's start and abort toggles asynchronously so that a core reset is never
 taken for a request; its wire is bounded by one core period in the
 constraints. Every DR scan of the MBIST control register updates it, so a
