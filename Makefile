@@ -1,5 +1,7 @@
 BUILD := build
 .DEFAULT_GOAL := all
+# Written by the hand-off and read by the gate-level unload test
+UNLOAD_TABLE ?= $(BUILD)/lhe_top/handoff/lhe_top.unload
 include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
@@ -150,13 +152,20 @@ $(BUILD)/$(TOP)/handoff/$(TOP).chains: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(PA
 	python3 scripts/scan_chains.py --top $(TOP) --listing $@ $(BUILD)/$(TOP)/6_final.v \
 	    $(BUILD)/$(PARTITION)/6_final.v > $(BUILD)/$(TOP)/chains.log
 
+# Collar flag table: the chain, position and unload polarity of every MBIST collar flag, from both listings
+UNLOAD_PARTITION_CHAINS ?= $(BUILD)/$(PARTITION)/handoff/$(PARTITION).chains
+UNLOAD_TOP_CHAINS ?= $(BUILD)/$(TOP)/handoff/$(TOP).chains
+
+$(UNLOAD_TABLE): $(UNLOAD_PARTITION_CHAINS) $(UNLOAD_TOP_CHAINS) scripts/unload_table.py
+	python3 scripts/unload_table.py --partition $(UNLOAD_PARTITION_CHAINS) --top $(UNLOAD_TOP_CHAINS) --output $@
+
 # The final stage writes the netlist beside the database, so it is checked here rather than made.
-HANDOFF_FILES = $(foreach level,$(PARTITION) $(TOP),$(call level_files,$(level)))
+HANDOFF_FILES = $(foreach level,$(PARTITION) $(TOP),$(call level_files,$(level))) $(UNLOAD_TABLE)
 handoff_check = (for file in $(1); do test -s $$file || { echo "FAIL missing or empty: $$file"; exit 1; }; \
 	echo "$$file"; done)
 
 handoff: $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/views.stamp \
-	    $(BUILD)/$(level)/handoff.stamp $(BUILD)/$(level)/handoff/$(level).chains)
+	    $(BUILD)/$(level)/handoff.stamp $(BUILD)/$(level)/handoff/$(level).chains) $(UNLOAD_TABLE)
 	@$(call handoff_check,$(HANDOFF_FILES))
 
 # A view that was never written must fail the check.
@@ -165,6 +174,20 @@ handoff-bad:
 	! $(call handoff_check,$(HANDOFF_FILES) $(BUILD)/$(TOP)/views/$(TOP)_missing.lib) > $(BUILD)/handoff_bad.log
 	tail -1 $(BUILD)/handoff_bad.log
 	grep -qx "FAIL missing or empty: $(BUILD)/$(TOP)/views/$(TOP)_missing.lib" $(BUILD)/handoff_bad.log
+
+# A collar flag renamed in a copy of the top's listing must fail the table, and leave none behind.
+.PHONY: unload-table-bad
+unload-table-bad: $(UNLOAD_PARTITION_CHAINS) $(UNLOAD_TOP_CHAINS) scripts/unload_table.py
+	mkdir -p $(BUILD)/unload_bad
+	sed 's# u_part1/g_bank\[3\]\.u_bank\.u_sram\.bist_fail# u_part1/g_bank[3].u_bank.u_sram.bist_spare#' \
+	    $(UNLOAD_TOP_CHAINS) > $(BUILD)/unload_bad/$(TOP).chains
+	rm -f $(BUILD)/unload_bad/$(TOP).unload
+	! python3 scripts/unload_table.py --partition $(UNLOAD_PARTITION_CHAINS) --top $(BUILD)/unload_bad/$(TOP).chains \
+	    --output $(BUILD)/unload_bad/$(TOP).unload > $(BUILD)/unload_bad/table.log 2>&1
+	cat $(BUILD)/unload_bad/table.log
+	grep -qxF "FAIL collar flag of u_part1/g_bank[3].u_bank.u_sram found 0 times in $(BUILD)/unload_bad/$(TOP).chains, expected once" \
+	    $(BUILD)/unload_bad/table.log
+	test ! -e $(BUILD)/unload_bad/$(TOP).unload
 
 # FLAT TIMING
 # The top's netlist with the partitions' netlists and parasitics, at each corner and in each mode.
@@ -191,6 +214,129 @@ flat-bad: $(FLAT_INPUTS) tests/cases/flat_slow_boundary.tcl
 	! python3 scripts/flat_check.py --corners SS --modes func --folder $(BUILD)/flat_bad > $(BUILD)/flat_bad/check.log
 	cat $(BUILD)/flat_bad/check.log
 	grep -q "FAIL SS func top_to_partition max" $(BUILD)/flat_bad/check.log
+
+# ECO 1: PER-MACRO MBIST FAIL REGISTER
+# The released RTL, constraints and scripts stay as they are, so that the targets above build release 1.0. The
+# ECO's changes are the patches listed in eco/series, applied to a copy of the tree under $(ECO_SRC), and its
+# layout stages start from each level's released routed database. The copy holds this Makefile and every
+# script beside the patched sources, so the hand-off and the project's own checks of release 1.1 run there,
+# on the ECO's databases, as they run here on release 1.0's; the inner make is told that the ECO's layout
+# files are made, so that it never lays out a level again.
+ECO := $(BUILD)/eco
+ECO_ABS := $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/eco
+ECO_SRC := $(ECO)/src
+ECO_TREE := Makefile rtl tb model models constraints designs flow scripts tests tools signoff
+ECO_PATCHES := $(shell cat eco/series)
+ECO_PLATFORM_LEF = $(PLATFORM_DIR)/lef
+ECO_NLDM = $(PLATFORM_DIR)/lib/NLDM
+ECO_CELL_LEFS = $(foreach flavor,R L SL,$(ECO_PLATFORM_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+ECO_CELL_LIBS = $(foreach flavor,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,\
+	$(wildcard $(ECO_NLDM)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib*)))
+ECO_MACROS_$(PARTITION) = fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+ECO_MACROS_$(TOP) = fakeram7_256x256
+ECO_MACRO_LEFS_$(PARTITION) = $(ECO_MACROS_$(PARTITION):%=$(ECO_PLATFORM_LEF)/%.lef)
+ECO_MACRO_LEFS_$(TOP) = $(ECO_MACROS_$(TOP):%=$(ECO_PLATFORM_LEF)/%.lef) $(ECO)/$(PARTITION)/views/$(PARTITION).lef
+ECO_BLOCKS_$(TOP) = $(PARTITION)
+LEVEL_ENV_ECO_$(PARTITION) = $(LEVEL_ENV_$(PARTITION))
+LEVEL_ENV_ECO_$(TOP) = LHE_SCAN_CHAINS=4 LHE_SCAN_FIRST=48 LHE_DENSITY=0.60 LHE_TOP_LAYER=M7 \
+	LHE_BLOCK_LEF=$(ECO_ABS)/$(PARTITION)/views/$(PARTITION).lef \
+	LHE_BLOCK_LIB=$(ECO_ABS)/$(PARTITION)/views/$(PARTITION)_SS.lib
+ECO_MADE = 1_synth.v synth.inputs floorplan.inputs 2_floorplan.odb place.inputs 3_place.odb cts.inputs 4_cts.odb \
+	route.inputs eco.inputs 5_route.odb final.inputs 6_final.odb 6_final.gds
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(ECO_ABS) \
+	$(foreach level,$(PARTITION) $(TOP),$(foreach file,$(ECO_MADE),-o $(ECO_ABS)/$(level)/$(file)))
+
+.PHONY: eco-src eco-partition eco-top eco-handoff eco-frozen eco-frozen-bad
+$(ECO)/src.inputs: FORCE
+	@scripts/stamp.sh $@ eco/series $(addprefix eco/,$(ECO_PATCHES)) $$(find $(ECO_TREE) -type f | sort)
+
+$(ECO_SRC)/applied: $(ECO)/src.inputs scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < eco/$$patch || exit 1; done
+	mkdir -p $(ECO)/designs
+	for level in $(PARTITION) $(TOP); do \
+	    python3 scripts/eco_design.py --design $(ECO_SRC)/designs/$$level.json --root $(ECO_SRC) \
+	        --output $(ECO)/designs/$$level.json || exit 1; \
+	done
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Synthesis of the patched RTL, by the released script and settings, redone when the content of its inputs
+# changes
+$(ECO)/%/synth.inputs: $(ECO_SRC)/applied
+	@mkdir -p $(dir $@)
+	@python3 scripts/filelist.py $(ECO)/designs/$*.json > $(ECO)/$*/files.f
+	@scripts/stamp.sh $@ $$(cat $(ECO)/$*/files.f) $(ECO_SRC)/constraints/$*.sdc tools/synth.tcl flow/dont_use.tcl
+
+$(ECO)/$(PARTITION)/1_synth.v: $(ECO)/$(PARTITION)/synth.inputs
+	LHE_TOP=$(PARTITION) LHE_OUT=$(ECO)/$(PARTITION) LHE_FILELIST=$(ECO)/$(PARTITION)/files.f \
+	LHE_SDC=$(ECO_SRC)/constraints/$(PARTITION).sdc $(SYNTHESIS) > $(ECO)/$(PARTITION)/1_synth.log 2>&1
+
+$(ECO)/$(TOP)/1_synth.v: $(ECO)/$(TOP)/synth.inputs $(ECO)/$(PARTITION)/views.stamp
+	LHE_TOP=$(TOP) LHE_OUT=$(ECO)/$(TOP) LHE_FILELIST=$(ECO)/$(TOP)/files.f \
+	LHE_BLACKBOX=$(PARTITION) LHE_BLOCK_LIB=$(ECO)/$(PARTITION)/views/$(PARTITION)_SS.lib \
+	LHE_SDC=$(ECO_SRC)/constraints/$(TOP).sdc $(SYNTHESIS) > $(ECO)/$(TOP)/1_synth.log 2>&1
+
+# The cones that changed, against the released synthesis
+$(ECO)/%/eco_patch.tcl: $(ECO)/%/1_synth.v $(BUILD)/%/1_synth.v scripts/eco_diff.py
+	python3 scripts/eco_diff.py --old $(BUILD)/$*/1_synth.v --new $(ECO)/$*/1_synth.v --top $* \
+	    --lef $(ECO_CELL_LEFS) $(ECO_MACRO_LEFS_$*) --lib $(ECO_CELL_LIBS) --macro $(ECO_MACROS_$*) $(ECO_BLOCKS_$*) \
+	    --output $(ECO)/$*/eco_patch.json --tcl $@ > $(ECO)/$*/eco_diff.log
+	head -1 $(ECO)/$*/eco_diff.log
+
+# The patch on the released routed database, then the released final stage, both run in the copy
+$(ECO)/%/5_route.odb: $(ECO)/%/eco_patch.tcl $(BUILD)/%/6_final.odb flow/eco_layout.tcl
+	cd $(ECO_SRC) && LHE_LEVEL=$* LHE_OUT=$(ECO_ABS)/$* LHE_START=$(abspath $(BUILD))/$*/6_final.odb \
+	LHE_PATCH=$(ECO_ABS)/$*/eco_patch.tcl LHE_SDC=constraints/$*.sdc LHE_CORNERS="SS FF" $(LEVEL_ENV_ECO_$*) \
+	$(LAYOUT) flow/eco_layout.tcl > $(ECO_ABS)/$*/5_route.log 2>&1
+
+$(ECO)/%/6_final.odb: $(ECO)/%/5_route.odb
+	cd $(ECO_SRC) && LHE_LEVEL=$* LHE_OUT=$(ECO_ABS)/$* $(LEVEL_ENV_ECO_$*) \
+	$(LAYOUT) flow/final.tcl > $(ECO_ABS)/$*/6_final.log 2>&1
+
+$(ECO)/%/6_final.gds: $(ECO)/%/6_final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$(ECO)/$*/6_final.def -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) $(if $(filter $(TOP),$*),-rd extra_lef=$(ECO)/$(PARTITION)/views/$(PARTITION).lef \
+	    -rd extra_gds=$(ECO)/$(PARTITION)/6_final.gds) > $(ECO)/$*/6_gds.log 2>&1
+$(ECO)/$(TOP)/6_final.gds: $(ECO)/$(PARTITION)/6_final.gds
+$(ECO)/$(TOP)/5_route.odb: $(ECO)/$(PARTITION)/views.stamp flow/lhe_top/eco_power.tcl
+
+# The partition's views, which the top's ECO reads, come from the copy's hand-off rules.
+$(ECO)/$(PARTITION)/views.stamp: $(ECO)/$(PARTITION)/6_final.odb $(ECO_SRC)/applied
+	$(ECO_MAKE) $(ECO_ABS)/$(PARTITION)/views.stamp
+
+eco-partition: $(ECO)/$(PARTITION)/6_final.gds $(ECO)/$(PARTITION)/views.stamp
+eco-top: $(ECO)/$(TOP)/6_final.gds
+eco-handoff: eco-partition eco-top
+	$(ECO_MAKE) handoff
+
+# FROZEN CELLS
+# The except lists of the ECO's frozen tables, written from the start and final databases with the ECO's own
+# records, must equal the committed ones. A start database with one more cell moved must fail the script.
+ECO_KEEP_$(PARTITION) = outline ports pins placement clock_tree
+ECO_KEEP_$(TOP) = outline ports pins pin_order placement
+ECO_FROZEN_REASON_$(PARTITION) = ECO 1 adds the per-macro fail read-out; the partition keeps its outline, ports, pins, clock tree and every released cell but those listed
+ECO_FROZEN_REASON_$(TOP) = ECO 1 adds the per-macro fail register; the top keeps its outline, ports, pins and every released cell but those listed
+eco_frozen = python3 scripts/eco_frozen.py --start $(2) --final $(ECO)/$(1)/6_final.def \
+	--removed $(ECO)/$(1)/eco_removed.txt --moved $(ECO)/$(1)/eco_moved.txt --start-name $(BUILD)/$(1)/6_final.def \
+	--keep $(ECO_KEEP_$(1)) --reason "$(ECO_FROZEN_REASON_$(1))" --output $(3)
+
+eco-frozen: $(ECO)/$(PARTITION)/6_final.odb $(ECO)/$(TOP)/6_final.odb scripts/eco_frozen.py
+	for level in $(PARTITION) $(TOP); do \
+	    $(call eco_frozen,$$level,$(BUILD)/$$level/6_final.def,$(ECO)/$$level/frozen.toml) || exit 1; \
+	    diff signoff/$${level}_eco.frozen.toml $(ECO)/$$level/frozen.toml || exit 1; \
+	done
+
+eco-frozen-bad: $(ECO)/$(PARTITION)/6_final.odb scripts/eco_frozen.py tests/cases/eco_moved_cell.py
+	mkdir -p $(ECO)/frozen_bad
+	python3 tests/cases/eco_moved_cell.py $(BUILD)/$(PARTITION)/6_final.def $(ECO)/frozen_bad/start.def
+	! $(call eco_frozen,$(PARTITION),$(ECO)/frozen_bad/start.def,$(ECO)/frozen_bad/frozen.toml) \
+	    > $(ECO)/frozen_bad/check.log
+	cat $(ECO)/frozen_bad/check.log
+	grep -q "moved with no record of the ECO" $(ECO)/frozen_bad/check.log
 
 # CHECKS
 # The README's test command: the sign-off command's lock, design and bench checks at each level.
@@ -259,34 +405,59 @@ picture-zoom:
 	    $(if $(ZOOM_CONGESTION),--congestion $(ZOOM_CONGESTION))
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, partition first, and the project's own
-# checks of the final layouts and netlists. Under make -j 2 the command's runs and the checks of the final
-# netlists go side by side. The checks run one at a time, since each bad case reads the files of the check
-# before it. The drop at the peak comes last, since its conservative case reads the power lists of both
-# runs. A failing level or check does not stop the rest; the target fails at the end if any failed.
+# Release 1.1: every level from its sources to GDS (release 1.0, then the ECO on it), the sign-off command on the
+# ECO's configurations, partition first, and the project's own checks on the ECO's databases and netlists, run
+# in the patched copy of the tree. Under make -j 2 the command's runs and the checks go side by side. The checks
+# run one at a time, since each bad case reads the files of the check before it. The drop at the peak comes
+# last, since its conservative case reads the power lists of both runs. A failing level or check does not stop
+# the rest; the target fails at the end if any failed. signoff-1.0 signs off release 1.0 as before.
 SIGNOFF_FLAGS ?= -j 8
 SIGNOFF_STATUS = $(BUILD)/signoff_status
+SIGNOFF_CHECKS = handoff handoff-bad check-layout check-bumps xcheck xcheck-period-bad scan-$(PARTITION) scan-$(TOP) \
+	scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power power-bad mbist-gate \
+	mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad unload-table-bad mbist-gate-unload mbist-gate-unload-bad
+SIGNOFF_DROP = drop-peak drop-peak-bad top-drop-bad ir-peak-bad
+ECO_SIGNOFF_RUNS = DROP_PARTITION_RUN=$(abspath $(BUILD))/signoff/$(PARTITION)_eco \
+	DROP_TOP_RUN=$(abspath $(BUILD))/signoff/$(TOP)_eco BUMP_OPTIONS="--width 2.0"
+signoff_verdict = cat $(SIGNOFF_STATUS)/levels$(1) $(SIGNOFF_STATUS)/checks$(1); \
+	grep -qx "levels 0" $(SIGNOFF_STATUS)/levels$(1) && grep -qx "checks 0" $(SIGNOFF_STATUS)/checks$(1)
 
+.PHONY: signoff-1.0 signoff-levels-1.0 signoff-checks-1.0
 signoff: signoff-levels signoff-checks
-	$(MAKE) -j1 -k drop-peak drop-peak-bad top-drop-bad ir-peak-bad; status=$$?; \
-	    cat $(SIGNOFF_STATUS)/levels $(SIGNOFF_STATUS)/checks; \
-	    grep -qx "levels 0" $(SIGNOFF_STATUS)/levels && grep -qx "checks 0" $(SIGNOFF_STATUS)/checks && exit $$status; \
-	    exit 1
+	$(ECO_MAKE) -j1 -k $(SIGNOFF_DROP) $(ECO_SIGNOFF_RUNS); status=$$?; \
+	    $(call signoff_verdict,) && exit $$status; exit 1
 
-signoff-levels: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+signoff-levels: $(ECO)/$(PARTITION)/6_final.gds $(ECO)/$(TOP)/6_final.gds
 	mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/levels
 	status=0; \
-	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION) || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(PARTITION)_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION)_eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco || status=1; \
 	echo "levels $$status" > $(SIGNOFF_STATUS)/levels
 
-signoff-checks: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+signoff-checks: $(ECO)/$(PARTITION)/6_final.gds $(ECO)/$(TOP)/6_final.gds
 	mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/checks
-	$(MAKE) -j1 -k handoff handoff-bad check-layout check-bumps xcheck scan-$(PARTITION) scan-$(TOP) scan-broken \
-	    scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power power-bad mbist-gate \
-	    mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad; echo "checks $$?" > $(SIGNOFF_STATUS)/checks
+	status=0; \
+	$(MAKE) -j1 -k eco-frozen eco-frozen-bad || status=1; \
+	$(ECO_MAKE) -j1 -k $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_RUNS) || status=1; \
+	echo "checks $$status" > $(SIGNOFF_STATUS)/checks
+
+signoff-1.0: signoff-levels-1.0 signoff-checks-1.0
+	$(MAKE) -j1 -k $(SIGNOFF_DROP); status=$$?; $(call signoff_verdict,-1.0) && exit $$status; exit 1
+
+signoff-levels-1.0: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/levels-1.0
+	status=0; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	echo "levels $$status" > $(SIGNOFF_STATUS)/levels-1.0
+
+signoff-checks-1.0: $(BUILD)/$(PARTITION)/6_final.gds $(BUILD)/$(TOP)/6_final.gds
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/checks-1.0
+	$(MAKE) -j1 -k $(SIGNOFF_CHECKS); echo "checks $$?" > $(SIGNOFF_STATUS)/checks-1.0
 
 # TOP STATIC DROP WITH THE PARTITIONS' CURRENT
 # The sign-off command feeds each partition's whole current into the top's grid at one node. This analysis
@@ -370,5 +541,5 @@ ir-peak-bad: scripts/ir_peak.py tests/cases/ir_peak_high_top.json
 
 # The top's bump feed points, generated from its routed DEF, must match the committed copy.
 check-bumps: $(BUILD)/$(TOP)/6_final.odb scripts/bump_sources.py
-	python3 scripts/bump_sources.py --def $(BUILD)/$(TOP)/6_final.def --output $(BUILD)/$(TOP)/bumps.toml
+	python3 scripts/bump_sources.py $(BUMP_OPTIONS) --def $(BUILD)/$(TOP)/6_final.def --output $(BUILD)/$(TOP)/bumps.toml
 	diff signoff/lhe_top.bumps.toml $(BUILD)/$(TOP)/bumps.toml

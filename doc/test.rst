@@ -197,7 +197,8 @@ unload      ``true`` or ``inverted``: the flop's value as it reaches ``scan_out`
 A flop at position n of a chain of length L is at ``scan_out`` after L - n
 shift pulses of an unload. The flush checks confirm the polarity of every
 chain as a whole. The polarity of each flop is derived from the traced
-netlist and has no simulation of its own.
+netlist and has no simulation of its own, except for the 102 collar flags,
+which are read in *Collar flag unload* below.
 
 Outside the chains
 ~~~~~~~~~~~~~~~~~~
@@ -207,7 +208,7 @@ The partitions have no non-scan flop. In the top these cells stay out:
 ============================================== ===== =========================================================
 cells                                          count reason
 ============================================== ===== =========================================================
-TAP (``u_tap``) with its ``core_clk`` side     108   cleared asynchronously or clocked by ``tck``, and the
+TAP (``u_tap``) with its ``core_clk`` side     212   cleared asynchronously or clocked by ``tck``, and the
                                                      request synchronizer and pulse flops go with it
 first stage of both reset synchronizers        2     takes the asynchronous reset input
 event wake flops ``cmd_wake``, ``cpl_wake``    8     they sit alone in the south strip, and the hop there
@@ -278,6 +279,7 @@ IR     register       bits captured value
 0001   IDCODE         32   0x0A5C_0E0F; the instruction after Test-Logic-Reset
 1000   MBIST_CTRL     2    the value of its last update
 1001   MBIST_STATUS   24   the controller's status, through two flops on TCK
+1010   MBIST_FAILS    102  per-macro fail flags of the last run, or 0 while a run goes on
 1111   BYPASS         1    0; every code not listed selects BYPASS as well
 ====== ============== ==== =========================================================
 
@@ -291,7 +293,8 @@ MBIST_CTRL acts on the controller at each Update-DR:
 bit   name    at Update-DR
 ===== ======= =====================================================================
 [0]   start   1 starts a run; ignored while a run is in progress
-[1]   abort   1 ends a run at once; with start in the same update it is an abort
+[1]   abort   1 stops the march at once, the drain and read-out follow; with start in the same
+              update it is an abort
 ===== ======= =====================================================================
 
 MBIST_STATUS carries the controller's result registers:
@@ -300,9 +303,9 @@ MBIST_STATUS carries the controller's result registers:
 bits   field            content
 ====== ================ ===============================================================
 [0]    done             1 once a run has ended without an abort; cleared by a start
-[1]    running          1 from a start until the run ends or is aborted
+[1]    running          1 from a start until the read-out's last write, aborted or not
 [7:2]  fail             sticky fail flags of the last run, listed under *Failures*
-[23:8] ``MBIST_CYCLES`` ``core_clk`` cycles of the last run, from the lead to the drain
+[23:8] ``MBIST_CYCLES`` ``core_clk`` cycles of the last run, from the lead to the read-out
 ====== ================ ===============================================================
 
 The core reset clears all four fields. The status synchronizer is cleared by
@@ -331,17 +334,23 @@ scan takes TMS 1, 0, 0, then its bits with TMS 1 on the last, then TMS 1
    The controller leaves idle about four ``core_clk`` cycles after that
    Update-DR, and the march starts on all 102 macros four cycles later.
 4. Scan 1001 into the instruction register and stay in Run-Test/Idle for at
-   least 100 TCK cycles (4 us). The run itself takes 3.67 us.
+   least 100 TCK cycles (4 us). The run itself takes 3.69 us.
 5. Scan MBIST_STATUS with zeros shifted in. If ``done`` is 0, return to
    Run-Test/Idle and scan again.
 6. Read ``done`` in bit 0 and the fail flags in bits [7:2]. A passing run
-   reads 0x140D01, which is ``done`` with ``running`` 0, no flag set and
-   ``MBIST_CYCLES`` at 5,133 (0x140D). A set fail flag names a group of
+   reads 0x142C01, which is ``done`` with ``running`` 0, no flag set and
+   ``MBIST_CYCLES`` at 5,164 (0x142C). A set fail flag names a group of
    macros, as listed under *Failures* below.
+7. If a flag is set, scan 1010 into the instruction register and scan
+   ``MBIST_FAILS`` with 102 zeros shifted in. Bit 25p + k names macro k of
+   partition p and bits 100 and 101 the export buffers (*Patna-LHE ports and
+   registers*, section *TAP instructions*).
 
-To abort, scan 10 into MBIST_CTRL. The run stops at once, ``done`` stays 0
-and ``running`` falls. The flags keep what was found, and ``MBIST_CYCLES``
-holds the cycles up to the abort. A start and an abort in one update are an
+To abort, scan 10 into MBIST_CTRL. No operation is issued after the abort
+reaches the controller, but the drain and the read-out still run, and
+``running`` falls 41 cycles later. ``done`` stays 0. The status flags and
+``MBIST_FAILS`` keep what was found, and ``MBIST_CYCLES`` holds the cycles up
+to the abort. An abort in the drain or the read-out has no effect. A start and an abort in one update are an
 abort, and a start during a run is ignored. The next start begins again at
 address 0 with cleared flags.
 
@@ -397,11 +406,12 @@ Update-DR to the controller's start    about 4
 lead, while the root gates open        4
 march, 10 operations x 256 words x 2   5,120
 drain of the read, compare and flags   9
-``MBIST_CYCLES``, lead to drain        5,133
+read-out of the 102 collar flags       31
+``MBIST_CYCLES``, lead to read-out     5,164
 ====================================== ===================
 
-The RTL bench run ``+test=mbist`` reads ``MBIST_CYCLES`` = 5,133, as counted
-above. The run takes 3.67 us at 714 ps, far inside the limit given in
+Release 1.0 has no read-out, and its ``MBIST_CYCLES`` is 5,133. The RTL
+bench run ``+test=mbist`` of release 1.1 must read 5,164, as counted above. The run takes 3.69 us at 714 ps, far inside the limit given in
 *Patna-LHE specification*, section *Figures from the testbench*. The status reaches TCK
 through two-flop synchronizers, and the flags and count settle a cycle before
 ``done`` rises, so they are valid in any scan that shows ``done`` = 1. When
@@ -442,44 +452,45 @@ they keep their values until the next start or core reset. To find the failing
 macro we stop ``core_clk`` low after ``done``, set ``test_mode`` and
 ``scan_en`` to 1 and unload the chains with no capture pulse. A set flag
 reads 1 at ``scan_out`` where its unload polarity is true and 0 where it is
-inverted. In the partition's layout of commit ``5c91636`` and the top's of
-commit ``6499e30`` the collar flags lie as below,
-partition ports first (top port 12p + k for chain k of ``u_partp``). For any
-other layout the chain listing of its build gives them. This unload has no
-test in the project yet.
+inverted.
 
-=============== =================================================================== ================ ======== ============= ========
-macro           collar flag                                                         port             position pulses before unload
-                                                                                                              ``scan_out``
-=============== =================================================================== ================ ======== ============= ========
-flow table      ``u_front.u_flow_table.bist_fail$_DFFE_PP_``                        5, top 12p + 5   498      851           true
-table SRAM 0    ``g_lane[0].u_lane.u_octable.g_sram[0].u_sram.bist_fail$_DFFE_PP_`` 8, top 12p + 8   34       1,315         true
-table SRAM 1    ``g_lane[1].u_lane.u_octable.g_sram[0].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,018    331           true
-table SRAM 2    ``g_lane[0].u_lane.u_octable.g_sram[1].u_sram.bist_fail$_DFFE_PP_`` 7, top 12p + 7   1,338    11            true
-table SRAM 3    ``g_lane[1].u_lane.u_octable.g_sram[1].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,025    324           inverted
-table SRAM 4    ``g_lane[0].u_lane.u_octable.g_sram[2].u_sram.bist_fail$_DFFE_PP_`` 8, top 12p + 8   108      1,241         true
-table SRAM 5    ``g_lane[1].u_lane.u_octable.g_sram[2].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,009    340           inverted
-table SRAM 6    ``g_lane[0].u_lane.u_octable.g_sram[3].u_sram.bist_fail$_DFFE_PP_`` 8, top 12p + 8   107      1,242         inverted
-table SRAM 7    ``g_lane[1].u_lane.u_octable.g_sram[3].u_sram.bist_fail$_DFFE_PP_`` 11, top 12p + 11 1,010    339           true
-bank 0          ``g_bank[0].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,199    150           inverted
-bank 1          ``g_bank[1].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,194    155           true
-bank 2          ``g_bank[2].u_bank.u_sram.bist_fail$_DFFE_PP_``                     6, top 12p + 6   719      630           inverted
-bank 3          ``g_bank[3].u_bank.u_sram.bist_fail$_DFFE_PP_``                     8, top 12p + 8   832      517           true
-bank 4          ``g_bank[4].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,211    138           inverted
-bank 5          ``g_bank[5].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,207    142           inverted
-bank 6          ``g_bank[6].u_bank.u_sram.bist_fail$_DFFE_PP_``                     6, top 12p + 6   735      614           inverted
-bank 7          ``g_bank[7].u_bank.u_sram.bist_fail$_DFFE_PP_``                     7, top 12p + 7   301      1,048         inverted
-bank 8          ``g_bank[8].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,196    153           true
-bank 9          ``g_bank[9].u_bank.u_sram.bist_fail$_DFFE_PP_``                     4, top 12p + 4   1,241    108           inverted
-bank 10         ``g_bank[10].u_bank.u_sram.bist_fail$_DFFE_PP_``                    7, top 12p + 7   355      994           inverted
-bank 11         ``g_bank[11].u_bank.u_sram.bist_fail$_DFFE_PP_``                    8, top 12p + 8   929      420           inverted
-bank 12         ``g_bank[12].u_bank.u_sram.bist_fail$_DFFE_PP_``                    4, top 12p + 4   1,154    195           true
-bank 13         ``g_bank[13].u_bank.u_sram.bist_fail$_DFFE_PP_``                    6, top 12p + 6   707      642           inverted
-bank 14         ``g_bank[14].u_bank.u_sram.bist_fail$_DFFE_PP_``                    8, top 12p + 8   915      434           inverted
-bank 15         ``g_bank[15].u_bank.u_sram.bist_fail$_DFFE_PP_``                    9, top 12p + 9   288      1,061         true
-export buffer 0 ``u_packer.g_buffer[0].u_sram.bist_fail$_DFFE_PP_``                 top 49           653      533           true
-export buffer 1 ``u_packer.g_buffer[1].u_sram.bist_fail$_DFFE_PP_``                 top 49           972      214           inverted
-=============== =================================================================== ================ ======== ============= ========
+The flags' places follow placement, so they are taken from the build.
+``make handoff`` reads both chain listings with ``scripts/unload_table.py``
+and writes ``build/lhe_top/handoff/lhe_top.unload``, one line for each of the
+102 macros. The script fails if a collar flag is not found exactly once in a
+listing, or if a partition's flag lies elsewhere in the top's listing than in
+the partition's (chain k of ``u_partp`` is top port 12p + k).
+``make unload-table-bad`` renames one flag in a copy of the top's listing and
+must see that failure.
+
+=========== ===================================================================
+column      content
+=========== ===================================================================
+macro       25p + k for macro k of ``u_partp`` (k = 0 the flow table, 1 to 8
+            table SRAMs 0 to 7, 9 to 24 banks 0 to 15), 100 and 101 for the
+            export buffers
+name        ``flow_table``, ``table_sram_t``, ``bank_b`` or ``export_buffer_b``
+collar      the collar's RTL instance, as ``+sram_fault`` takes it
+flag        the flag's instance in the final netlists, with ``/`` between the
+            levels
+chain       the flag's chain in its own level
+scan_out    the top's port that unloads it
+position    the flag's place in the chain, counted from ``scan_in``
+length      the chain's length in flops
+pulses      shift pulses before the flag is at ``scan_out`` (length -
+            position); at 0 it is there as soon as ``scan_en`` is 1
+unload      ``true`` or ``inverted``: the flag's value as it reaches
+            ``scan_out``
+=========== ===================================================================
+
+Four rows of the table that ``make handoff`` wrote for the release 1.0
+layouts (partition-12 and top-16 in *Runs*), without the flag column::
+
+    # macro name            collar                                              chain scan_out position length pulses unload
+    0       flow_table      u_part0.u_front.u_flow_table                        5     5        498      1349   851    true
+    58      table_sram_7    u_part2.g_lane[1].u_lane.u_octable.g_sram[3].u_sram 11    35       1010     1349   339    true
+    100     export_buffer_0 u_packer.g_buffer[0].u_sram                         49    49       787      1186   399    true
+    101     export_buffer_1 u_packer.g_buffer[1].u_sram                         51    51       358      1186   828    inverted
 
 Testbench checks
 ~~~~~~~~~~~~~~~~
@@ -538,8 +549,8 @@ the power runs, and the testbench starts and reads MBIST through the TAP as it
 does at RTL. The bench's ``+test=mbist_flag`` keeps the macros named by
 ``+sram_fault`` faulty for the whole run, and the flags read from
 MBIST_STATUS must equal ``+mbist_flags`` (bits [7:2], most significant first).
-The flags are per group, so a fault in ``u_part2`` can only be checked on
-status bit [4], not on its collar.
+The flags are per group, so this run checks a fault in ``u_part2`` on status
+bit [4] only, and its collar is read in the unload below.
 
 ============================= ==============================================================
 target                        passes when
@@ -579,6 +590,56 @@ commit ``6499e30`` (top-14) with the same partition, with the same results:
 ``MBIST PASS: 5133 cycles``, flags 000100 for the faulty table SRAM alone, and
 both bad cases failing on their expected mismatch.
 
-The flags show the partition of a faulty macro but not the macro. The collar
-flags inside the partition were not read, since the scan unload that would
-read them has no test.
+Collar flag unload
+~~~~~~~~~~~~~~~~~~
+
+The unload of *Failures* is simulated on the same final netlists, from the
+same start state. The bench ``tests/scan/unload_tb.sv`` resets the chip,
+starts MBIST and polls MBIST_STATUS through the bench's TAP driver, and checks
+that the fail flags name the groups of the macros given in ``+unload_flags``.
+It then stops ``core_clk`` low, holds ``trst_n`` low, sets ``test_mode`` and
+then ``scan_en`` to 1, 10 ns apart, and shifts the 52 chains at 10 ns with
+``scan_in`` at 0. ``scan_out`` is sampled 1 ns before each rising edge. Every
+flag is read at its port after the pulses of the unload table and taken with
+its polarity. The flags of the macros named in ``+unload_flags`` (by the rule
+of ``+sram_fault``) must read set and the others clear. The named flags are
+judged first, so a flag that should be set and is not gives the first
+mismatch. A clear flag reads 1 where its polarity is inverted, so the passing
+run checks the place and polarity of all 102 flags, not only the faulty one's.
+
+================================ ==========================================================
+target                           passes when
+================================ ==========================================================
+``make mbist-gate-unload``       with table SRAM 7 of ``u_part2`` faulty, exactly that model
+                                 reports its fault, the status flags read 000100, and the
+                                 unload reads that macro's flag alone set (1 of 102)
+``make mbist-gate-unload-bad``   the same run told to expect the flag of table SRAM 6 of
+                                 ``u_part2`` (``u_part2.g_lane[0].u_lane.u_octable.g_sram[3]``),
+                                 in the same group, stops at its first mismatch, which must
+                                 be that flag reading clear
+================================ ==========================================================
+
+Both targets also fail on a crash, a compile error or the time-out, and the
+bench stops when the table is missing, has a line it cannot read or does not
+list 102 flags, or when ``+unload_flags`` names no collar. The make variables
+``UNLOAD_NETLISTS`` and ``UNLOAD_TABLE`` select other final netlists and their
+table. We ran both on the final netlists of the release 1.0 layouts
+(partition-12 and top-16) with 4 threads. The first run, with an empty
+simulator cache, took 8.8 s and 1.1 GB. The figures below are of the runs
+that followed.
+
+========================== ========== ============================================= ===== ======
+target                     cycles run result                                        time  memory
+========================== ========== ============================================= ===== ======
+``mbist-gate-unload``      14,908     BENCH PASS, MBIST_STATUS 0x140D11, macro 58   5.5 s 0.7 GB
+                                      read 1 at ``scan_out[35]`` after 339 pulses,
+                                      1 of 102 flags set
+``mbist-gate-unload-bad``  14,908     fails as required: the flag of macro 57 reads 5.7 s 0.7 GB
+                                      clear, expected set
+========================== ========== ============================================= ===== ======
+
+The cycles include the 1,315 shift pulses of the unload. The bench was also
+run by hand on the same netlists with no faulty macro, and with five in five
+of the six status groups whose flags have both polarities (bank 0 of
+``u_part0``, the flow table of ``u_part1``, table SRAM 6 of ``u_part3`` and
+both export buffers). Both passed, with 0 and with 5 of the 102 flags set.

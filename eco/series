@@ -1,0 +1,2 @@
+mbist_fails_rtl.patch
+mbist_fails_constraints.patch

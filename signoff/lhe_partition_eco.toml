@@ -1,0 +1,53 @@
+# Release 1.1: ECO 1 on the partition's release 1.0 database. The frozen table's except list is written by
+# scripts/eco_frozen.py from both databases and the ECO's own records.
+include = ["signoff/lhe_partition.limits.toml", "signoff/lhe_partition.common.toml", "signoff/lhe_partition_eco.frozen.toml"]
+design = "build/eco/designs/lhe_partition.json"
+
+[files]
+synth = "build/eco/lhe_partition/1_synth.v"
+def = "build/eco/lhe_partition/6_final.def"
+gds = "build/eco/lhe_partition/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lhe_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lhe_partition.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lhe_partition.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lhe_partition.sdc"]
+
+# ECO GOALS
+# The change, counted from scripts/eco_diff.py: the new cones of the three bist_fail registers take 40 cells,
+# and repair may add as many buffers again. Only the old cones of those registers may go (31 cells at the
+# first ECO layout), no released cell may move or change size, and release 1.0's sign-off margins stay.
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0059
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0091

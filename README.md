@@ -58,9 +58,7 @@ goals. Every run is listed in [runs/runs.rst](runs/runs.rst); the last layout ch
 - Figures that rest on the SRAM macros (timing into and out of them, power and drop) are estimates, since
   their views are typical only; the top's drop also rests on an assumed 16 um bump pad.
 - The MBIST fail flags are per partition and per export buffer. The per-macro collar flags can be read only
-  by a scan unload, which has no test.
-- The four-state reset check reads the kit's cell file first, whose timescale carries over, so `core_clk`
-  runs at 0.72 ns there.
+  by a scan unload; its gate-level test (`make mbist-gate-unload`) reads them for one faulty macro.
 - The bench runs `counts` and `mbist_heal` depend on absolute times in their plusargs, which the bench checks.
 - The sign-off command reads the partition's setup 6 ps worse than the flow's own final report (+5.9 ps
   against +11.92 ps).
@@ -106,7 +104,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make power`, `make power-bad` | standard-cell power at full load, idle and in MBIST, and the checker's bad case |
 | `make drop-peak`, `make drop-peak-bad`, `make top-drop-bad`, `make ir-peak-bad` | static drop of the partition at its pin straps and of the top with the partitions' current at their pins, at the specification's peak and at 1.25 times it, the sign-off command's power beside them, and the bad cases |
 | `make mbist-gate`, `make mbist-gate-fault`, `make mbist-gate-bad`, `make mbist-gate-fault-bad` | MBIST through the TAP on the whole chip's final netlists, with one faulty macro, and the two bad cases |
-| `make xcheck` | four-state reset check of the RTL: no control output unknown after reset |
+| `make mbist-gate-unload`, `make mbist-gate-unload-bad`, `make unload-table-bad` | the scan unload of the 102 collar flags after a run with one faulty macro, its bad case, and the bad case of the collar flag table |
+| `make xcheck`, `make xcheck-period-bad` | four-state reset check of the RTL (no control output unknown after reset, `core_clk` measured at 714 ps), and its bad case at 10 ps resolution, where the clock rounds to 720 ps |
 | `make pictures`, `make picture-zoom` | the layout pictures in `doc/images`, and a zoom with wiring, highlighted cells and congestion |
 | `make ci-flow` | the flow, its gates, equivalence and the early sign-off, as CI runs them |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks (`make -j 2 signoff` runs the levels beside the checks; `SIGNOFF_FLAGS` holds the command's options, `-j 8` by default) |
@@ -137,6 +136,7 @@ the three SPEF files of a level differ only in rounding.
 | SDC of the modes func, shift, capture, mbist | top | `lhe_top/handoff/lhe_top_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_mbist.sdc` |
 | scan chain listing (cells in shift order) | partition | `lhe_partition/handoff/lhe_partition.chains` |
 | scan chain listing, the partitions' chains included | top | `lhe_top/handoff/lhe_top.chains` |
+| collar flag table (chain, position, pulses and polarity of each MBIST collar flag) | top | `lhe_top/handoff/lhe_top.unload` |
 
 ## Layout of the repository
 
