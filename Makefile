@@ -413,9 +413,10 @@ picture-zoom:
 # the rest; the target fails at the end if any failed. signoff-1.0 signs off release 1.0 as before.
 SIGNOFF_FLAGS ?= -j 8
 SIGNOFF_STATUS = $(BUILD)/signoff_status
-SIGNOFF_CHECKS = handoff handoff-bad check-layout check-bumps xcheck xcheck-period-bad scan-$(PARTITION) scan-$(TOP) \
-	scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power power-bad mbist-gate \
-	mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad unload-table-bad mbist-gate-unload mbist-gate-unload-bad
+SIGNOFF_CHECKS = handoff handoff-bad check-layout check-bumps xcheck xcheck-period-bad xcheck-reset-bad \
+	scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power \
+	power-bad mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad unload-table-bad mbist-gate-unload \
+	mbist-gate-unload-bad
 SIGNOFF_DROP = drop-peak drop-peak-bad top-drop-bad ir-peak-bad
 ECO_SIGNOFF_RUNS = DROP_PARTITION_RUN=$(abspath $(BUILD))/signoff/$(PARTITION)_eco \
 	DROP_TOP_RUN=$(abspath $(BUILD))/signoff/$(TOP)_eco BUMP_OPTIONS="--width 2.0"

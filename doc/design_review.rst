@@ -254,3 +254,123 @@ edge.
      - The search also requires the 16 masks to have rank 16.
      - model seed search (planned): every accepted seed has rank 16, and the
        screen's false-pass rate at half the traffic unmonitored
+
+ECO 1: per-macro MBIST fail register
+------------------------------------
+
+Release 1.1 changes the architecture, so the change had the same review. Rows E1 to E4 come from a review of
+its plan, against the requirements, the whole plan and release 1.0's RTL and documents of the MBIST path.
+Rows F1 to F11 come from a second review, by a reviewer who had no part in the change, of the specified
+change (*Patna-LHE specification*, sections *MBIST run* and *Per-macro fail register*, and the matching
+parts of *Patna-LHE ports and registers* and *Patna-LHE scan and MBIST*), worked through release 1.0's RTL
+and a testbench of the reviewer's own on the patched RTL. Every fix is in those documents, and E1, E2, E3 and
+E4 also in the ECO's RTL, scripts and configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1
+     - The frozen table kept placement with only the added cells excepted. Copying the new cones of the
+       changed registers removes the old gates of those cones, and every cell that repair resizes or moves
+       counts against placement.
+     - serious
+     - ``scripts/eco_frozen.py`` lists every removed, moved or resized released cell from the start and
+       final databases with the reason that the ECO's own records give, and fails on a change with no
+       record. The ECO locks every released cell, so only the old cones and the chains' tail cells change.
+     - the frozen check of both ECO configurations; ``make eco-frozen`` (the lists equal the committed
+       ones) and ``make eco-frozen-bad`` (a start with one more cell moved fails)
+   * - E2
+     - After an abort the status flags stopped at once while compares already issued still set collar
+       flags up to six cycles later: bank 1 of ``u_part0`` with one bad word at 200, aborted 1 to 9 cycles
+       after its read, gave status flag 0 and a per-macro bit 1.
+     - serious
+     - An abort stops the operations, passes the drain and then the read-out before ``running`` falls.
+     - bench runs that abort inside the drain window of a faulty word and at 800 cycles with a stuck
+       macro, with the OR rule checked
+   * - E3
+     - A read-out between ``done`` and idle lost a start taken in that window or was cut short by an abort
+       (bank 15 of ``u_part3`` faulty, abort at read-out cycle 10: status flag 1, bits 75 to 99 zero).
+     - serious
+     - The read-out belongs to the run: ``running`` is 1 and ``done`` 0 until its last write, a start there
+       is ignored and an abort has no effect.
+     - bench runs with a start and an abort in each cycle of the read-out window
+   * - E4
+     - A synchronizer for each of the 102 bits and a 102-bit shift register put about 900 cells and 274 new
+       sinks on ``tck``, with no clock step for them.
+     - minor
+     - One synchronized valid flag qualifies the capture; the cell goals are counted from the change; the
+       new registers get leaf buffers of their own on a branch buffer of their own.
+     - the goals ``cells_added`` of both ECO configurations; hold at FF in every mode on the ECO's layout
+       (run record *ECO 1 layout on the release 1.0 databases*)
+   * - F1
+     - The test description still gave the 1.0 abort: a run that "ends at once", ``running`` 1 "until the
+       run ends or is aborted".
+     - minor
+     - Worded as the specification gives it.
+     - none needed
+   * - F2
+     - Stale 1.0 figures: 3.67 us (5,164 cycles take 3.69 us), the TAP's 108 flops outside the chains (212
+       patched), 5,133 cycles and 0x140D01 in the integration notes.
+     - minor
+     - Figures updated; release 1.0's are named as such.
+     - none needed
+   * - F3
+     - ``bist_fail`` "holds the flag from edge e + 2 on" held for one cycle only: partition 3 gave flag 23 at
+       edge 14714, flag 24 at 14715 and the group ORs again at 14716.
+     - minor
+     - Stated for the cycle after edge e + 2, with the groups back one edge after the last request.
+     - the reviewer's bench at every read-out return
+   * - F4
+     - Two rows of the capture table could not be reached: after ``trst_n`` the TAP selects IDCODE, so a
+       capture of ``MBIST_FAILS`` comes 13 TCK edges later at the earliest, and with TCK stopped ``trst_n``
+       does not clear the synchronizer.
+     - minor
+     - Both rows dropped; ``trst_n`` does not change what ``MBIST_FAILS`` captures.
+     - bench read after ``trst_n``
+   * - F5
+     - The end of a run was not defined at the edge, and after an abort no scan showed that ``MBIST_FAILS``
+       was valid.
+     - minor
+     - The run ends at the edge after the read-out's last write; after an abort ``running`` = 0 plays the
+       part of ``done`` = 1.
+     - bench start in the closing cycle and the first idle cycle
+   * - F6
+     - The crossing argument's counts were one off: the first write comes 5,140 edges after the start and
+       16 after the abort, and an abort can follow a start by 5 TCK cycles.
+     - minor
+     - Counts corrected; the conclusion stands.
+     - none needed
+   * - F7
+     - The top's count of about 560 cells left out the flags' hold multiplexers and the two new control
+       flops: 644 cells before buffering, 104 core flops.
+     - minor
+     - Counted again (about 650 before buffering); the goals follow the ECO's own count.
+     - the goal ``cells_added`` of the top's ECO configuration
+   * - F8
+     - ``MBIST_CYCLES`` after an abort had no exact value: A - S - 1 or A - S.
+     - minor
+     - Stated: the edge that takes the abort is not counted, as in release 1.0.
+     - bench abort runs check the count
+   * - F9
+     - Inserting each new flop at its chain's nearest point puts at least 54 of them on chain 51, 4.6% longer
+       than chain 48.
+     - minor
+     - The walk is cut again into four chains of 1,211 and 1,212 flops after the flops join it.
+     - ``make check-layout`` and ``make scan-lhe_top`` on the ECO's layout
+   * - F10
+     - The interface's name of table SRAM t named a generate scope, not the wrapper, and held only at
+       ``LANES`` = 2.
+     - minor
+     - The name ends in ``.u_sram``; ``LANES`` is 2 in this design.
+     - none needed
+   * - F11
+     - Not every 1.0 TAP register kept its cone: ``u_tap.tdo`` takes the new register's bit 0.
+     - minor
+     - Stated, and ``tdo`` is one of the replaced cones.
+     - ``scripts/eco_diff.py`` lists ``u_tap.tdo`` among the changed sinks

@@ -206,7 +206,8 @@ the pitch was given.
 =========== ========== =========== ====================== ======================================
 layer       direction  width (um)  VDD and VSS pair       content
 =========== ========== =========== ====================== ======================================
-M9          vertical   2.0         every 6.25 um          bump mesh, 168 straps a net
+M9          vertical   2.0         every 6.25 um          bump mesh, 168 straps a net (release
+                                                          1.1: 168 VSS and 167 VDD, see below)
 M8          horizontal 2.0         every 6.25 um          bump mesh, 40 straps a net
 M7          vertical   0.544       every 2.7 um           straps across the whole die, 392 a net,
                                                           landing on the partitions' M6 pins
@@ -273,9 +274,20 @@ At 1.25 times the peak the two levels leave 1.47% (VDD) and 1.27% (VSS) of
 the 3% a rail for the chip's own drop outside the block. At the sign-off
 command's power of 1,077 mW, which counts every macro at its Liberty power and
 2.5 mW, 2.1 times the peak, the same analysis gives 1.855% (VDD) and 2.356%
-(VSS) for both levels together; we keep that conservative case beside the
-peak and hold it to no limit. Its worst nodes are at the west edge of
-``u_part0``, where the first bump column stands 30 um away.
+(VSS) for both levels together in release 1.0; we keep that conservative
+case beside the peak and hold it to no limit. Its worst nodes were at the west
+edge of ``u_part0``, where the first bump column stands 30 um away, and the
+edge columns hold only two VSS bumps each.
+
+Release 1.1 widens the outermost VSS strap on M9 at each edge to 1 um from the
+die edge (x 1.000 to 14.024 um and 1,055.774 to 1,064.024 um), takes out the
+last VDD strap at the east edge (x 1,059.899 um, which carries no bump) to make
+room, and runs the 40 VSS straps on M8 to the same two lines. No bump moves and
+no strap under a pad changes. The chip's own wiring beside the block must keep
+1 um clear of the die edge on M8 and M9. On release 1.0's layout with these
+straps the top reads 1.566% (VDD) and 1.698% (VSS) at the command's power,
+within its 1.9%, and 1.855% and 2.017% together with the partition (run record
+*Top: static drop on VSS at the die's west and east edges*).
 
 The sign-off command's own drop check passes at the partition (0.285% at its
 power of 262.6 mW). At the top it feeds each partition's whole current into

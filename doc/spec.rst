@@ -678,8 +678,10 @@ abort flag, all scan flops), 102 data flops and 2 synchronizer flops on
 ``tck`` (outside the chains, like the rest of the TAP), the flags' hold and
 capture multiplexers and the controller's changed next-state logic. The TAP's
 ``tdo`` flop takes the new register's bit 0, so its cone is replaced as well.
-The 104 core flops join the top's four chains in four runs of 26, one run a
-chain, so the chains stay equal at 1,213 flops.
+Each of the 104 core flops joins the scan walk after the nearest chain flop of
+its clock, and the walk is then cut again into the top's four chains, of 1,211
+and 1,212 flops (1,185 and 1,186 in release 1.0). Only the cells at the moved
+cuts change their scan neighbours.
 
 TAP
 ~~~

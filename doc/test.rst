@@ -93,58 +93,30 @@ Chains
 Every chain runs from ``scan_in`` to ``scan_out`` of one port number, at both
 levels. Chain k of partition p is top port 12p + k and partition port k. The
 top carries these 48 chains between its ports and the partition pins through
-buffers only. Its own four chains are on ports 48 to 51. Lengths, cells and
-latches below are taken from the chain listing that ``make handoff`` wrote from
-the final netlists of the partition's layout of commit ``5c91636`` and the top's
-layout of commit ``6499e30``.
+buffers only, so its chain 12p + k has the cells of chain k of ``u_partp``,
+under ``u_partp/``. Its own four chains are on ports 48 to 51.
 
-Every chain of the partition holds 1,349 flops on the partition's
-``core_clk`` pin, gives its data inverted at ``scan_out`` and has one lockup
-latch, ``scan_lockup_k`` on ``core_clk``, behind its last flop (1,349).
+The cells of a chain follow placement and change with every layout, so they
+are not listed here. Each chain's ports, length, output polarity, clocks,
+lockup latches and first and last cell are given by the summary lines of the
+chain listings that ``make handoff`` writes,
+``build/lhe_partition/handoff/lhe_partition.chains`` and
+``build/lhe_top/handoff/lhe_top.chains`` (see *Chain listing* below).
 
-==== ==================================================================== ===================================================
-port first cell                                                           last cell
-==== ==================================================================== ===================================================
-0    ``g_lane[0].u_lane.u_octable.g_sram[0].u_sram.expect_q2[1]$_DFF_P_`` ``g_lane[0].u_lane.fifo_mem[6][15]$_DFFE_PP_``
-1    ``g_lane[0].u_lane.cpl5_stamp[31]$_DFF_P_``                          ``u_sweep_port.swp_rdata[30]$_DFFE_PP_``
-2    ``g_bank[4].u_bank.u_sram.wmask_q[2]$_DFF_P_``                       ``g_lane[0].u_lane.fifo_mem[7][40]$_DFFE_PP_``
-3    ``g_lane[0].u_lane.fifo_mem[9][43]$_DFFE_PP_``                       ``u_xbar.g_lane[1].g_bank[3].slot[0][0]$_DFFE_PP_``
-4    ``u_xbar.g_lane[0].g_bank[0].fill[1]$_DFFE_PP_``                     ``u_sweep_port.req_word[6]$_DFF_P_``
-5    ``g_bank[7].u_bank.b_addr[0]$_DFF_P_``                               ``u_front.u_cmd_skid.head_data[155]$_DFFE_PP_``
-6    ``u_front.u_cmd_skid.head_data[150]$_DFFE_PP_``                      ``g_bank[7].u_bank.u_sram.wdata_q[24]$_DFF_P_``
-7    ``g_bank[7].u_bank.u_sram.wdata_q[30]$_DFF_P_``                      ``g_lane[1].u_lane.fifo_mem[4][24]$_DFFE_PP_``
-8    ``g_lane[1].u_lane.fifo_mem[10][24]$_DFFE_PP_``                      ``g_bank[11].u_bank.u_sram.wmask_q[10]$_DFF_P_``
-9    ``g_bank[11].u_bank.u_sram.wmask_q[8]$_DFF_P_``                      ``g_lane[1].u_lane.fifo_mem[15][41]$_DFFE_PP_``
-10   ``g_lane[1].u_lane.fifo_mem[11][41]$_DFFE_PP_``                      ``g_lane[1].u_lane.entry_valid[282]$_DFFE_PP_``
-11   ``g_lane[1].u_lane.entry_valid[429]$_DFFE_PP_``                      ``g_bank[15].u_bank.u_sram.wmask_q[63]$_DFF_P_``
-==== ==================================================================== ===================================================
-
-In the top, chain 12p + k is chain k of ``u_partp``: the same length, output
-polarity and cells, under ``u_partp/``, clocked by the root gate
-``u_clock.g_part[p].u_root_gate``. The top's own chains are these.
-
-==== ===== ======== ======================== ============================ ==================================================== ====================================================
-port flops output   clock of the flops       lockup latch after flop      first cell                                           last cell
-==== ===== ======== ======================== ============================ ==================================================== ====================================================
-48   1,185 inverted ``axil_clk`` for flops 1 98, ``scan_domain_lockup_0`` ``u_reset.master_rst_q$_DFF_P_``                      ``u_clock.g_part[3].idle_left[3]$_DFFE_PP_``
-                    to 98, ``core_clk`` for  on ``axil_clk``; 1,185,
-                    99 to 1,185              ``scan_lockup_0``
-49   1,186 true     ``core_clk``             1,186, ``scan_lockup_1``     ``u_axil.idle_time[0]$_DFFE_PP_``                     ``u_packer.stage[64]$_DFFE_PP_``
-50   1,186 true     ``core_clk``             1,186, ``scan_lockup_2``     ``u_packer.total[11]$_DFFE_PP_``                      ``u_packer.g_buffer[1].u_sram.wdata_q[108]$_DFF_P_``
-51   1,186 true     ``core_clk``             1,186, ``scan_lockup_3``     ``u_packer.g_buffer[1].u_sram.wdata_q[107]$_DFF_P_`` ``u_clock.g_part[3].force_open$_DFF_P_``
-==== ===== ======== ======================== ============================ ==================================================== ====================================================
-
-The twelve chains of the partition are of equal length, and the top's four
-differ by one flop (0.08%), inside the 2% allowed between the chains of a
-level. That is 64,752 scan flops in the partitions and 4,743 in the top. A
-full load or unload takes 1,349 shift cycles for all 52 chains together
-(13.5 us), set by the partitions' chains.
+We give the lengths of release 1.0 (runs partition-12 and top-16), as the
+listings in the current ``build/`` have them. Every chain of the partition holds
+1,349 flops. The top's own chains hold 1,185 flops (chain 48) and 1,186 flops
+(chains 49 to 51), a spread of one flop (0.08%, from the listing's last summary
+line), inside the 2% allowed between the chains of a level. That is 64,752 scan
+flops in the partitions and 4,743 in the top. A full load or unload takes 1,349
+shift cycles for all 52 chains together (13.5 us), set by the partitions'
+chains.
 
 A bit that a chain's first flop takes at a rising edge is strobed at
 ``scan_out`` just before the rising edge N cycles later, N being the chain's
-length, and is inverted where the tables say so. The tail latch makes
-``scan_out`` change after the falling edge and hold across the next rising
-edge.
+length, and is inverted where the chain's summary line says so. The tail latch
+makes ``scan_out`` change after the falling edge and hold across the next
+rising edge.
 
 How the chains are built
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -347,7 +347,7 @@ dict for {template members} $groups {
     }
     set branch_driver [$branch_driver getInst]
     set branch [odb::dbInst_create $block [$branch_driver getMaster] "${prefix}clock_branch_$buffer_index"]
-    set trunk [odb::dbNet_create $block "${prefix}clock_branch_$buffer_index"]
+    set trunk [odb::dbNet_create $block "${prefix}clock_branch_net_$buffer_index"]
     $trunk setSigType CLOCK
     set upper [[$branch_driver findITerm A] getNet]
     [$branch findITerm A] connect $upper
@@ -367,7 +367,7 @@ dict for {template members} $groups {
     for {set start 0} {$start < [llength $ordered]} {incr start $size} {
         set chunk [lrange $ordered $start [expr {$start + $size - 1}]]
         set buffer [odb::dbInst_create $block [$driver getMaster] "${prefix}clock_buffer_$buffer_index"]
-        set net [odb::dbNet_create $block "${prefix}clock_$buffer_index"]
+        set net [odb::dbNet_create $block "${prefix}clock_net_$buffer_index"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $trunk
         [$buffer findITerm Y] connect $net
@@ -804,6 +804,13 @@ route_nets $reroute 2
 
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# A written netlist cannot hold a cell and a net of one name.
+foreach name [dict keys $fresh] {
+    if {[$block findInst $name] ne "NULL" && [$block findNet $name] ne "NULL"} {
+        error "eco: the cell and the net $name share a name"
+    }
 }
 set handle [open $out/eco_touched.txt w]
 foreach name [lsort [dict keys $touched]] {

@@ -184,7 +184,7 @@ class Cones:
     """Random-pattern signature of every net: registers, macros and input ports are leaves whose patterns
     follow from their names, so that a cone rebuilt by synthesis keeps its signature."""
 
-    WIDTH = 512
+    WIDTH = 16384
 
     def __init__(self, netlist, directions, macros, functions):
         self.netlist = netlist
@@ -347,6 +347,26 @@ def main():
     added = sorted(set(new_registers) - set(old_registers))
     removed = sorted(set(old_registers) - set(new_registers))
 
+    # A sink whose cone reads an added register has changed, however rarely the patterns reach that case.
+    loads = {}
+    for name, (master, connections) in new.cells.items():
+        for pin, net in connections.items():
+            if directions[master][pin] != "OUTPUT":
+                loads.setdefault(net, []).append(name)
+    reads_added = set()
+    frontier = [net for key in added for pin, net in new.cells[new_registers[key]][1].items()
+                if directions[new.cells[new_registers[key]][0]][pin] == "OUTPUT"]
+    while frontier:
+        net = frontier.pop()
+        if net in reads_added:
+            continue
+        reads_added.add(net)
+        for name in loads.get(net, []):
+            master, connections = new.cells[name]
+            if is_sequential(master) or master in macros:
+                continue
+            frontier.extend(n for p, n in connections.items() if directions[master][p] == "OUTPUT")
+
     changed = []
     for key, net in sorted(new_sinks.items()):
         if key[0] == "cell" and key[1] in added:
@@ -355,6 +375,8 @@ def main():
         if key not in old_sinks:
             raise SystemExit(f"eco_diff: sink {key} is new but its cell is not")
         if new_cones.value(net) != old_cones.value(old_sinks[key]):
+            changed.append(key)
+        elif net in reads_added:
             changed.append(key)
 
     # COPIED CELLS

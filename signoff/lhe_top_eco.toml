@@ -44,16 +44,17 @@ reason = "Capture-DR of MBIST_FAILS loads the flags only while the synchronized 
 
 # ECO GOALS
 # The change, counted from scripts/eco_diff.py: 208 registers (104 core flops, 102 data and 2 synchronizer
-# flops on tck), 530 cells of the new cones and 12 clock buffers, 750 cells, and repair may add a third more.
-# Only the old cones of the 32 changed registers may go, with the hold buffers of the scan links that the
-# chains' new cuts replace; only the 8 chain tail cells may move; release 1.0's sign-off margins stay.
+# flops on tck), 580 cells of the new cones and 12 clock buffers, 800 cells, and repair may add a quarter
+# more. Only the old cones of the 43 changed released registers may go (158 cells at the first ECO layout),
+# with the hold buffers of the scan links that the chains' new cuts replace (4); only the 8 chain tail cells
+# may move or change size; release 1.0's sign-off margins stay.
 [[goal]]
 figure = "cells_added"
 max = 1000
 
 [[goal]]
 figure = "cells_removed"
-max = 130
+max = 170
 
 [[goal]]
 figure = "cells_moved"

@@ -1,0 +1,94 @@
+ECO 1 layout on the release 1.0 databases
+=========================================
+
+Release 1.1 adds the per-macro MBIST fail register as an ECO on release 1.0's routed databases
+(partition-12 and top-16 of ``04a61fd``). The patched RTL is synthesized with the released script and
+settings, the changed cones are found against release 1.0's synthesis, and ``flow/eco_layout.tcl`` copies
+them into the routed database. This record follows the trials that shaped that script, each judged at the
+placed and routed stage with a timing session of one corner, the wires extracted before the constraints are
+read, as sign-off reads them.
+
+Finding the changed cones
+-------------------------
+
+A structural comparison of the two synthesized netlists did not serve: synthesis rebuilds logic far from the
+change, and 12,769 of the partition's sinks (register inputs, macro inputs and outputs) had another cone,
+12,385 even with sizes, threshold flavors and buffers ignored. ``scripts/eco_diff.py`` therefore compares the
+cones by their values under random patterns, with registers, macros and ports as leaves whose patterns
+follow from their names. The first version drew 512 patterns and missed ``u_tap.tdo``, whose new case needs
+Shift-DR and instruction 1010 at once (one pattern in 512); it now draws 16,384, and every sink whose cone
+reads an added register counts as changed whatever the patterns show. Release 1.0's RTL gives no
+difference, and the patched RTL gives these:
+
+=========== ============== =============== ============== ========================================
+level       changed sinks  added registers cells copied   sinks
+=========== ============== =============== ============== ========================================
+partition   3              0               40             ``u_bist_dist.bist_fail[2:0]``
+top         251            208             580            ``u_mbist`` state, counters and flags,
+                                                          ``u_tap.tdo``, and the added registers
+=========== ============== =============== ============== ========================================
+
+Buffers of the new netlist are not copied, since they follow its fanout. The final netlists are proved equal
+to the patched RTL (the sign-off command's equiv and rtl checks and ``make equiv-*`` in the patched copy).
+
+Trials at the top
+-----------------
+
+==== ====================================================== =============================================== ==================================
+run  change                                                 what the layout showed                          fix that followed
+==== ====================================================== =============================================== ==================================
+1    scan flops in one run a chain, after the chain's       chain 48 had no position: the trace stopped at  the walk is traced through the
+     nearest flop                                           its domain lockup after flop 98; the runs of     lockup latches, each flop joins
+                                                            the other chains went 600 to 700 um              after its nearest flop, and the
+                                                                                                            walk is cut again into 4 equal
+                                                                                                            chains
+2    each new cell at the mean of its pins                  the fail flags were drawn out towards the       added registers in an array at the
+                                                            partitions' links: 98 fF nets, -4.6 ns setup on centre of their module's released
+                                                            placement estimates                             cells
+3    repair of the new cells on placement estimates          the controller's state paths at -310 ps once    fill taken out and the placer
+     only, released cells unlocked during repair            routed, with the copied cells as synthesis      spreading only the new cells;
+                                                            sized them; at the partition 36 released        released cells locked from the
+                                                            neighbours moved one to three sites              first legalization to the end; a
+                                                                                                            second repair on extracted wires
+4    leaf buffers of the new registers on the template's    ``clkbuf_leaf_126_core_clk`` 13 ps slower: hold  a branch buffer of their own, on
+     own branch                                             at FF on ``g_link[2]`` scan inputs from +16.6 to the net above the template's
+                                                            +2.6 ps                                          branch
+5    as run 4, fixed                                        as in the table below                            
+==== ====================================================== =============================================== ==================================
+
+In one session with both corners loaded, the repair read the new register's bound paths into ``u_tap``
+(``set_max_delay`` 714 ps from ``core_clk``) at -687 ps, where a session of one corner reads +397 ps. The
+repair may touch only new cells, so it spends effort there without harm; the figures below come from sessions
+of one corner.
+
+Result of the ECO stage
+-----------------------
+
+Timing sessions of one corner, on release 1.0's databases and on the ECO's built by ``make eco-top``, with the
+partition's views of the same release:
+
+====================== ================= ================= ==================================================
+figure                 release 1.0       ECO               worst end
+====================== ================= ================= ==================================================
+top, func, SS setup    +9.58 ps          +9.18 ps          ``u_part0/ev_cmd_data[163]``
+top, func, FF hold     +7.74 ps          +7.73 ps          ``u_packer.head_cycle[39]`` scan input
+top, shift, FF hold    +6.86 ps          +7.13 ps
+====================== ================= ================= ==================================================
+
+The 0.4 ps at the top's port paths comes from the port budgets' reference: the constraints count them from
+the register nearest the mean clock arrival of ``core_clk``, and the mean moved from 462.81 to 463.32 ps.
+The 104 new core flops arrive at 467.5 ps on average; most of the move comes from the branch buffer's load
+on the net above the template's branch, which makes that net's subtree 3 ps later. Every port path of the
+clock moves alike.
+
+The partition's ECO changed 3 sinks: 40 copied cells, 31 removed cells of the old cones and 23 repair
+buffers; no released cell moved or changed size. The top's added 208 registers, 530 copied cells and 12
+clock buffers, removed 117 cells of the old cones and 4 hold buffers of scan links that the new cuts
+replaced, and moved the 4 chains' tail latches and output gates beside their new last flops. ``make
+eco-frozen`` writes these lists, with their reasons, as the frozen tables' except lists.
+
+What was not checked here
+-------------------------
+
+The sign-off command's figures for both ECO layouts are in the release record. The top's power grid gets the
+edge straps of :doc:`2026-12-27-top-drop-edge` in the same stage; its drop is judged there.

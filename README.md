@@ -105,7 +105,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make drop-peak`, `make drop-peak-bad`, `make top-drop-bad`, `make ir-peak-bad` | static drop of the partition at its pin straps and of the top with the partitions' current at their pins, at the specification's peak and at 1.25 times it, the sign-off command's power beside them, and the bad cases |
 | `make mbist-gate`, `make mbist-gate-fault`, `make mbist-gate-bad`, `make mbist-gate-fault-bad` | MBIST through the TAP on the whole chip's final netlists, with one faulty macro, and the two bad cases |
 | `make mbist-gate-unload`, `make mbist-gate-unload-bad`, `make unload-table-bad` | the scan unload of the 102 collar flags after a run with one faulty macro, its bad case, and the bad case of the collar flag table |
-| `make xcheck`, `make xcheck-period-bad` | four-state reset check of the RTL (no control output unknown after reset, `core_clk` measured at 714 ps), and its bad case at 10 ps resolution, where the clock rounds to 720 ps |
+| `make xcheck`, `make xcheck-period-bad`, `make xcheck-reset-bad` | four-state reset check of the RTL (no control output unknown after reset, `core_clk` measured at 714 ps), and its two bad cases: 10 ps resolution, where the clock rounds to 720 ps, and a copy of the RTL whose `axil_bvalid` has no reset, which must be reported unknown and nothing else |
 | `make pictures`, `make picture-zoom` | the layout pictures in `doc/images`, and a zoom with wiring, highlighted cells and congestion |
 | `make ci-flow` | the flow, its gates, equivalence and the early sign-off, as CI runs them |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks (`make -j 2 signoff` runs the levels beside the checks; `SIGNOFF_FLAGS` holds the command's options, `-j 8` by default) |
