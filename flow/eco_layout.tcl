@@ -96,7 +96,8 @@ foreach entry $eco_added_registers {
         set master SDFHx${drive}_ASAP7_75t_${flavor}
         lappend scan_added $name
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    # Names read from a netlist keep their brackets escaped in the database, as the released registers' do.
+    set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
         error "eco: cannot create $name of $master"
     }
@@ -730,6 +731,8 @@ note_new_cells
 detailed_placement
 write_def $out/eco_place.def
 write_db $out/eco_place.odb
+# The layout check reads the ECO's placed layout as the level's placed stage.
+file copy -force $out/eco_place.def $out/3_place.def
 
 # ROUTING OF THE TOUCHED NETS
 proc route_nets {nets stage} {

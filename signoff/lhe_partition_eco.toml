@@ -27,7 +27,7 @@ sdc = ["constraints/lhe_partition.sdc"]
 # ECO GOALS
 # The change, counted from scripts/eco_diff.py: the new cones of the three bist_fail registers take 40 cells,
 # and repair may add as many buffers again. Only the old cones of those registers may go (31 cells at the
-# first ECO layout), no released cell may move or change size, and release 1.0's sign-off margins stay.
+# first ECO layout), no released cell may move or change size, and release 1.0's sign-off margins stay, as recorded in runs/signoff.csv.
 [[goal]]
 figure = "cells_added"
 max = 80
@@ -46,8 +46,8 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0059
+min = 0.005911
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0091
+min = 0.009091

@@ -66,8 +66,8 @@ max = 8
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0101
+min = 0.010149
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0056
+min = 0.005648
