@@ -65,7 +65,7 @@ proc patch_net {source} {
             set iterm [$inst findITerm [lindex $source 2]]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "${::prefix}q_[string map {[ _ ] _ . _ $ _} [$inst getName]]"]
+                set net [odb::dbNet_create $block "${::prefix}q_[string map {\\ {} [ _ ] _ . _ $ _} [$inst getName]]"]
                 $iterm connect $net
             }
         }
@@ -420,7 +420,7 @@ proc scan_output_net {inst} {
         if {$iterm ne "NULL"} {
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $::block "${::prefix}scan_[string map {[ _ ] _ . _ $ _ / _} [$inst getName]]"]
+                set net [odb::dbNet_create $::block "${::prefix}scan_[string map {\\ {} [ _ ] _ . _ $ _ / _} [$inst getName]]"]
                 $iterm connect $net
             }
             return $net

@@ -87,6 +87,28 @@ clock buffers, removed 117 cells of the old cones and 4 hold buffers of scan lin
 replaced, and moved the 4 chains' tail latches and output gates beside their new last flops. ``make
 eco-frozen`` writes these lists, with their reasons, as the frozen tables' except lists.
 
+Names and the sign-off command
+------------------------------
+
+Two faults of the first ECO layouts showed only in the sign-off command. A clock branch buffer and its net
+shared one name, which stopped the command's netlist reader; and the added registers were created with their
+brackets unescaped (``u_mbist.fails[18]$_DFFE_PP_``), where the database names every register read from a
+netlist with escaped brackets. The command's parasitics then did not fit the layout, its power check stopped,
+and its timing read the new flops' nets without their wires: hold at FF read -3.6 ps from
+``u_mbist.fails[72]`` into ``u_mbist.running``'s scan input, where the router's own extraction read +25.3 ps.
+With both fixed the command's slack check passes 96 of 96.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the ECO's layouts passes, with setup +6.10 ps at SS on ``ev0_cmd_data[163]`` into
+``u_part0`` (release 1.0: +11.14 ps on that path, +10.10 ps worst). The path is unchanged; its budget's
+reference moved. The flat script counts the top's port budgets from the register nearest the mean arrival of
+the top's own registers, which the 104 new core flops and the branch buffer's load moved by about 0.5 ps,
+and the nearest register changed from ``event_wake[0]`` (492.52 ps) to ``u_packer.count_valid`` (497.72 ps).
+Every input port path moves by the same 5.2 ps. Hold is +24.72 ps at SS and +7.73 ps at FF, as in release
+1.0.
+
 What was not checked here
 -------------------------
 

@@ -299,6 +299,36 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.2%
      - :doc:`2026-12-26-event-window`
+   * - partition-eco-1
+     - lhe_partition
+     - ECO 1 on partition-12, routed and final
+     - +11.72
+     - 0
+     - +27.22
+     - 0
+     - 0
+     - 64.8%
+     - :doc:`2026-12-27-eco1-layout`
+   * - top-eco-1
+     - lhe_top
+     - ECO 1 on top-16, leaf buffers on the template's branch
+     - +7.92
+     - 0
+     - +24.73
+     - 0
+     - 0
+     - 60.3%
+     - :doc:`2026-12-27-eco1-layout`
+   * - top-eco-2
+     - lhe_top
+     - ECO 1, a branch buffer of its own, edge straps; names fixed
+     - +7.00
+     - 0
+     - +24.72
+     - 0
+     - 0
+     - 60.3%
+     - :doc:`2026-12-27-eco1-layout`
 
 Whole sign-off runs
 -------------------

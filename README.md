@@ -18,6 +18,17 @@ with its flow table, eight outstanding-table SRAMs and 16 banks, is in
 
 ## Status
 
+Release 1.1 is in progress and not released: it adds the per-macro MBIST fail register `MBIST_FAILS`
+(specification, section *Per-macro fail register*) as an ECO on release 1.0's databases. The ECO's RTL, bench
+and constraint changes are patches in [eco/](eco/) that make applies to a copy of the tree; `flow/eco_layout.tcl`
+copies the changed cones into each level's routed database with every released cell held
+([runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst)); `signoff/lhe_partition_eco.toml` and
+`signoff/lhe_top_eco.toml` sign it off with frozen tables and the ECO's own goals. `make signoff` now builds
+release 1.0, then the ECO, and signs off the ECO; `make signoff-1.0` signs off release 1.0 as before, and
+`make partition top` still build release 1.0's databases bit for bit. What has been run on the ECO's layouts
+so far is listed under *Release 1.1 so far* below; the clean-checkout run that would release it has not been
+made.
+
 Release 1.0 is commit `04a61fd`: one `make signoff` from a fresh clone with an empty `build/` rebuilt both
 levels to GDS, ran the sign-off command on each and ran every own check, and it ended with status 0 (run
 record [runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)). The design is **not signed off
@@ -53,15 +64,42 @@ assertion code (commits `657b2b0` and `5c91636`). The die outline is derived in 
 goals. Every run is listed in [runs/runs.rst](runs/runs.rst); the last layout changes are in
 [runs/2026-12-26-event-window.rst](runs/2026-12-26-event-window.rst).
 
+### Release 1.1 so far
+
+These come from the ECO's layouts in a working build (not a clean checkout); the runs are in
+[runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst) and the release record that will follow.
+
+- Partition ECO, sign-off command with the logic, layout, timing and decks groups: 22 checks pass (frozen
+  with 31 removed cells of the replaced cones, equiv, rtl, crossings, structure, placement, grid, routing,
+  power, drop 2 of 2, LVS, DRC on 84 windows, slack 72 of 72, electrical, sdc, clocks); setup +6.53 ps and
+  hold +9.09 ps against release 1.0's +5.91 and +9.09. The bench, coverage, mutants and gate simulation of
+  the patched design have not run yet.
+- Both ECO netlists are proved equal to the patched RTL by the equivalence checker; the scan flush of every
+  chain and the layout targets pass on both ECO layouts (the top's 4 chains of 1,211 and 1,212 flops); the
+  four-state reset check and its bad cases pass on the patched RTL.
+- Still to run on the ECO: the top's whole sign-off, the bench runs of `MBIST_FAILS` and the gate-level MBIST
+  and unload tests with the new register, power and drop, and the clean-checkout `make signoff`.
+
 ### Known weaknesses
 
 - Figures that rest on the SRAM macros (timing into and out of them, power and drop) are estimates, since
   their views are typical only; the top's drop also rests on an assumed 16 um bump pad.
-- The MBIST fail flags are per partition and per export buffer. The per-macro collar flags can be read only
-  by a scan unload; its gate-level test (`make mbist-gate-unload`) reads them for one faulty macro.
-- The bench runs `counts` and `mbist_heal` depend on absolute times in their plusargs, which the bench checks.
+- Release 1.0's MBIST fail flags are per partition and per export buffer; the per-macro collar flags can be
+  read by a scan unload, whose gate-level test (`make mbist-gate-unload`) reads them for one faulty macro.
+  Release 1.1 adds `MBIST_FAILS`.
+- The bench runs `counts` and `mbist_heal` of release 1.0 depend on absolute times in their plusargs, which
+  the bench checks; release 1.1's bench derives them from the run's own events.
 - The sign-off command reads the partition's setup 6 ps worse than the flow's own final report (+5.9 ps
-  against +11.92 ps).
+  against +11.92 ps): the port budgets' reference register is chosen before the flow has wires, and the
+  router's extraction reads the long M6 nets lighter
+  ([runs/2026-12-27-partition-setup-gap.rst](runs/2026-12-27-partition-setup-gap.rst)). The ECO's stage
+  extracts before it reads the constraints and repairs its new paths to a 15 ps margin; the released paths
+  keep release 1.0's figures.
+- The cone finder of the ECO compares cones by random patterns; a rare case can be missed, as `u_tap.tdo`'s
+  was at 512 patterns. The equivalence proofs of the final netlists against the patched RTL stand behind it.
+- The repair stages load two FF Liberty files of the same cells (`SIMPLE_RVT_FF` of 211120 and 250407), and
+  take delays from the later one, where the sign-off command reads only the first; hold repair at FF may
+  differ from sign-off by that. Not measured.
 
 ## Targets and results
 
