@@ -148,3 +148,45 @@ mbist-gate-unload-bad: $(UNLOAD_INPUTS)
 	grep -m1 '^MISMATCH' $(UNLOAD_ROOT)/bad/sim.log | grep -qF 'MISMATCH unload $(UNLOAD_WRONG_MACRO)'
 	grep -m1 '^MISMATCH' $(UNLOAD_ROOT)/bad/sim.log | grep -q " flag clear, expected set (macro "
 	@echo "MBIST UNLOAD BAD CASE: the flag of $(UNLOAD_WRONG_MACRO) expected with $(MBIST_FAULT_MACRO) faulty fails"
+
+# PER-MACRO FAIL REGISTER (RELEASE 1.1)
+# The bench's MBIST_FAILS run on the final netlists: one faulty macro of each kind in several partitions and
+# an export buffer, reads during and after runs, after the core reset and trst_n, and the aborts and starts
+# around the drain and the read-out. Release 1.0's netlists, which have no such register, must fail it on
+# MBIST_FAILS itself.
+MBIST_FAILS_ARGS ?= +test=mbist_fails \
+	'+sram_fault=u_part0.g_bank[1],u_part2.g_bank[15],u_part3.g_lane[0].u_lane.u_octable.g_sram[3],u_packer.g_buffer[1]' \
+	+sram_fault_value=0
+MBIST_RELEASE_1_0 ?= $(abspath $(BUILD)/..)
+MBIST_FAILS_BAD_NETLISTS ?= $(MBIST_RELEASE_1_0)/lhe_top/6_final.v $(MBIST_RELEASE_1_0)/lhe_partition/6_final.v
+
+.PHONY: mbist-gate-fails mbist-gate-fails-bad
+mbist-gate-fails: $(MBIST_INPUTS)
+	mkdir -p $(MBIST_ROOT)/fails
+	rm -f $(MBIST_ROOT)/fails/status
+	$(MBIST_SIM) $(MBIST_FAILS_ARGS) --status $(MBIST_ROOT)/fails/status --status-ended \
+	    > $(MBIST_ROOT)/fails/sim.log 2>&1; status=$$?; \
+	    grep -E $(MBIST_LINES)"|^MBIST_FAILS" $(MBIST_ROOT)/fails/sim.log | tail -12; cat $(MBIST_ROOT)/fails/status; \
+	    exit $$status
+	grep -q "^finish " $(MBIST_ROOT)/fails/status
+	grep -qx "BENCH PASS" $(MBIST_ROOT)/fails/sim.log
+	! grep -E "^(MISMATCH|ERROR)" $(MBIST_ROOT)/fails/sim.log
+	@echo "MBIST FAILS PASS: every per-macro case of the bench on the final netlists"
+
+$(MBIST_ROOT)/fails_bad/files.f: FORCE
+	mkdir -p $(dir $@)
+	printf '%s\n' rtl/lhe_pkg.sv $(MBIST_BENCH) > $@
+	echo -f $(SCAN_CELLS)/cells.f >> $@
+	printf '%s\n' $(SCAN_MODELS) $(MBIST_FAILS_BAD_NETLISTS) >> $@
+
+mbist-gate-fails-bad: $(MBIST_ROOT)/fails_bad/files.f $(SCAN_CELLS)/cells.f $(MBIST_FAILS_BAD_NETLISTS)
+	rm -f $(MBIST_ROOT)/fails_bad/status
+	! flock $(MBIST_ROOT)/sim.lock timeout $(MBIST_TIMEOUT) $(SIMULATOR) -nospecify \
+	    --threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) --cache $(MBIST_ROOT)/fails_bad/cache \
+	    --timescale 1ns/1ps -initreg random:1 --x-initial 0 -f $(MBIST_ROOT)/fails_bad/files.f --top lhe_tb \
+	    $(MBIST_FAILS_ARGS) --status $(MBIST_ROOT)/fails_bad/status --status-ended \
+	    > $(MBIST_ROOT)/fails_bad/sim.log 2>&1
+	grep -E "^(MISMATCH|BENCH)" $(MBIST_ROOT)/fails_bad/sim.log | head -5; cat $(MBIST_ROOT)/fails_bad/status
+	grep -q "^errors " $(MBIST_ROOT)/fails_bad/status
+	grep -q "^MISMATCH MBIST_FAILS after a complete run: macros " $(MBIST_ROOT)/fails_bad/sim.log
+	@echo "MBIST FAILS BAD CASE: release 1.0's netlists fail the run on MBIST_FAILS"
