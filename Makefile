@@ -417,6 +417,7 @@ SIGNOFF_CHECKS = handoff handoff-bad check-layout check-bumps xcheck xcheck-peri
 	scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power \
 	power-bad mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad unload-table-bad mbist-gate-unload \
 	mbist-gate-unload-bad
+SIGNOFF_CHECKS_ECO = mbist-gate-fails mbist-gate-fails-bad
 SIGNOFF_DROP = drop-peak drop-peak-bad top-drop-bad ir-peak-bad
 ECO_SIGNOFF_RUNS = DROP_PARTITION_RUN=$(abspath $(BUILD))/signoff/$(PARTITION)_eco \
 	DROP_TOP_RUN=$(abspath $(BUILD))/signoff/$(TOP)_eco BUMP_OPTIONS="--width 2.0"
@@ -441,7 +442,7 @@ signoff-checks: $(ECO)/$(PARTITION)/6_final.gds $(ECO)/$(TOP)/6_final.gds
 	rm -f $(SIGNOFF_STATUS)/checks
 	status=0; \
 	$(MAKE) -j1 -k eco-frozen eco-frozen-bad || status=1; \
-	$(ECO_MAKE) -j1 -k $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_RUNS) || status=1; \
+	$(ECO_MAKE) -j1 -k $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO) $(ECO_SIGNOFF_RUNS) || status=1; \
 	echo "checks $$status" > $(SIGNOFF_STATUS)/checks
 
 signoff-1.0: signoff-levels-1.0 signoff-checks-1.0
