@@ -66,19 +66,29 @@ goals. Every run is listed in [runs/runs.rst](runs/runs.rst); the last layout ch
 
 ### Release 1.1 so far
 
-These come from the ECO's layouts in a working build (not a clean checkout); the runs are in
-[runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst) and the release record that will follow.
+These come from the ECO's layouts in a working build (partition-eco-1 and top-eco-2, not a clean checkout);
+the runs are in [runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst). The clean-checkout `make
+signoff` that would release 1.1 has not been run, so release 1.1 is **not released and not signed off**.
 
-- Partition ECO, sign-off command with the logic, layout, timing and decks groups: 22 checks pass (frozen
-  with 31 removed cells of the replaced cones, equiv, rtl, crossings, structure, placement, grid, routing,
-  power, drop 2 of 2, LVS, DRC on 84 windows, slack 72 of 72, electrical, sdc, clocks); setup +6.53 ps and
-  hold +9.09 ps against release 1.0's +5.91 and +9.09. The bench, coverage, mutants and gate simulation of
-  the patched design have not run yet.
+| item | partition ECO | top ECO | release 1.0 |
+|---|---|---|---|
+| sign-off command, checks run and passed | 22 of 22 (logic, layout, timing, decks) and lock, design | 20 of 20 (logic, layout, timing) and lock, design, bench 16 of 16, coverage | 28 and 28 |
+| setup / hold (command) | +6.53 ps / +9.09 ps | +10.32 ps / +6.05 ps | +5.91 / +9.09, +10.15 / +5.65 |
+| frozen (command), cells added, removed, moved, resized | pass; 63, 31, 0, 0 | pass; 831, 162, 8, 1 | |
+| not yet run by the command on the ECO | bench, coverage, mutants, gatesim, levels, record | mutants, gatesim, DRC, levels, record; LVS running | |
+
 - Both ECO netlists are proved equal to the patched RTL by the equivalence checker; the scan flush of every
   chain and the layout targets pass on both ECO layouts (the top's 4 chains of 1,211 and 1,212 flops); the
-  four-state reset check and its bad cases pass on the patched RTL.
-- Still to run on the ECO: the top's whole sign-off, the bench runs of `MBIST_FAILS` and the gate-level MBIST
-  and unload tests with the new register, power and drop, and the clean-checkout `make signoff`.
+  four-state reset check and its bad cases pass on the patched RTL; flat timing passes (+6.10 ps setup,
+  +7.73 ps hold at FF; the 4 ps loss against release 1.0 is the port reference's move, explained in the
+  record); the gate-level MBIST run (5,164 cycles), its fault and bad cases, the collar-flag unload and the
+  bench's `MBIST_FAILS` run pass on the ECO's final netlists, and the last fails on release 1.0's netlists
+  as it must.
+- Not run on the ECO yet: power and the project's drop at the peak (`make power`, `make drop-peak`), the
+  partition's mutants and coverage in place, the top's DRC beyond the seeds in
+  [runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst) where present, and the clean-checkout run.
+- The top's drop with the partitions' current linked is expected to stay open as in release 1.0
+  (`lhe_top_eco:ir` in [signoff/pending](signoff/pending)).
 
 ### Known weaknesses
 
