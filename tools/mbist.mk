@@ -155,7 +155,7 @@ mbist-gate-unload-bad: $(UNLOAD_INPUTS)
 # around the drain and the read-out. Release 1.0's netlists, which have no such register, must fail it on
 # MBIST_FAILS itself.
 MBIST_FAILS_ARGS ?= +test=mbist_fails \
-	'+sram_fault=u_part0.g_bank[1],u_part2.g_bank[15],u_part3.g_lane[0].u_lane.u_octable.g_sram[3],u_packer.g_buffer[1]' \
+	'+sram_fault=u_part0.g_bank[1],u_part2.g_bank[3],u_part2.g_bank[15],u_part3.g_lane[0].u_lane.u_octable.g_sram[3],u_packer.g_buffer[1]' \
 	+sram_fault_value=0
 MBIST_RELEASE_1_0 ?= $(abspath $(BUILD)/..)
 MBIST_FAILS_BAD_NETLISTS ?= $(MBIST_RELEASE_1_0)/lhe_top/6_final.v $(MBIST_RELEASE_1_0)/lhe_partition/6_final.v
