@@ -109,6 +109,21 @@ and the nearest register changed from ``event_wake[0]`` (492.52 ps) to ``u_packe
 Every input port path moves by the same 5.2 ps. Hold is +24.72 ps at SS and +7.73 ps at FF, as in release
 1.0.
 
+Bench, coverage and mutants of the patched design
+-------------------------------------------------
+
+The sign-off command's function checks on the top's ECO configuration (working build): bench 16 of 16 runs,
+coverage 99.48% of lines and 98.24% of branches, gate simulation 24 of 24, and mutants 26 of 30 (86.7%, at
+least 85%) and 17 of 20 in control logic (85%, at least 70%); ``bench_mbist_cycles`` 5,164. The survivors 3,
+9, 19, 93, 97 and 99 are release 1.0's, argued in :doc:`2026-12-26-mutants`. Survivor 20 is new:
+``u_part2.u_bist_dist.collar_addr[4]`` stuck at 1 in the read-out's range check, which reads flags 9 to 15
+(banks 0 to 6) of partition 2 as 0. The bench's ``mbist_fails`` run had no faulty macro there; it now also
+faults bank 3 of ``u_part2`` (flag 62), and the mutant, put into the RTL by hand in a scratch copy, fails it::
+
+    MISMATCH MBIST_FAILS after a complete run: macros 74 82 101, expected 10 62 74 82 101
+
+The mutants have not been drawn again with the new run.
+
 What was not checked here
 -------------------------
 
