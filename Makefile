@@ -325,10 +325,10 @@ eco_frozen = python3 scripts/eco_frozen.py --start $(2) --final $(ECO)/$(1)/6_fi
 	--keep $(ECO_KEEP_$(1)) --reason "$(ECO_FROZEN_REASON_$(1))" --output $(3)
 
 eco-frozen: $(ECO)/$(PARTITION)/6_final.odb $(ECO)/$(TOP)/6_final.odb scripts/eco_frozen.py
-	for level in $(PARTITION) $(TOP); do \
-	    $(call eco_frozen,$$level,$(BUILD)/$$level/6_final.def,$(ECO)/$$level/frozen.toml) || exit 1; \
-	    diff signoff/$${level}_eco.frozen.toml $(ECO)/$$level/frozen.toml || exit 1; \
-	done
+	$(call eco_frozen,$(PARTITION),$(BUILD)/$(PARTITION)/6_final.def,$(ECO)/$(PARTITION)/frozen.toml)
+	diff signoff/$(PARTITION)_eco.frozen.toml $(ECO)/$(PARTITION)/frozen.toml
+	$(call eco_frozen,$(TOP),$(BUILD)/$(TOP)/6_final.def,$(ECO)/$(TOP)/frozen.toml)
+	diff signoff/$(TOP)_eco.frozen.toml $(ECO)/$(TOP)/frozen.toml
 
 eco-frozen-bad: $(ECO)/$(PARTITION)/6_final.odb scripts/eco_frozen.py tests/cases/eco_moved_cell.py
 	mkdir -p $(ECO)/frozen_bad
