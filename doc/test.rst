@@ -470,11 +470,19 @@ Testbench checks
 The top-level testbench's ``+test=mbist`` follows the procedure above with
 traffic before the run and a command held at link 0 during it. It pulses
 ``trst_n`` with TCK stopped while the run goes on, checks that partition
-accesses end with SLVERR, and reads no flag and ``MBIST_CYCLES`` (5,133). It
+accesses end with SLVERR, and reads no flag, ``MBIST_CYCLES`` at 5,164 and no
+bit in ``MBIST_FAILS``. The held command must not be taken before the end of
+the walk, which starts with the read-out, 31 cycles before ``done``. The bench
 then aborts a run after 800 cycles, checks that a following run gives the same
-count, and shifts through BYPASS. The unit testbench ``tests/unit/mbist_tb.sv``
-forces stuck bits in a partition's table and in an export buffer and checks
-the flags, including their clearing at the next start.
+count, and shifts through BYPASS. Release 1.0's bench reads 5,133 and has no
+``MBIST_FAILS``. The checks of release 1.1 described here come with the ECO's
+bench patch.
+
+Every MBIST run of the bench reads ``MBIST_FAILS`` after it. The bits expected
+are those of the macros named by ``+sram_fault``, found by matching the list
+against the collar of each bit with the rule of the macro models below, and
+the OR of each partition's 25 bits and the buffers' bits must equal the status
+flags.
 
 The run ``+test=mbist_fault`` lets the macro models themselves fail. Each
 model reads ``+sram_fault``, a list of instance paths in RTL names separated
@@ -497,18 +505,102 @@ it, since nothing may read a faulty macro. The run must end with ``done``,
 ``+sram_fault_ns`` as well, checks that the faults were still present when it
 saw ``done``, and waits until they have healed. A second run must then clear
 every flag at its start and end with none set and the same ``MBIST_CYCLES``.
-Flows, traffic on all four links, a sweep and the counters then show that the
-engine still counts correctly.
+``MBIST_FAILS`` must hold bits 10, 25, 56, 88 and 100 with the faults and none
+after the heal. Flows, traffic on all four links, a sweep and the counters then
+show that the engine still counts correctly.
 
 The run ``+test=mbist_heal`` lets the faults heal inside the march. It lists
 bank 8 of ``u_part0``, the flow table of ``u_part1``, bank 15 of ``u_part2``
 and bank 0 of ``u_part3``, and the bench places the start's Update-DR 330
-``core_clk`` cycles before ``+sram_fault_ns``. M1's first reads reach the
-macros about 270 cycles after the Update-DR, so the heal falls after the
-reads of the first 30 or so words and before address 64. Since a collar with
-fewer than 256 words reads word a at address a, each of these macros is read
-while faulty, and the flags must read 001111. A second run after the heal
-must end with none.
+``core_clk`` cycles before ``+sram_fault_ns``, half a cycle after a core edge.
+From that Update-DR it derives the word of M1 that the heal falls on. The
+controller takes the start about 4 cycles later and issues operation n 5 + n
+cycles after that, and a read reaches its macro 4 cycles after it is issued,
+so M1 reads word a 269 + 2a cycles after the Update-DR. The heal must fall on
+words 2 to 61, after the first reads and before address 64 (word 30 in the
+run). The lead is part of ``MBIST_CYCLES``, which must read 5,164 in this run
+as well, so a change of the lead fails the run. Since a collar with fewer than
+256 words reads word a at address a, each of these macros is read while
+faulty, and the flags must read 001111 and ``MBIST_FAILS`` bits 17, 25, 74 and
+84. A second run after the heal must end with none.
+
+The run ``+test=mbist_fails`` lists bank 1 of ``u_part0``, banks 3 and 15 of
+``u_part2``, table SRAM 6 of ``u_part3`` and export buffer 1 (bits 10, 62, 74,
+82 and 101) with ``+sram_fault_value=0`` and no heal. A bit stuck at 0 passes
+every read of zeros, so in each of these macros the first read that fails is
+word 0 of M2, which the controller issues at s + 773 for the edge s that takes
+the start. The bench places every Update-DR half a core cycle after an edge.
+Each request then reaches the controller a fixed number of cycles after its
+Update-DR, and the offset between two requests is exact. The run checks, in
+this order:
+
+- ``MBIST_FAILS`` reads 0 during the first run, and the five bits after it and
+  after ``trst_n``.
+- An abort 800 cycles after the start ends with ``running`` and ``done`` at 0
+  and the five bits. Its ``MBIST_CYCLES`` gives the cycles by which an abort
+  reaches the controller later than a start, which must be 2 at most.
+- Aborts are taken 0 to 9 cycles after the first failing read. Each must end
+  with ``MBIST_CYCLES`` at 772 + k, ``running`` and ``done`` at 0 and the status
+  flags of all five macros, or none for k = 0, whose read is not issued. The
+  compares of these reads are still in flight when the abort is taken, so only
+  the drain brings them to the flags. ``MBIST_FAILS`` is read after k = 0, 1
+  and 9.
+- Aborts taken at s + 5133 (the last cycle of the drain), s + 5134 (the first
+  of the read-out) and s + 5165 (the closing cycle) and starts taken at
+  s + 5164 and s + 5165 change nothing: the run ends with ``done``, 5,164 cycles
+  and all five bits. A start at s + 5166 begins a run, during which
+  ``MBIST_FAILS`` reads 0.
+- After ``rst_core_n`` the status and ``MBIST_FAILS`` read 0.
+
+The faulty macros are the same in every run of a simulation, so the design's
+bench list cannot make one word or one macro faulty at a time. The unit
+testbench ``tests/unit/mbist_tb.sv`` takes those cases at the controller. It
+holds the TAP, the controller and four distributors behind one register each
+way, as the top does. Partition 0 has real collars for its flow table, table
+SRAM 0 and bank 1, export buffer 0 has its own, and every other collar flag is
+a stand-in that the bench sets during the march. The bench watches the
+controller's ports and the TAP's request pulses, so it sees the edge that takes
+each request. It checks:
+
+- a clean run that closes 5,165 cycles after its start with ``MBIST_CYCLES`` at
+  5,164, one bad word in each real collar, and each of the other 98 flags
+  alone, every time through ``MBIST_FAILS`` and the OR rule
+- one bad word of bank 1 (word 100, whose first read is issued at s + 461) and
+  aborts taken 0 to 9 cycles after that read: ``running`` falls 41 cycles after
+  the abort's edge, ``done`` stays 0, ``MBIST_CYCLES`` holds a - s - 1 for the
+  abort's edge a, and bit 10 is set alone, or none for k = 0
+- a start and an abort in every cycle from s + 5133 to s + 5166, 68 runs, each
+  request checked at the edge that took it
+- captures of ``MBIST_FAILS`` every 10 ns from 40 ns before the read-out's last
+  write to 190 ns after it, which must return 0 before the write, 0 or every
+  flag of the run within 3 TCK cycles of it, and every flag later
+- ``trst_n``, the core reset after a run and inside the read-out, an abort
+  through the TAP and the TAP's own reset
+
+The run ``+test=mbist_flag`` requires the bits of the macros of ``+sram_fault``
+in ``MBIST_FAILS`` as well. The sign-off command takes at most twelve runs from
+the design's bench list, so the runs that make one macro of each kind faulty
+alone are kept out of it. Each of the fourteen below passed in the simulator
+with the ECO's bench patch, with exactly the bit shown set:
+
+================================================ ====== ===
+``+sram_fault``                                  flags  bit
+================================================ ====== ===
+``u_part0.u_front.u_flow_table``                 000001 0
+``u_part0.g_lane[0].u_lane.u_octable.g_sram[0]`` 000001 1
+``u_part0.g_bank[0]``                            000001 9
+``u_part1.u_front.u_flow_table``                 000010 25
+``u_part1.g_lane[1].u_lane.u_octable.g_sram[1]`` 000010 29
+``u_part1.g_bank[5]``                            000010 39
+``u_part2.u_front.u_flow_table``                 000100 50
+``u_part2.g_lane[0].u_lane.u_octable.g_sram[2]`` 000100 55
+``u_part2.g_bank[10]``                           000100 69
+``u_part3.u_front.u_flow_table``                 001000 75
+``u_part3.g_lane[1].u_lane.u_octable.g_sram[3]`` 001000 83
+``u_part3.g_bank[15]``                           001000 99
+``u_packer.g_buffer[0]``                         010000 100
+``u_packer.g_buffer[1]``                         100000 101
+================================================ ====== ===
 
 Gate-level MBIST run
 ~~~~~~~~~~~~~~~~~~~~

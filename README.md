@@ -72,10 +72,10 @@ signoff` that would release 1.1 has not been run, so release 1.1 is **not releas
 
 | item | partition ECO | top ECO | release 1.0 |
 |---|---|---|---|
-| sign-off command, checks run and passed | 22 of 22 (logic, layout, timing, decks) and lock, design | 20 of 20 (logic, layout, timing) and lock, design, bench 16 of 16, coverage | 28 and 28 |
+| sign-off command, checks run and passed | 22 of 22 (logic, layout, timing, decks) and lock, design, bench 14 of 14 | 20 of 20 (logic, layout, timing), lock, design, bench 16 of 16, coverage, gatesim 24 of 24, mutants (26 of 30, 17 of 20), LVS | 28 and 28 |
 | setup / hold (command) | +6.53 ps / +9.09 ps | +10.32 ps / +6.05 ps | +5.91 / +9.09, +10.15 / +5.65 |
 | frozen (command), cells added, removed, moved, resized | pass; 63, 31, 0, 0 | pass; 831, 162, 8, 1 | |
-| not yet run by the command on the ECO | bench, coverage, mutants, gatesim, levels, record | mutants, gatesim, DRC, levels, record; LVS running | |
+| not yet run by the command on the ECO | coverage, mutants, gatesim (running), levels, record | DRC beyond seeded samples, levels, record | |
 
 - Both ECO netlists are proved equal to the patched RTL by the equivalence checker; the scan flush of every
   chain and the layout targets pass on both ECO layouts (the top's 4 chains of 1,211 and 1,212 flops); the
