@@ -124,8 +124,39 @@ faults bank 3 of ``u_part2`` (flag 62), and the mutant, put into the RTL by hand
 
 The mutants have not been drawn again with the new run.
 
+Sign-off command and own checks on the ECO layouts
+--------------------------------------------------
+
+Runs of the command in the working build, by groups, on partition-eco-1 and top-eco-2:
+
+=================================== ================================ ==================================
+check                               partition ECO                    top ECO
+=================================== ================================ ==================================
+logic, layout, timing               22 of 22 with decks              20 of 20
+setup, hold                         +6.53 ps, +9.09 ps               +10.32 ps, +6.05 ps
+frozen: added, removed, moved,      63, 31, 0, 0                     831, 162, 8, 1
+resized
+lock, design, bench                 pass, 14 of 14 runs              pass, 16 of 16 runs
+coverage, mutants, gate simulation  coverage pass (mutants running)  pass, 26 of 30 and 17 of 20, 24/24
+LVS, DRC                            pass, pass on 84 windows         LVS pass; DRC by seeds only
+=================================== ================================ ==================================
+
+The top's drop check passed (0.565%) in a run without the partition's run linked, which counts the top's own
+26.9 mW only; with it linked it is expected to read as in release 1.0 (``lhe_top_eco:ir``).
+
+The own checks in the patched copy on the ECO's databases: equivalence of both netlists (proved), the scan
+flush of every chain, the layout targets, the bump feed points, the four-state reset check with its bad cases,
+flat timing (above), the gate-level MBIST run (5,164 cycles) with its fault and bad cases, the collar-flag
+unload, the bench's ``mbist_fails`` run on the final netlists (and its failure on release 1.0's), power
+(workload 209.4 mW, idle 6.98%, MBIST 255.7 mW, peak 510.7 mW) and ``make eco-frozen`` with its bad case all
+pass.
+
 What was not checked here
 -------------------------
 
-The sign-off command's figures for both ECO layouts are in the release record. The top's power grid gets the
-edge straps of :doc:`2026-12-27-top-drop-edge` in the same stage; its drop is judged there.
+No clean-checkout ``make signoff`` of release 1.1 has been run. The command's levels and record checks, the
+top's whole DRC, the partition ECO's mutants and the drop at the peak on the ECO's layouts (``make
+drop-peak``) were not finished when this record was written. The ECO's clock branches for the new registers
+carry less load than the template's and arrive earlier (about 55 ps at FF in the router's timing); hold into
+the neighbours' scan inputs is repaired, and the command reads +6.05 ps worst, but that skew is not bounded
+by any check of its own.
