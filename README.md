@@ -72,10 +72,10 @@ signoff` that would release 1.1 has not been run, so release 1.1 is **not releas
 
 | item | partition ECO | top ECO | release 1.0 |
 |---|---|---|---|
-| sign-off command, checks run and passed | 22 of 22 (logic, layout, timing, decks) and lock, design, bench 14 of 14 | 20 of 20 (logic, layout, timing), lock, design, bench 16 of 16, coverage, gatesim 24 of 24, mutants (26 of 30, 17 of 20), LVS | 28 and 28 |
+| sign-off command, checks run and passed | 22 of 22 (logic, layout, timing, decks), lock, design, bench 14 of 14, coverage, mutants; DRC with seeds 1 to 3 (202 of 416 windows) | 20 of 20 (logic, layout, timing), lock, design, bench 16 of 16, coverage, gatesim 24 of 24, mutants (26 of 30, 17 of 20), LVS | 28 and 28 |
 | setup / hold (command) | +6.53 ps / +9.09 ps | +10.32 ps / +6.05 ps | +5.91 / +9.09, +10.15 / +5.65 |
 | frozen (command), cells added, removed, moved, resized | pass; 63, 31, 0, 0 | pass; 831, 162, 8, 1 | |
-| not yet run by the command on the ECO | coverage, mutants, gatesim (running), levels, record | DRC beyond seeded samples, levels, record | |
+| not yet run by the command on the ECO | gatesim, levels, record (coverage and mutants pass) | DRC, levels, record | |
 
 - Both ECO netlists are proved equal to the patched RTL by the equivalence checker; the scan flush of every
   chain and the layout targets pass on both ECO layouts (the top's 4 chains of 1,211 and 1,212 flops); the
@@ -84,9 +84,14 @@ signoff` that would release 1.1 has not been run, so release 1.1 is **not releas
   record); the gate-level MBIST run (5,164 cycles), its fault and bad cases, the collar-flag unload and the
   bench's `MBIST_FAILS` run pass on the ECO's final netlists, and the last fails on release 1.0's netlists
   as it must.
-- Not run on the ECO yet: power and the project's drop at the peak (`make power`, `make drop-peak`), the
-  partition's mutants and coverage in place, the top's DRC beyond the seeds in
-  [runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst) where present, and the clean-checkout run.
+- Power on the ECO's netlists: workload 209.4 mW, idle 6.98% of it, MBIST 255.7 mW, peak 510.7 mW (MBIST).
+  The drop at the specification's peak passes at both levels (partition 0.464% worst, VSS of `u_part1`; top
+  0.755% VDD and 0.820% VSS against 1.9%, where release 1.0 read 0.809% and 0.994%). The conservative case at
+  the command's power could not be computed: the partition's power list of the working build's grouped run
+  does not match the layout, so `make drop-peak` failed there and its 1.25-times sum was not formed.
+- Not run on the ECO yet: the top's DRC (the partition's with seeds in
+  [runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst)), the command's levels and record checks,
+  and the clean-checkout run.
 - The top's drop with the partitions' current linked is expected to stay open as in release 1.0
   (`lhe_top_eco:ir` in [signoff/pending](signoff/pending)).
 
