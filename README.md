@@ -161,7 +161,9 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make xcheck`, `make xcheck-period-bad`, `make xcheck-reset-bad` | four-state reset check of the RTL (no control output unknown after reset, `core_clk` measured at 714 ps), and its two bad cases: 10 ps resolution, where the clock rounds to 720 ps, and a copy of the RTL whose `axil_bvalid` has no reset, which must be reported unknown and nothing else |
 | `make pictures`, `make picture-zoom` | the layout pictures in `doc/images`, and a zoom with wiring, highlighted cells and congestion |
 | `make ci-flow` | the flow, its gates, equivalence and the early sign-off, as CI runs them |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks (`make -j 2 signoff` runs the levels beside the checks; `SIGNOFF_FLAGS` holds the command's options, `-j 8` by default) |
+| `make signoff` | release 1.1: every level from a clean checkout to GDS, release 1.0 and then the ECO on it, the sign-off command on the ECO's configurations, and the project's own checks on the ECO's databases (`make -j 2 signoff` runs the levels beside the checks; `SIGNOFF_FLAGS` holds the command's options, `-j 8` by default); `make signoff-1.0` signs off release 1.0 as before |
+| `make eco-partition`, `make eco-top`, `make eco-frozen`, `make eco-frozen-bad` | the ECO's layouts of each level on release 1.0's, the frozen tables' except lists against the committed ones, and their bad case |
+| `make mbist-gate-fails`, `make mbist-gate-fails-bad` | the bench's `MBIST_FAILS` run on the final netlists (release 1.1), and its failure on release 1.0's netlists |
 
 Stages are redone when the content of their inputs changes. `build/` holds every result and is never
 committed.
