@@ -18,6 +18,7 @@ The three draws cover 202 distinct windows of the 416, read from the window list
 the draw favours windows with more wires, so the release run's own sample (seed 0, 84 windows) lies inside
 them. No rule that the check judges fired.
 
-Not run: the top. A run with seed 1 on the top's ECO GDS was started on an earlier version of that GDS and
-did not finish; the top's GDS changed twice after it (the ECO's naming fixes), so no top seed is recorded.
+Not recorded: the top. A run with seed 1 on the top's ECO GDS started at 05:49, a minute before the last
+ECO layout (top-eco-2) finished writing that GDS, so which version it read is not known; it had not finished
+2 h 20 min later, when this record was written. No top seed is recorded.
 The partition's runs used the partition's GDS of partition-eco-1, which the later ECO fixes did not change.
