@@ -85,10 +85,11 @@ signoff` that would release 1.1 has not been run, so release 1.1 is **not releas
   bench's `MBIST_FAILS` run pass on the ECO's final netlists, and the last fails on release 1.0's netlists
   as it must.
 - Power on the ECO's netlists: workload 209.4 mW, idle 6.98% of it, MBIST 255.7 mW, peak 510.7 mW (MBIST).
-  The drop at the specification's peak passes at both levels (partition 0.464% worst, VSS of `u_part1`; top
-  0.755% VDD and 0.820% VSS against 1.9%, where release 1.0 read 0.809% and 0.994%). The conservative case at
-  the command's power could not be computed: the partition's power list of the working build's grouped run
-  does not match the layout, so `make drop-peak` failed there and its 1.25-times sum was not formed.
+  The drop at the peak was run, but on a top database that a later make in the working build had
+  rewritten without the edge straps, so its figures are not counted.
+- The top's DRC with seed 1 (578 windows) fails rule M9.W.5 (M9 wider than allowed) at the new edge straps,
+  which merge with the outermost VSS strap into straps of 13.0 and 8.25 um; `lhe_top_eco:drc` in
+  [signoff/pending](signoff/pending). The edge straps must be redrawn as straps of at most 2 um.
 - Not run on the ECO yet: the top's DRC (the partition's with seeds in
   [runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst)), the command's levels and record checks,
   and the clean-checkout run.
