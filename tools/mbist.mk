@@ -149,6 +149,54 @@ mbist-gate-unload-bad: $(UNLOAD_INPUTS)
 	grep -m1 '^MISMATCH' $(UNLOAD_ROOT)/bad/sim.log | grep -q " flag clear, expected set (macro "
 	@echo "MBIST UNLOAD BAD CASE: the flag of $(UNLOAD_WRONG_MACRO) expected with $(MBIST_FAULT_MACRO) faulty fails"
 
+# ONE FAULTY MACRO OF EACH KIND (RELEASE 1.1)
+# A flow table, a table SRAM and a bank in every partition, and each export buffer, one run each. The bench
+# checks that MBIST_FAILS holds exactly the macro's own bit, and the target that the status names its group
+# alone. Each case is written as macro:flags, the flags as in FAULTS above.
+MBIST_MACRO_CASES ?= \
+	u_part0.u_front.u_flow_table:000001 u_part0.g_lane[0].u_lane.u_octable.g_sram[0]:000001 u_part0.g_bank[0]:000001 \
+	u_part1.u_front.u_flow_table:000010 u_part1.g_lane[1].u_lane.u_octable.g_sram[1]:000010 u_part1.g_bank[5]:000010 \
+	u_part2.u_front.u_flow_table:000100 u_part2.g_lane[0].u_lane.u_octable.g_sram[2]:000100 u_part2.g_bank[10]:000100 \
+	u_part3.u_front.u_flow_table:001000 u_part3.g_lane[1].u_lane.u_octable.g_sram[3]:001000 u_part3.g_bank[15]:001000 \
+	u_packer.g_buffer[0]:010000 u_packer.g_buffer[1]:100000
+MBIST_MACRO_BAD_CASE ?= u_part1.g_bank[5]:000010
+
+# One case on the files of $(1) with the build cache $(3), in the folder $(2); a shell command that fails on
+# any miss.
+mbist_macro_case = macro=$${case%%:*}; flags=$${case\#\#*:}; out=$(2)/$$(echo "$$macro" | tr '[].' '__-'); \
+	mkdir -p $$out; rm -f $$out/status; \
+	flock $(MBIST_ROOT)/sim.lock timeout $(MBIST_TIMEOUT) $(SIMULATOR) -nospecify \
+	    --threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) --cache $(3) \
+	    --timescale 1ns/1ps -initreg random:1 --x-initial 0 -f $(1) --top lhe_tb \
+	    +test=mbist_flag "+sram_fault=$$macro" "+mbist_flags=$$flags" --status $$out/status --status-ended \
+	    > $$out/sim.log 2>&1; \
+	grep -q "^finish " $$out/status && grep -qx "BENCH PASS" $$out/sim.log && \
+	! grep -qE "^(MISMATCH|ERROR)" $$out/sim.log && \
+	test $$(grep -c "stuck at" $$out/sim.log) -eq 1 && \
+	grep "stuck at" $$out/sim.log | tr -d '\\ ' | grep -qF ".$$macro." && \
+	grep -qE "^MBIST_STATUS 0x[0-9a-f]+, fail flags 0b$$flags$$" $$out/sim.log
+
+.PHONY: mbist-gate-macros mbist-gate-macros-bad
+mbist-gate-macros: $(MBIST_INPUTS)
+	set -f; status=0; for case in $(MBIST_MACRO_CASES); do \
+	    if $(call mbist_macro_case,$(MBIST_ROOT)/files.f,$(MBIST_ROOT)/macros,$(MBIST_ROOT)/cache); then \
+	        echo "MBIST MACRO PASS: $$macro sets its own MBIST_FAILS bit and flags 0b$$flags alone"; \
+	    else \
+	        echo "MBIST MACRO FAIL: $$macro"; grep -E $(MBIST_LINES)"|^MBIST_FAILS" $$out/sim.log | tail -5; \
+	        cat $$out/status; status=1; \
+	    fi; \
+	done; exit $$status
+
+# The same case on release 1.0's netlists, which have no MBIST_FAILS, must fail on that register (and on
+# MBIST_CYCLES, since 1.0 has no read-out).
+mbist-gate-macros-bad: $(MBIST_ROOT)/fails_bad/files.f $(SCAN_CELLS)/cells.f $(MBIST_FAILS_BAD_NETLISTS)
+	set -f; case=$(MBIST_MACRO_BAD_CASE); \
+	    if $(call mbist_macro_case,$(MBIST_ROOT)/fails_bad/files.f,$(MBIST_ROOT)/macros_bad,$(MBIST_ROOT)/fails_bad/cache); then \
+	        echo "MBIST MACRO BAD CASE NOT CAUGHT: $$macro on release 1.0's netlists"; exit 1; fi; \
+	    grep "^MISMATCH" $$out/sim.log; \
+	    grep -q "^MISMATCH MBIST_FAILS of the faulty macros: macros " $$out/sim.log && \
+	    echo "MBIST MACRO BAD CASE: release 1.0's netlists fail $$macro on MBIST_FAILS"
+
 # PER-MACRO FAIL REGISTER (RELEASE 1.1)
 # The bench's MBIST_FAILS run on the final netlists: one faulty macro of each kind in several partitions and
 # an export buffer, reads during and after runs, after the core reset and trst_n, and the aborts and starts
