@@ -417,10 +417,10 @@ SIGNOFF_CHECKS = handoff handoff-bad check-layout check-bumps xcheck xcheck-peri
 	scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power \
 	power-bad mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad unload-table-bad mbist-gate-unload \
 	mbist-gate-unload-bad
-SIGNOFF_CHECKS_ECO = mbist-gate-fails mbist-gate-fails-bad
+SIGNOFF_CHECKS_ECO = mbist-gate-fails mbist-gate-fails-bad mbist-gate-macros mbist-gate-macros-bad
 SIGNOFF_DROP = drop-peak drop-peak-bad top-drop-bad ir-peak-bad
 ECO_SIGNOFF_RUNS = DROP_PARTITION_RUN=$(abspath $(BUILD))/signoff/$(PARTITION)_eco \
-	DROP_TOP_RUN=$(abspath $(BUILD))/signoff/$(TOP)_eco BUMP_OPTIONS="--width 2.0"
+	DROP_TOP_RUN=$(abspath $(BUILD))/signoff/$(TOP)_eco
 signoff_verdict = cat $(SIGNOFF_STATUS)/levels$(1) $(SIGNOFF_STATUS)/checks$(1); \
 	grep -qx "levels 0" $(SIGNOFF_STATUS)/levels$(1) && grep -qx "checks 0" $(SIGNOFF_STATUS)/checks$(1)
 
@@ -543,5 +543,5 @@ ir-peak-bad: scripts/ir_peak.py tests/cases/ir_peak_high_top.json
 
 # The top's bump feed points, generated from its routed DEF, must match the committed copy.
 check-bumps: $(BUILD)/$(TOP)/6_final.odb scripts/bump_sources.py
-	python3 scripts/bump_sources.py $(BUMP_OPTIONS) --def $(BUILD)/$(TOP)/6_final.def --output $(BUILD)/$(TOP)/bumps.toml
+	python3 scripts/bump_sources.py --def $(BUILD)/$(TOP)/6_final.def --output $(BUILD)/$(TOP)/bumps.toml
 	diff signoff/lhe_top.bumps.toml $(BUILD)/$(TOP)/bumps.toml

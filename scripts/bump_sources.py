@@ -13,7 +13,7 @@ import sys
 PITCH = 50.0
 
 
-def straps(path, net, layer, width=None):
+def straps(path, net, layer):
     text = open(path).read()
     section = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -24,7 +24,7 @@ def straps(path, net, layer, width=None):
         pattern = r"%s (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\d+) \)" % layer
         for drawn, x1, y1, x2, y2 in re.findall(pattern, block):
             x2 = x1 if x2 == "*" else x2
-            if x1 == x2 and (width is None or abs(int(drawn) / units - width) < 1e-6):
+            if x1 == x2:
                 found.append((int(x1) / units, int(y1) / units, int(y2) / units))
     return sorted(set(found))
 
@@ -36,21 +36,25 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--points", type=int, default=5)
     parser.add_argument("--anchor", type=float, help="y in um through which a row of bumps passes")
-    parser.add_argument("--width", type=float, help="width in um of the mesh straps; straps of other widths "
-                        "(such as edge straps) are left out")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    vdd = straps(args.def_file, "VDD", args.layer, args.width)
-    vss = straps(args.def_file, "VSS", args.layer, args.width)
-    if len(vdd) < 2 or abs(len(vdd) - len(vss)) > 1:
+    vdd = straps(args.def_file, "VDD", args.layer)
+    vss = straps(args.def_file, "VSS", args.layer)
+    if len(vdd) < 2 or len(vss) < 2:
         sys.exit(f"FAIL {len(vdd)} VDD and {len(vss)} VSS straps on {args.layer}")
-    # Each VDD strap pairs with the VSS strap half a pair's pitch west of it.
+    # Each VDD strap pairs with the VSS strap half a pair's pitch west of it. VSS straps outside the paired
+    # span (edge straps) carry no bump and are left out; one inside it without a pair is a fault.
     offset = (vdd[1][0] - vdd[0][0]) / 2
     partner = [min(range(len(vss)), key=lambda index: abs(vss[index][0] - strap[0] + offset))
                for strap in vdd]
     if any(abs(vss[index][0] - strap[0] + offset) > 0.5 for index, strap in zip(partner, vdd)):
         sys.exit(f"FAIL a VDD strap on {args.layer} without a VSS strap {offset:.3f} um west of it")
+    unpaired = [vss[index][0] for index in range(min(partner), max(partner) + 1) if index not in partner]
+    if unpaired:
+        sys.exit(f"FAIL a VSS strap on {args.layer} at x {unpaired[0]} um without a VDD strap {offset:.3f} um "
+                 f"east of it")
+    outside = len(vss) - (max(partner) - min(partner) + 1)
     bottom = max(strap[1] for strap in vdd + vss)
     top = min(strap[2] for strap in vdd + vss)
     # Rows lie PITCH apart; one passes through --anchor where given, else they are centred on the straps.
@@ -96,7 +100,7 @@ def main():
     bumps = {net: sum(1 for column in range(len(pairs)) for row in range(len(rows))
                       if ("VDD" if (column + row) % 2 == 0 else "VSS") == net) for net in points}
     print(f"{bumps['VDD']} VDD and {bumps['VSS']} VSS bumps on {len(rows)} rows, "
-          f"{len(points['VDD'])} and {len(points['VSS'])} feed points")
+          f"{len(points['VDD'])} and {len(points['VSS'])} feed points, {outside} VSS straps outside the pairs")
     return 0
 
 

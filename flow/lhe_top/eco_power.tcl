@@ -1,8 +1,8 @@
 # EDGE STRAPS
-# The edge bump columns stand about 30 um inside the die and hold only two VSS bumps each, so the VSS strap
-# on M9 next to each edge is widened to 1 um from the die edge, over VSS straps on M8 extended to the same
-# line. The east VDD strap outside the last VSS strap is taken out to make room, since VDD at that edge has
-# drop to spare. No strap under a bump pad changes.
+# The edge bump columns stand about 30 um inside the die and hold only two VSS bumps each, so VSS straps on
+# M9 are added between the outermost VSS strap and a line 1 um from each die edge, over VSS straps on M8
+# extended to the same line. The east VDD strap outside the last VSS strap is taken out to make room, since
+# VDD at that edge has drop to spare. No strap under a bump pad changes.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m8 [$tech findLayer M8]
@@ -93,65 +93,81 @@ foreach strap [layer_shapes $vss $m8] {
 puts "edge straps: $extended VSS extensions on M8"
 
 # M9 STRAPS
-odb::dbSBox_create $vss_wire $m9 $west_end [$west_strap yMin] [$west_strap xMin] [$west_strap yMax] STRIPE
-odb::dbSBox_create $vss_wire $m9 [$east_strap xMax] [$east_strap yMin] $east_end [$east_strap yMax] STRIPE
+# M9 must be at most 2 um wide, so the space beside each outermost strap is filled with separate straps of
+# the mesh's own width, at least 1 um apart (the M9 spacing between wide straps), and each one takes a copy
+# of the outermost strap's via arrays.
+set strap_width [expr {[$west_strap xMax] - [$west_strap xMin]}]
+set min_space [ord::microns_to_dbu 1.0]
+set grid [expr {max(1, [$tech getManufacturingGrid])}]
 
-# VIAS
-# The new cuts continue the columns of the outermost strap's own array at the mesh's cut pitch (0.114 um),
-# so that each crossing holds one even array, as the grid generator would draw it.
-set template [[lindex $vss_vias 0] getBlockVia]
-set params [$template getViaParams]
-set spacing [$params getXCutSpacing]
-set pitch [expr {[$params getXCutSize] + $spacing}]
-set enclosure [$params getXTopEnclosure]
-
-proc edge_via {columns} {
-    global block template
-    set name "edge_via8_${columns}"
-    set via [$block findVia $name]
-    if {$via ne "NULL"} {
-        return $via
+proc edge_straps {space width min_space grid} {
+    set count [expr {$space / ($width + $min_space)}]
+    if {$count < 1} {
+        return {}
     }
-    set via [odb::dbVia_create $block $name]
-    $via setViaGenerateRule [$template getViaGenerateRule]
-    set params [$template getViaParams]
-    $params setNumCutCols $columns
-    $params setXBottomEnclosure 0
-    $via setViaParams $params
-    return $via
+    set gap [expr {(($space - $count * $width) / $count) / $grid * $grid}]
+    set offsets {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend offsets [expr {$index * ($width + $gap)}]
+    }
+    return $offsets
 }
 
+set new_straps {}
+foreach offset [edge_straps [expr {[$west_strap xMin] - $west_end}] $strap_width $min_space $grid] {
+    set left [expr {$west_end + $offset}]
+    lappend new_straps [list west [odb::dbSBox_create $vss_wire $m9 $left [$west_strap yMin] \
+        [expr {$left + $strap_width}] [$west_strap yMax] STRIPE]]
+}
+foreach offset [edge_straps [expr {$east_end - [$east_strap xMax]}] $strap_width $min_space $grid] {
+    set right [expr {$east_end - $offset}]
+    lappend new_straps [list east [odb::dbSBox_create $vss_wire $m9 [expr {$right - $strap_width}] \
+        [$east_strap yMin] $right [$east_strap yMax] STRIPE]]
+}
+foreach entry $new_straps {
+    lassign $entry side strap
+    puts [format "edge straps: M9 VSS strap from x %.3f to %.3f um" \
+        [ord::dbu_to_microns [$strap xMin]] [ord::dbu_to_microns [$strap xMax]]]
+}
+
+# VIAS
+# Every new strap crosses the same M8 straps as the outermost one, now extended to the edge line.
 set vss_m8 [layer_shapes $vss $m8]
 set added 0
-foreach side {west east} {
-    set strap [expr {$side eq "west" ? $west_strap : $east_strap}]
+foreach entry $new_straps {
+    lassign $entry side strap
+    set outermost [expr {$side eq "west" ? $west_strap : $east_strap}]
+    set centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
     foreach old $vss_vias {
-        if {[$old xMin] < [$strap xMin] || [$old xMax] > [$strap xMax]} {
+        if {[$old xMin] < [$outermost xMin] || [$old xMax] > [$outermost xMax]} {
             continue
         }
-        set old_span [expr {[[[$old getBlockVia] getViaParams] getNumCutCols] * $pitch - $spacing}]
         lassign [$old getViaXY] x y
-        set ends {}
+        set width [expr {[$old xMax] - [$old xMin]}]
+        set spans {}
         foreach m8_strap $vss_m8 {
             if {[$m8_strap yMin] <= $y && [$m8_strap yMax] >= $y} {
-                lappend ends [$m8_strap xMin] [$m8_strap xMax]
+                lappend spans [list [$m8_strap xMin] [$m8_strap xMax]]
             }
         }
-        if {$side eq "west"} {
-            set inner [expr {$x - $old_span / 2 - $spacing}]
-            set outer [expr {max($west_end, [tcl::mathfunc::min {*}$ends]) + $enclosure}]
-            set columns [expr {($inner - $outer + $spacing) / $pitch}]
-            set centre [expr {$inner - ($columns * $pitch - $spacing) / 2}]
-        } else {
-            set inner [expr {$x + $old_span / 2 + $spacing}]
-            set outer [expr {min($east_end, [tcl::mathfunc::max {*}$ends]) - $enclosure}]
-            set columns [expr {($outer - $inner + $spacing) / $pitch}]
-            set centre [expr {$inner + ($columns * $pitch - $spacing) / 2}]
+        set covered 0
+        set reach {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span left right
+            if {$reach eq "" || $left > $reach} {
+                set start $left
+                set reach $right
+            } else {
+                set reach [expr {max($reach, $right)}]
+            }
+            if {$start <= $centre - $width / 2 && $reach >= $centre + $width / 2} {
+                set covered 1
+            }
         }
-        if {$columns < 1} {
-            continue
+        if {!$covered} {
+            error "no VSS strap on M8 under the new M9 strap at y [ord::dbu_to_microns $y] um"
         }
-        odb::dbSBox_create $vss_wire [edge_via $columns] $centre $y STRIPE
+        odb::dbSBox_create $vss_wire [$old getBlockVia] $centre $y STRIPE
         incr added
     }
 }
