@@ -279,15 +279,17 @@ case beside the peak and hold it to no limit. Its worst nodes were at the west
 edge of ``u_part0``, where the first bump column stands 30 um away, and the
 edge columns hold only two VSS bumps each.
 
-Release 1.1 widens the outermost VSS strap on M9 at each edge to 1 um from the
-die edge (x 1.000 to 14.024 um and 1,055.774 to 1,064.024 um), takes out the
-last VDD strap at the east edge (x 1,059.899 um, which carries no bump) to make
-room, and runs the 40 VSS straps on M8 to the same two lines. No bump moves and
-no strap under a pad changes. The chip's own wiring beside the block must keep
+Release 1.1 adds VSS straps on M9 beside the outermost VSS strap at each edge,
+out to 1 um from the die edge: three at the west edge (x 1.000 to 10.348 um)
+and two at the east edge (x 1,058.899 to 1,064.024 um), each 2.0 um wide as
+the mesh's straps and at least 1 um from the next. It takes out the last VDD
+strap at the east edge (x 1,059.899 um, which carries no bump) to make room,
+and runs the 40 VSS straps on M8 to the same two lines. No bump moves and no
+strap under a pad changes. The chip's own wiring beside the block must keep
 1 um clear of the die edge on M8 and M9. On release 1.0's layout with these
-straps the top reads 1.566% (VDD) and 1.698% (VSS) at the command's power,
-within its 1.9%, and 1.855% and 2.017% together with the partition (run record
-*Top: static drop on VSS at the die's west and east edges*).
+straps the top reads 1.566% (VDD) and 1.720% (VSS) at the command's power,
+within its 1.9% (run record *Top: static drop on VSS at the die's west and
+east edges*).
 
 The sign-off command's own drop check passes at the partition (0.285% at its
 power of 262.6 mW). At the top it feeds each partition's whole current into

@@ -580,8 +580,10 @@ each request. It checks:
 The run ``+test=mbist_flag`` requires the bits of the macros of ``+sram_fault``
 in ``MBIST_FAILS`` as well. The sign-off command takes at most twelve runs from
 the design's bench list, so the runs that make one macro of each kind faulty
-alone are kept out of it. Each of the fourteen below passed in the simulator
-with the ECO's bench patch, with exactly the bit shown set:
+alone are kept out of it. They run on the final netlists instead, as
+``make mbist-gate-macros`` (below), one run for each of the fourteen macros
+in the table, each with exactly the bit shown set. At RTL they ran in the
+simulator with the ECO's bench patch, one at a time and with no make target.
 
 ================================================ ====== ===
 ``+sram_fault``                                  flags  bit
@@ -616,20 +618,29 @@ MBIST_STATUS must equal ``+mbist_flags`` (bits [7:2], most significant first).
 The flags are per group, so this run checks a fault in ``u_part2`` on status
 bit [4] only, and its collar is read in the unload below.
 
-============================= ==============================================================
-target                        passes when
-============================= ==============================================================
-``make mbist-gate``           the whole ``+test=mbist`` ends in BENCH PASS with no fail flag,
-                              no faulty model and ``MBIST_CYCLES`` below 40,000
-``make mbist-gate-fault``     ``+test=mbist_flag`` with table SRAM 7 of ``u_part2``
-                              (``u_part2.g_lane[1].u_lane.u_octable.g_sram[3]``) faulty ends
-                              in BENCH PASS, exactly that model reports its fault, and the
-                              flags read 000100
-``make mbist-gate-bad``       ``+test=mbist`` with export buffer 1 faulty stops at its first
-                              mismatch, which must be the fail flags 100000
-``make mbist-gate-fault-bad`` the fault run told to expect 000010 (``u_part1``) stops at its
-                              first mismatch, which must be its fail flags
-============================= ==============================================================
+=============================== ==============================================================
+target                          passes when
+=============================== ==============================================================
+``make mbist-gate``             the whole ``+test=mbist`` ends in BENCH PASS with no fail flag,
+                                no faulty model and ``MBIST_CYCLES`` below 40,000
+``make mbist-gate-fault``       ``+test=mbist_flag`` with table SRAM 7 of ``u_part2``
+                                (``u_part2.g_lane[1].u_lane.u_octable.g_sram[3]``) faulty ends
+                                in BENCH PASS, exactly that model reports its fault, and the
+                                flags read 000100
+``make mbist-gate-bad``         ``+test=mbist`` with export buffer 1 faulty stops at its first
+                                mismatch, which must be the fail flags 100000
+``make mbist-gate-fault-bad``   the fault run told to expect 000010 (``u_part1``) stops at its
+                                first mismatch, which must be its fail flags
+``make mbist-gate-fails``       (release 1.1) ``+test=mbist_fails`` with its five macros ends in
+                                BENCH PASS with no mismatch
+``make mbist-gate-fails-bad``   the same run on release 1.0's netlists fails on ``MBIST_FAILS``
+``make mbist-gate-macros``      (release 1.1) ``+test=mbist_flag`` once for each macro of the
+                                table above ends in BENCH PASS, exactly that model reports its
+                                fault, ``MBIST_FAILS`` holds its bit alone and the flags name
+                                its group alone
+``make mbist-gate-macros-bad``  bank 5 of ``u_part1`` on release 1.0's netlists must fail on
+                                ``MBIST_FAILS``
+=============================== ==============================================================
 
 Every target also fails when the simulator crashes, does not compile its
 inputs or reaches its time-out (5,400 s), or when the run ends in another way

@@ -131,8 +131,9 @@ keep, and the drop-edge record notes that the router's own DRC check does not ju
 deck writes the rule as two shrinks of 1 um, so it finds M9 wider than 4 um, not 2 um. A strap between 2
 and 4 um wide would pass the check.
 
-Nothing was changed. The edge straps must be split into straps of 2 um or less with spaces between them, or
-the fix drawn in another way, and the drop analysis of that record run again on the result.
+The edge straps were then redrawn as separate straps of 2.0 um, at least 1 um apart, and the drop analysis
+was run again on them (:doc:`2026-12-27-top-drop-edge`, section *Redraw at 2 um*). The drc of the top on
+the redrawn straps belongs to release 1.1's run.
 
 Not run or not judged
 ---------------------
