@@ -165,6 +165,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | release 1.1: every level from a clean checkout to GDS, release 1.0 and then the ECO on it, the sign-off command on the ECO's configurations, and the project's own checks on the ECO's databases (`make -j 2 signoff` runs the levels beside the checks; `SIGNOFF_FLAGS` holds the command's options, `-j 8` by default); `make signoff-1.0` signs off release 1.0 as before |
 | `make eco-partition`, `make eco-top`, `make eco-frozen`, `make eco-frozen-bad` | the ECO's layouts of each level on release 1.0's, the frozen tables' except lists against the committed ones, and their bad case |
 | `make mbist-gate-fails`, `make mbist-gate-fails-bad` | the bench's `MBIST_FAILS` run on the final netlists (release 1.1), and its failure on release 1.0's netlists |
+| `make mbist-gate-macros`, `make mbist-gate-macros-bad` | one faulty macro of each kind in every partition and each export buffer, 14 runs on the final netlists (release 1.1), each with exactly its own `MBIST_FAILS` bit and group flag, and the failure of one of them on release 1.0's netlists |
 
 Stages are redone when the content of their inputs changes. `build/` holds every result and is never
 committed.
