@@ -201,7 +201,9 @@ mbist-gate-macros-bad: $(MBIST_ROOT)/fails_bad/files.f $(SCAN_CELLS)/cells.f $(M
 # The bench's MBIST_FAILS run on the final netlists: one faulty macro of each kind in several partitions and
 # an export buffer, reads during and after runs, after the core reset and trst_n, and the aborts and starts
 # around the drain and the read-out. Release 1.0's netlists, which have no such register, must fail it on
-# MBIST_FAILS itself.
+# MBIST_FAILS itself. That run goes to its end, so that it reaches the register after the first mismatch (on
+# MBIST_CYCLES, since 1.0 has no read-out); it must finish with errors (status "ran N", N > 0), not crash or
+# time out.
 MBIST_FAILS_ARGS ?= +test=mbist_fails \
 	'+sram_fault=u_part0.g_bank[1],u_part2.g_bank[3],u_part2.g_bank[15],u_part3.g_lane[0].u_lane.u_octable.g_sram[3],u_packer.g_buffer[1]' \
 	+sram_fault_value=0
@@ -235,6 +237,7 @@ mbist-gate-fails-bad: $(MBIST_ROOT)/fails_bad/files.f $(SCAN_CELLS)/cells.f $(MB
 	    $(MBIST_FAILS_ARGS) --status $(MBIST_ROOT)/fails_bad/status --status-ended \
 	    > $(MBIST_ROOT)/fails_bad/sim.log 2>&1
 	grep -E "^(MISMATCH|BENCH)" $(MBIST_ROOT)/fails_bad/sim.log | head -5; cat $(MBIST_ROOT)/fails_bad/status
-	grep -q "^errors " $(MBIST_ROOT)/fails_bad/status
+	grep -q "^finish " $(MBIST_ROOT)/fails_bad/status
+	! grep -qx "ran 0" $(MBIST_ROOT)/fails_bad/status
 	grep -q "^MISMATCH MBIST_FAILS after a complete run: macros " $(MBIST_ROOT)/fails_bad/sim.log
 	@echo "MBIST FAILS BAD CASE: release 1.0's netlists fail the run on MBIST_FAILS"
