@@ -9,11 +9,11 @@ is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.r
 
 ![lhe_top after routing](doc/images/lhe_top.png)
 
-`lhe_top` after routing (layout of release 1.0, commit `04a61fd`, drawn from the routed DEF by `make
-pictures`): the four partitions in a row along the south edge over their event pins, and the spine along the
-north edge with its standard cells gathered round the two export buffers (`u_packer.g_buffer[0]` and `[1]`)
-at its centre. The supply mesh and the signal wiring are not drawn. The routed partition of the same build,
-with its flow table, eight outstanding-table SRAMs and 16 banks, is in
+`lhe_top` after routing (layout of release 1.1, commit `da3527d`, drawn from the ECO's routed DEF by `make
+BUILD=build/eco pictures`): the four partitions in a row along the south edge over their event pins, and
+the spine along the north edge with its standard cells gathered round the two export buffers
+(`u_packer.g_buffer[0]` and `[1]`) at its centre. The supply mesh and the signal wiring are not drawn. The
+routed partition of the same build, with its flow table, eight outstanding-table SRAMs and 16 banks, is in
 [doc/images/lhe_partition.png](doc/images/lhe_partition.png).
 
 ## Status
