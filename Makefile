@@ -243,8 +243,12 @@ LEVEL_ENV_ECO_$(TOP) = LHE_SCAN_CHAINS=4 LHE_SCAN_FIRST=48 LHE_DENSITY=0.60 LHE_
 	LHE_BLOCK_LIB=$(ECO_ABS)/$(PARTITION)/views/$(PARTITION)_SS.lib
 ECO_MADE = 1_synth.v synth.inputs floorplan.inputs 2_floorplan.odb place.inputs 3_place.odb cts.inputs 4_cts.odb \
 	route.inputs eco.inputs 5_route.odb final.inputs 6_final.odb 6_final.gds
-ECO_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(ECO_ABS) \
-	$(foreach level,$(PARTITION) $(TOP),$(foreach file,$(ECO_MADE),-o $(ECO_ABS)/$(level)/$(file)))
+ECO_OLD = $(foreach level,$(PARTITION) $(TOP),$(foreach file,$(ECO_MADE),-o $(ECO_ABS)/$(level)/$(file)))
+# The ECO's layout files must never be made again by release 1.0's rules in the copy. Make does not pass -o
+# down to a sub-make, so the inner make also gets the list as OLD_FLAGS, which every make that a recipe
+# starts adds.
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(ECO_ABS) $(ECO_OLD) OLD_FLAGS="$(ECO_OLD)"
+OLD_FLAGS ?=
 
 .PHONY: eco-src eco-partition eco-top eco-handoff eco-frozen eco-frozen-bad
 $(ECO)/src.inputs: FORCE
@@ -518,7 +522,8 @@ top-drop-bad: $(DROP_PEAK_MAPS)/$(TOP).tsv $(DROP_SCRIPTS) tests/cases/top_bumps
 # Both levels of the peak case, each solved at 1.25 times its map, against 3% a rail together, and each
 # against its share at the peak; the conservative case is printed beside them.
 drop-peak:
-	$(MAKE) -k partition-drop top-drop drop-signoff; status=$$?; $(MAKE) ir-peak || status=1; exit $$status
+	$(MAKE) $(OLD_FLAGS) -k partition-drop top-drop drop-signoff; status=$$?; $(MAKE) $(OLD_FLAGS) ir-peak || status=1; \
+	    exit $$status
 
 ir-peak: scripts/ir_peak.py
 	python3 scripts/ir_peak.py --peak-partition $(BUILD)/drop_peak/partition/figures.json \
