@@ -132,8 +132,9 @@ deck writes the rule as two shrinks of 1 um, so it finds M9 wider than 4 um, not
 and 4 um wide would pass the check.
 
 The edge straps were then redrawn as separate straps of 2.0 um, at least 1 um apart, and the drop analysis
-was run again on them (:doc:`2026-12-27-top-drop-edge`, section *Redraw at 2 um*). The drc of the top on
-the redrawn straps belongs to release 1.1's run.
+was run again on them (:doc:`2026-12-27-top-drop-edge`, section *Redraw at 2 um*). On the redrawn straps the
+top's drc passes with seed 0 (the release 1.1 run) and with seed 1 (the same 578 windows as above, 1,564,181
+stock markers and no M9.W.5), and the partition's with seed 4 (:doc:`2026-12-27-release-1.1`).
 
 Not run or not judged
 ---------------------

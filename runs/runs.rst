@@ -451,3 +451,24 @@ names the last check it passed.
      - 28
      - +10.1, +5.6
      - :doc:`2026-12-26-release-1.0`
+   * - 9
+     - lhe_partition_eco
+     - ``672b68f``, partition-eco-1, first release 1.1 attempt
+     - stopped after the checks that it had reached passed (the make's own checks had failed)
+     -
+     -
+     - :doc:`2026-12-27-release-1.1`
+   * - 10
+     - lhe_partition_eco
+     - ``da3527d``, ECO on partition-12, release 1.1 run
+     - PASS
+     - 29
+     - +6.5, +9.1
+     - :doc:`2026-12-27-release-1.1`
+   * - 11
+     - lhe_top_eco
+     - ``da3527d``, ECO on top-16, release 1.1 run
+     - FAIL (drc: a pending row under which nothing failed); OPEN (ir, a fault of the command)
+     - 28
+     - +10.3, +6.1
+     - :doc:`2026-12-27-release-1.1`

@@ -18,99 +18,78 @@ routed partition of the same build, with its flow table, eight outstanding-table
 
 ## Status
 
-Release 1.1 is in progress and not released: it adds the per-macro MBIST fail register `MBIST_FAILS`
-(specification, section *Per-macro fail register*) as an ECO on release 1.0's databases. The ECO's RTL, bench
-and constraint changes are patches in [eco/](eco/) that make applies to a copy of the tree; `flow/eco_layout.tcl`
-copies the changed cones into each level's routed database with every released cell held
-([runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst)); `signoff/lhe_partition_eco.toml` and
-`signoff/lhe_top_eco.toml` sign it off with frozen tables and the ECO's own goals. `make signoff` now builds
-release 1.0, then the ECO, and signs off the ECO; `make signoff-1.0` signs off release 1.0 as before, and
-`make partition top` still build release 1.0's databases bit for bit. What has been run on the ECO's layouts
-so far is listed under *Release 1.1 so far* below; the clean-checkout run that would release it has not been
-made.
+Release 1.1 adds the per-macro MBIST fail register `MBIST_FAILS` (specification, section *Per-macro fail
+register*) to release 1.0 as an ECO on release 1.0's routed databases. It is **not released yet**: its
+clean-checkout `make signoff` (commit `da3527d`, run record
+[runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)) signed off the partition, and judged
+the top with no miss of the design but failed it on a stale open-items row; its last stage, the drop, was
+stopped because a sub-make began to rebuild the ECO's partition, and was run again by hand. Both faults
+are fixed in the commits after it, and the release needs one more such run. The figures below are those of
+that run, on the ECO's layouts.
 
-Release 1.0 is commit `04a61fd`: one `make signoff` from a fresh clone with an empty `build/` rebuilt both
-levels to GDS, ran the sign-off command on each and ran every own check, and it ended with status 0 (run
-record [runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)). The design is **not signed off
-as a whole**: the partition is, and the top leaves one item open that is a fault of the command.
-
-- Partition: SIGNOFF PASS, 28 checks, among them LVS and DRC on its final GDS, the drop (0.285%), gate
-  simulation, mutants and coverage; setup +5.9 ps, hold +9.1 ps.
-- Top: SIGNOFF OPEN, 28 checks passed, among them setup and hold in all four modes at SS, TT and FF (96 of
-  96, setup +10.1 ps, hold +5.6 ps), electrical, levels on the partition's passing run, LVS with the
-  partitions drawn, gate simulation, the bench, coverage, mutants (27 of 30, and 17 of 20 in control logic)
-  and DRC on the command's 578 sampled windows of 2,889 (1,568,114 markers in 16 rules that stock blocks
-  also break, which it does not judge). 315,336 cells over both levels.
-- Open at the top: the command's drop, `lhe_top:ir` in [signoff/pending](signoff/pending) with a reason
-  starting `tool:`. With the partition's whole run linked the command feeds each partition's current into
-  the top's grid at one M1 node at the partition's centre, and reads 5.461% on VDD. The project's own
-  analysis stands in for it: `make top-drop` puts each partition's current at the crossings of the top's M7
-  straps with its pin straps, and gives 0.809% on VDD and 0.994% on VSS at the specification's peak
-  against the top's 1.9% share.
-- Every own check passes: flat timing in every mode at SS and FF (+10.10 ps setup, +4.90 ps hold), the scan
-  flush of every chain of both final netlists, the gate-level MBIST run through the TAP on the whole chip
-  (5,133 cycles) and its fault case, equivalence of both routed netlists, the four-state reset check, power
-  (idle 6.87% of full load), the drop at the peak of each level and of both together (1.526% on VDD and
-  1.733% on VSS at 1.25 times the peak), the layout targets, the bump feed points and the hand-off views,
-  and every bad case of these checks fails as it must.
+- What changed against 1.0: the TAP instruction `MBIST_FAILS` (code 1010, 102 bits, bit 25p + k); after its
+  drain the MBIST run reads the 102 collar flags out over the existing MBIST bus and `bist_fail` ports, so
+  the partition keeps its ports, pins and views, and a run takes 5,164 cycles instead of 5,133; an abort
+  now passes the drain and the read-out; the top's supply mesh gains VSS straps on M9 and M8 at both die
+  edges (the top's drop at the command's power 2.037% to 1.720% on VSS); `make handoff` writes the collar
+  flag table; the scan unload and the single-macro faults have gate-level tests.
+- How it is made: the RTL, bench and constraint changes are patches in [eco/](eco/) that make applies to a
+  copy of the tree; `flow/eco_layout.tcl` copies the changed cones into each level's routed database with
+  every released cell held ([runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst));
+  `signoff/lhe_partition_eco.toml` and `signoff/lhe_top_eco.toml` sign it off with frozen tables and the
+  ECO's own goals (cells added, removed, moved and resized, and 1.0's margins).
+- Release 1.0 is commit `04a61fd` ([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)).
+  `make partition top` still build its databases bit for bit (the 1.1 run's release 1.0 DEFs equal those of
+  the 1.0 run), and `make signoff-1.0` signs off its configurations.
+- Partition (ECO): SIGNOFF PASS, 29 checks, among them LVS and DRC on its final GDS, the drop (0.285%), gate
+  simulation 22 of 22, mutants and coverage; setup +6.53 ps, hold +9.09 ps; 63 cells added, 31 removed (all
+  in the replaced cone), none moved or resized.
+- Top (ECO): 28 checks passed, among them setup and hold in all four modes at SS, TT and FF (96 of 96,
+  setup +10.32 ps, hold +6.05 ps), crossings with the qualified `MBIST_FAILS` capture, the frozen check
+  (831 cells added, 162 removed, 8 moved, 1 resized, each listed with its reason), electrical, levels on the
+  partition's passing run, LVS, gate simulation 24 of 24, the bench 16 of 16, coverage and mutants (27 of 30,
+  17 of 20 in control logic). The deck found no DRC violation on the 578 windows of seed 0, nor on those of
+  seed 1. The verdict was SIGNOFF FAIL only because `signoff/pending` still listed the DRC miss of the first
+  ECO GDS, and the command fails a row under which nothing fails; the row is removed.
+- Open at the top: the command's drop, `lhe_top_eco:ir` in [signoff/pending](signoff/pending), a `tool:` row
+  as `lhe_top:ir` of release 1.0. The command feeds each partition's current into the top's grid at one M1
+  node at its centre and reads 5.482% on VDD. `make top-drop` stands in, with each partition's current at
+  its pin straps: 0.809% on VDD and 0.994% on VSS at the specification's peak, and 1.566% and 1.720% at the
+  command's power, within the top's 1.9% on both rails.
+- Every own check passes on the ECO's databases and netlists: the frozen tables, the hand-off views with
+  the collar flag table, the layout targets, the bump feed points, the four-state reset check at 714 ps,
+  the scan flush of every chain, equivalence of both routed netlists with the patched RTL, flat timing
+  (+6.10 ps setup, +7.73 ps hold), power (idle 6.98% of full load), gate-level MBIST (5,164 cycles), its
+  fault cases, the bench's `MBIST_FAILS` run, the 14 single-macro cases and the collar flag unload, and
+  every bad case of these checks fails as it must. The drop at the peak of each level and of both together
+  (1.526% on VDD and 1.733% on VSS at 1.25 times the peak) passes in the stage run by hand.
 - The flow's own `check_setup` lists three endpoints that the timer does time (the first stages of the
   reset synchronizers, bounded by `set_max_delay` from the board resets with +604 ps to spare at SS, and
   the forwarded clock's port `axil_clk_out`); the row `lhe_top_check_setup` names them for the flow gate, and
   [runs/2026-12-26-top-spine.rst](runs/2026-12-26-top-spine.rst) shows why the report is wrong for them.
 
 RTL freeze is declared at commit `96bfe91`; since then the RTL has changed only in its simulation-only
-assertion code (commits `657b2b0` and `5c91636`). The die outline is derived in the specification (section
-*Partition size*): `die_area_um2` is 38,897 for the partition and 283,509 for the top, inside the locked
-goals. Every run is listed in [runs/runs.rst](runs/runs.rst); the last layout changes are in
-[runs/2026-12-26-event-window.rst](runs/2026-12-26-event-window.rst).
-
-### Release 1.1 so far
-
-These come from the ECO's layouts in a working build (partition-eco-1 and top-eco-2, not a clean checkout);
-the runs are in [runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst). The clean-checkout `make
-signoff` that would release 1.1 has not been run, so release 1.1 is **not released and not signed off**.
-
-| item | partition ECO | top ECO | release 1.0 |
-|---|---|---|---|
-| sign-off command, checks run and passed | 22 of 22 (logic, layout, timing, decks), lock, design, bench 14 of 14, coverage, mutants; DRC with seeds 1 to 3 (202 of 416 windows) | 20 of 20 (logic, layout, timing), lock, design, bench 16 of 16, coverage, gatesim 24 of 24, mutants (26 of 30, 17 of 20), LVS | 28 and 28 |
-| setup / hold (command) | +6.53 ps / +9.09 ps | +10.32 ps / +6.05 ps | +5.91 / +9.09, +10.15 / +5.65 |
-| frozen (command), cells added, removed, moved, resized | pass; 63, 31, 0, 0 | pass; 831, 162, 8, 1 | |
-| not yet run by the command on the ECO | gatesim, levels, record (coverage and mutants pass) | DRC, levels, record | |
-
-- Both ECO netlists are proved equal to the patched RTL by the equivalence checker; the scan flush of every
-  chain and the layout targets pass on both ECO layouts (the top's 4 chains of 1,211 and 1,212 flops); the
-  four-state reset check and its bad cases pass on the patched RTL; flat timing passes (+6.10 ps setup,
-  +7.73 ps hold at FF; the 4 ps loss against release 1.0 is the port reference's move, explained in the
-  record); the gate-level MBIST run (5,164 cycles), its fault and bad cases, the collar-flag unload and the
-  bench's `MBIST_FAILS` run pass on the ECO's final netlists, and the last fails on release 1.0's netlists
-  as it must.
-- Power on the ECO's netlists: workload 209.4 mW, idle 6.98% of it, MBIST 255.7 mW, peak 510.7 mW (MBIST).
-  The drop at the peak was run, but on a top database that a later make in the working build had
-  rewritten without the edge straps, so its figures are not counted.
-- The top's DRC with seed 1 (578 windows) fails rule M9.W.5 (M9 wider than allowed) at the new edge straps,
-  which merge with the outermost VSS strap into straps of 13.0 and 8.25 um; `lhe_top_eco:drc` in
-  [signoff/pending](signoff/pending). The edge straps must be redrawn as straps of at most 2 um.
-- Not run on the ECO yet: the top's DRC (the partition's with seeds in
-  [runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst)), the command's levels and record checks,
-  and the clean-checkout run.
-- The top's drop with the partitions' current linked is expected to stay open as in release 1.0
-  (`lhe_top_eco:ir` in [signoff/pending](signoff/pending)).
+assertion code (commits `657b2b0` and `5c91636`), and release 1.1's RTL change is the ECO's patch. The die
+outline is derived in the specification (section *Partition size*): `die_area_um2` is 38,897 for the
+partition and 283,509 for the top, inside the locked goals. Every run is listed in
+[runs/runs.rst](runs/runs.rst).
 
 ### Known weaknesses
 
 - Figures that rest on the SRAM macros (timing into and out of them, power and drop) are estimates, since
   their views are typical only; the top's drop also rests on an assumed 16 um bump pad.
-- Release 1.0's MBIST fail flags are per partition and per export buffer; the per-macro collar flags can be
-  read by a scan unload, whose gate-level test (`make mbist-gate-unload`) reads them for one faulty macro.
-  Release 1.1 adds `MBIST_FAILS`.
-- The bench runs `counts` and `mbist_heal` of release 1.0 depend on absolute times in their plusargs, which
-  the bench checks; release 1.1's bench derives them from the run's own events.
+- The command's DRC runs on sampled windows: at the top seeds 0 and 1 (two draws of 578 of 2,889 windows), at
+  the partition seeds 0 to 4 (84 of 416 each) ([runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst)).
+- The edge straps stand 1 um inside the die edge, which the chip's wiring on M8 and M9 beside the block must
+  keep clear. Current density in the straps was not judged.
 - The sign-off command reads the partition's setup 6 ps worse than the flow's own final report (+5.9 ps
-  against +11.92 ps): the port budgets' reference register is chosen before the flow has wires, and the
-  router's extraction reads the long M6 nets lighter
+  against +11.92 ps in release 1.0): the port budgets' reference register is chosen before the flow has
+  wires, and the router's extraction reads the long M6 nets lighter
   ([runs/2026-12-27-partition-setup-gap.rst](runs/2026-12-27-partition-setup-gap.rst)). The ECO's stage
   extracts before it reads the constraints and repairs its new paths to a 15 ps margin; the released paths
   keep release 1.0's figures.
+- The clock of the ECO's new registers at the top arrives with another load than their neighbours'; hold
+  was repaired and the command reads +6.05 ps, but the skew itself has no bound of its own.
 - The cone finder of the ECO compares cones by random patterns; a rare case can be missed, as `u_tap.tdo`'s
   was at 512 patterns. The equivalence proofs of the final netlists against the patched RTL stand behind it.
 - The repair stages load two FF Liberty files of the same cells (`SIMPLE_RVT_FF` of 211120 and 250407), and
@@ -119,27 +98,30 @@ signoff` that would release 1.1 has not been run, so release 1.1 is **not releas
 
 ## Targets and results
 
-Figures of the release 1.0 run (`make signoff` from a fresh clone of commit `04a61fd` with an empty
-`build/`, run record [runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)).
+Figures of the release 1.1 run (`make signoff` from a fresh clone of commit `da3527d` with an empty
+`build/`, run record [runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)), on the ECO's
+layouts; the drop comes from its last stage, run again by hand in the same build. Release 1.0's figures are
+in its run record.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | sign-off: partition 72 of 72 items, setup +5.9 ps, hold +9.1 ps; top 96 of 96 items, setup +10.1 ps, hold +5.6 ps; flat: worst setup +10.10 ps, worst hold +4.90 ps over all modes at SS and FF | sign-off of each level, `make flat-timing` |
-| boundary paths (flat) | 0 ps | top to partition +96.03 ps setup, +52.99 ps hold; partition to top +44.13 ps, +50.05 ps; event inputs to partitions +11.14 ps, +18.02 ps (chain inputs in shift +4.90 ps hold); partitions to event outputs +24.26 ps, +62.76 ps | `make flat-timing` |
+| clock, SS 0.63 V 100 C, 5% OCV | 714 ps | sign-off: partition 72 of 72 items, setup +6.53 ps, hold +9.09 ps; top 96 of 96 items, setup +10.32 ps, hold +6.05 ps; flat: worst setup +6.10 ps, worst hold +7.73 ps over all modes at SS and FF | sign-off of each level, `make flat-timing` |
+| boundary paths (flat) | 0 ps | top to partition +96.17 ps setup, +52.90 ps hold; partition to top +41.24 ps, +44.06 ps; event inputs to partitions +6.10 ps, +21.31 ps (chain inputs in shift +8.21 ps hold); partitions to event outputs +27.13 ps, +58.52 ps | `make flat-timing` |
+| ECO 1 cells | partition about 30 added, top a few hundred | partition 63 added, 31 removed, 0 moved or resized; top 831 added, 162 removed, 8 moved, 1 resized | sign-off goals and frozen check of each ECO configuration |
 | slew, capacitance, fanout | Liberty and SDC limits | partition 25 of 25 items; top 25 of 25 items | sign-off of each level |
 | accepted events per 1,000 cycles, slowest link | 1,700 at least | 1,700 | bench `+test=workload` |
 | completion to counter, no contention | 13 cycles at most | 13 | bench `+test=latency` |
-| MBIST, all 102 macros, from the TAP | under 40,000 cycles | 5,133 at RTL and on the final netlists | bench `+test=mbist`, `make mbist-gate` |
-| partition cells | about 72,000 | 75,008 synthesized at `LANES` = 2 | partition sign-off |
-| top's own cells | about 28,000 | 16,298 synthesized | top sign-off |
-| partition utilization | 63% | 62.5% placed, 64.8% routed (cells, taps, macros) | `make check-layout` |
-| SLVT share | 35% at most | partition 12.4%, top 14.5% (routed) | `make check-layout` |
+| MBIST, all 102 macros, from the TAP | under 40,000 cycles | 5,164 at RTL and on the final netlists, per-macro flags in `MBIST_FAILS` | bench `+test=mbist`, `make mbist-gate`, `make mbist-gate-macros` |
+| partition cells | about 72,000 | 75,520 synthesized at `LANES` = 2 (75,008 in release 1.0) | partition sign-off |
+| top's own cells | about 28,000 | 16,803 synthesized | top sign-off |
+| partition utilization | 63% | 64.8% routed (cells, taps, macros) | `make check-layout` |
+| SLVT share | 35% at most | partition 12.4%, top 15.0% (routed) | `make check-layout` |
 | channels between partitions | 12 um at most | 10.0 um | top floorplan |
-| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,185 to 1,186; every chain flushed on the final netlists | `make check-layout`, `make scan-lhe_partition scan-lhe_top` |
+| scan chains | 12 a partition, 4 at the top, within 2% | 12 x 1,349 flops; 4 x 1,211 to 1,212; every chain flushed on the final netlists | `make check-layout`, `make scan-lhe_partition scan-lhe_top` |
 | router violations | 0 | partition 0, top 0 | sign-off routing check |
-| static IR drop at 1.25 x peak | 3% a rail, 0.5% partition and 1.9% top at peak | at peak: partition 0.412% VDD, 0.392% VSS; top 0.809% VDD, 0.994% VSS; at 1.25 x peak together 1.526% VDD, 1.733% VSS; at the sign-off command's 1,077 mW (conservative) partition 0.289%, 0.319%, top 1.566%, 2.037% | `make drop-peak` (own analysis) |
-| idle standard-cell power | 15% of full load at most | 14.4 mW against 209.2 mW, 6.87% (partitions asleep, `CTRL.awake` clear, its reset value) | `make power` |
-| peak power | higher of workload and MBIST, 2.5 mW a macro | MBIST: 255.3 mW of cells + 255 mW, 510.3 mW; workload 464.2 mW | `make power` |
+| static IR drop at 1.25 x peak | 3% a rail, 0.5% partition and 1.9% top at peak | at peak: partition 0.412% VDD, 0.392% VSS; top 0.809% VDD, 0.994% VSS; at 1.25 x peak together 1.526% VDD, 1.733% VSS; at the sign-off command's 1,077 mW (conservative) partition 0.289%, 0.319%, top 1.566%, 1.720% | `make drop-peak` (own analysis) |
+| idle standard-cell power | 15% of full load at most | 14.6 mW against 209.4 mW, 6.98% (partitions asleep, `CTRL.awake` clear, its reset value) | `make power` |
+| peak power | higher of workload and MBIST, 2.5 mW a macro | MBIST: 255.7 mW of cells + 255 mW, 510.7 mW; workload 464.4 mW | `make power` |
 
 ## Building and testing
 
@@ -176,6 +158,9 @@ committed.
 corner's Liberty is written in a session of its own, from the constraints without their driving cells, and
 holds the shift view's scan arcs under `scan_en`. The kit's extraction rules have a single process corner, so
 the three SPEF files of a level differ only in rounding.
+
+The paths are those of release 1.0. Release 1.1's views, written from the ECO's databases by `make
+eco-handoff` (and by `make signoff`), have the same paths under `build/eco/`.
 
 | view | level | path under `build/` |
 |---|---|---|
