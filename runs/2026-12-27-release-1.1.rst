@@ -202,6 +202,13 @@ ECO's databases again from the same databases. The DEFs of both ECO levels were 
     conservative VDD x1: partition 0.289%, top 1.566%, sum 1.855%
     conservative VSS x1: partition 0.319%, top 1.720%, sum 2.039%
 
+After the fix was committed, the clone was brought to it and the drop stage was run once more the way
+``make signoff`` starts it, through the copy's make with the old-file list and ``OLD_FLAGS``. It passed
+again (``PARTITION DROP PASS``, ``TOP DROP PASS``, ``IR PEAK PASS``, the bad cases failing), ended with
+status 0 and started no synthesis or layout stage. Both calls did write the partition's views and both
+levels' hand-off files again, from the same databases; the partition's Liberty and LEF came out equal to
+those of the working checkout. Why make takes them as out of date in the drop stage was not found.
+
 DRC with further seeds
 ----------------------
 
