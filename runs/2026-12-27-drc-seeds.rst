@@ -20,7 +20,9 @@ again at 04:51, during seed 2, with the same content. The top's run started at 0
 was written at 05:50:46. The database that the check exported at 05:49 (392,540 components) has exactly the
 cells of that GDS, master for master, so the run judged top-eco-2. The top's DEF and database in
 ``build/eco`` were replaced at 07:50 by another layout (399,135 components, no edge straps), which this run
-did not judge.
+did not judge. The replacement came from the drop stage's own make, which did not get the copy's list of
+old ECO files and rebuilt the top with release 1.0's rules (found in :doc:`2026-12-27-release-1.1`, section
+*Drop stage*).
 
 ==========  ======  ============  ================  ==========  ========
 level       seed    windows       drc               time        memory
