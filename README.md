@@ -38,7 +38,9 @@ that run, on the ECO's layouts.
   every released cell held ([runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst));
   `signoff/lhe_partition_eco.toml` and `signoff/lhe_top_eco.toml` sign it off with frozen tables and the
   ECO's own goals (cells added, removed, moved and resized, and 1.0's margins).
-- Release 1.0 is commit `04a61fd` ([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)).
+- Release 1.0, commit `04a61fd`, stays the last release
+  ([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)). It is not signed off as a whole
+  either: the partition gave SIGNOFF PASS and the top SIGNOFF OPEN on `lhe_top:ir`, a fault of the command.
   `make partition top` still build its databases bit for bit (the 1.1 run's release 1.0 DEFs equal those of
   the 1.0 run), and `make signoff-1.0` signs off its configurations.
 - Partition (ECO): SIGNOFF PASS, 29 checks, among them LVS and DRC on its final GDS, the drop (0.285%), gate
