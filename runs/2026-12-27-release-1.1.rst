@@ -207,7 +207,11 @@ After the fix was committed, the clone was brought to it and the drop stage was 
 again (``PARTITION DROP PASS``, ``TOP DROP PASS``, ``IR PEAK PASS``, the bad cases failing), ended with
 status 0 and started no synthesis or layout stage. Both calls did write the partition's views and both
 levels' hand-off files again, from the same databases; the partition's Liberty and LEF came out equal to
-those of the working checkout. Why make takes them as out of date in the drop stage was not found.
+those of the working checkout. The cause is the old-file list itself: make remakes a target whose
+prerequisite it was told to take as old, and ``make -d`` gives the reason for ``views.done`` as "update
+target ... due to: unknown reasons" with both prerequisites older than it. So every call of the copy's make
+writes the ECO's views and hand-off files again. It costs minutes and changes no content; it is left as it
+is.
 
 DRC with further seeds
 ----------------------

@@ -94,9 +94,9 @@ partition and 283,509 for the top, inside the locked goals. Every run is listed 
   was repaired and the command reads +6.05 ps, but the skew itself has no bound of its own.
 - The cone finder of the ECO compares cones by random patterns; a rare case can be missed, as `u_tap.tdo`'s
   was at 512 patterns. The equivalence proofs of the final netlists against the patched RTL stand behind it.
-- In the drop stage of `make signoff` the copy's make writes the partition's views and both levels'
-  hand-off files again from the same databases, which costs minutes and changes no content that was
-  compared (Liberty and LEF); the cause was not found.
+- Each call of the copy's make in `make signoff` writes the ECO's views and hand-off files again from the
+  same databases, since make remakes a target whose prerequisite it is told to take as old (`-o`). It costs
+  minutes and changes no content that was compared (Liberty and LEF).
 - The repair stages load two FF Liberty files of the same cells (`SIMPLE_RVT_FF` of 211120 and 250407), and
   take delays from the later one, where the sign-off command reads only the first; hold repair at FF may
   differ from sign-off by that. Not measured.
