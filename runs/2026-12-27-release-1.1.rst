@@ -1,18 +1,136 @@
 Release 1.1: make signoff from a clean checkout
 ===============================================
 
-Release 1.1 is commit ``da3527d``: release 1.0 with ECO 1, the per-macro MBIST fail register. It was cloned
-afresh into an empty folder, ``build/`` was made a link to an empty folder, and the one command below
-rebuilt release 1.0 from its sources to GDS, ran the ECO on both routed databases, ran the sign-off command
-on the ECO's configurations with ``--record`` and ran every own check on the ECO's databases and netlists::
+Release 1.1 is commit ``bf9f79b``: release 1.0 with ECO 1, the per-macro MBIST fail register. It was cloned
+afresh into an empty folder, ``build/`` was made a link to an empty folder, and one command rebuilt release
+1.0 from its sources to GDS, ran the ECO on both routed databases, ran the sign-off command on the ECO's
+configurations with ``--record`` and ran every own check on the ECO's databases and netlists::
 
     make -k -j2 signoff SIGNOFF_FLAGS="-j 8 --record"
+    start 15:17:40 commit bf9f79bc9e74bf0fd2210735a2dcccfbca762671
+    end 19:05:40 rc 0 elapsed 13680
 
-It started at 10:53:41 (UTC, 2026-12-27). The sign-off command passed the partition and failed the top, on
-a stale pending row (Top, below); every own check passed. The last stage, the drop, was stopped at 14:12,
+The run took 3 h 48 min (UTC, 2026-12-27) and ended with status 0. The sign-off command passed the
+partition and left the top open on one ``tool:`` row, ``lhe_top_eco:ir``. Every own check passed and every
+bad case failed as it must. The rows that the command wrote to ``runs/signoff.csv`` equal the committed ones.
+
+Release 1.0's routed DEFs of both levels came out byte for byte equal to those of the release 1.0 run, so
+``make partition top`` still builds release 1.0. The ECO's DEFs came out byte for byte equal to those of
+the working checkout, on which the extra DRC seeds ran and from which the pictures in ``doc/images`` were
+drawn, and to those of the earlier attempt at ``da3527d`` (Earlier attempts, below)::
+
+    md5 9703b0939e00...  lhe_partition/6_final.def  (release 1.0)
+    md5 e41481b1fbb7...  eco/lhe_top/6_final.def    (release 1.1)
+
+Partition
+---------
+
+The command's last lines::
+
+    PASS  mutants      2 of 2 items passed, 4493 s
+    PASS  exceptions   3 of 3 items passed, 5350 s
+    PASS  constrained  33 of 33 items passed, 5351 s
+    PASS  clocks       20 of 20 items passed, 5351 s
+    PASS  sdc          38 of 38 items passed, 5353 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lhe_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals and every figure are those of the attempt at ``da3527d``: 63 cells added, 31 removed, none moved
+or resized, setup +6.53 ps (goal +5.911 ps), hold +9.091 ps (goal +9.091 ps), the drop 0.285%, gate
+simulation 22 of 22, LVS, DRC on 84 of 416 windows with no violation (62,372 markers in 12 stock rules),
+and mutants 26 of 30 and 17 of 20 with release 1.0's survivors (11, 16, 18, 28; 95, 96, 103).
+
+Top
+---
+
+The command's last lines::
+
+    OPEN  ir           0 of 2 items passed, 2869 s
+            fail drop/VDD: 5.4824 % (at most 1.9), 38.4 mV at u_part2 (666.18, 92.577) [open: tool: ...]
+            fail drop/VSS: 5.237 % (at most 1.9), 36.7 mV at u_part1 (398.916, 92.193) [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 2899 s
+    PASS  routing      6 of 6 items passed, 4461 s
+    PASS  mutants      2 of 2 items passed, 5218 s
+    PASS  drc          3 of 3 items passed, 7233 s
+            note: the deck ran on 578 of the die's 2889 windows; --seed draws others
+            note: 1569421 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF OPEN lhe_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The goals::
+
+    cells_added: 831 (at most 1000)
+    cells_removed: 162 (at most 170)
+    cells_moved: 8 (at most 8)
+    cells_resized: 1 (at most 8)
+    setup_slack_ns: 0.010321 (at least 0.010149)
+    hold_slack_ns: 0.00605 (at least 0.005648)
+
+Setup is +10.32 ps and hold +6.05 ps (release 1.0: +10.15 and +5.65), slack 96 of 96 items, crossings 11
+of 11, frozen 6 of 6, electrical 25 of 25, LVS, gate simulation 24 of 24, the bench 16 of 16, coverage,
+and mutants 27 of 30 and 17 of 20 (survivors 3, 9, 19; 93, 97, 99, those of release 1.0). The deck found
+no DRC violation on the 578 windows of seed 0, now with the stale row removed.
+
+The only open item is the drop, ``lhe_top_eco:ir``, a ``tool:`` row: the command counts each partition's
+current into the top's grid at one M1 node at the partition's centre, where the top has no M1. It was tried
+again in this run, with the command at version 1.6d as in release 1.0's run, and read the same 5.482% on
+VDD and 5.237% on VSS as the attempt at ``da3527d``. The row of release 1.0, ``lhe_top:ir``, was not run
+again: its layout and the command's version are unchanged since the release 1.0 run. The project's own
+analysis with the partitions' current at their pin straps stands in (Own checks).
+
+Own checks
+----------
+
+Every own check passed on the ECO's databases and netlists (``build/eco``), with the figures of the attempt
+at ``da3527d`` in its table below. Among them::
+
+    FLAT TIMING PASS    (SS func all max +6.10 ps at ev0_cmd_data[163]; FF mbist all min +7.73 ps)
+    POWER PASS          (idle_ratio_percent 6.98, peak_mw 510.724, peak_case mbist)
+    MBIST PASS: 5164 cycles, limit 40000
+    MBIST FAULT PASS: u_part2.g_lane[1].u_lane.u_octable.g_sram[3] sets flags 0b000100 alone
+    UNLOAD u_part2.g_lane[1].u_lane.u_octable.g_sram[3].u_sram flag set: macro 58, scan_out[35] reads 1 after 339 pulses, unload true
+    MBIST MACRO PASS: (14 of 14, from u_part0.u_front.u_flow_table to u_packer.g_buffer[1])
+    MBIST MACRO BAD CASE: release 1.0's netlists fail u_part1.g_bank[5] on MBIST_FAILS
+    XCHECK PERIOD PASS: core_clk 714 ps over 1079 periods
+    SCAN PASS           (12 chains of the partition and 52 of the whole chip, 1454 cycles)
+
+The drop stage, the last one, ran through the copy's make as ``make signoff`` starts it and started no
+synthesis or layout stage. As recorded for the earlier attempt, it wrote the partition's views and both
+levels' hand-off files again from the same databases::
+
+    PASS partition_VDD: 0.412% at peak (share 0.5%)
+    PASS top_VDD: 0.809% at peak (share 1.9%)
+    PASS sum_VDD: 1.526% at 1.25 x peak (at most 3.0%)
+    PASS partition_VSS: 0.392% at peak (share 0.5%)
+    PASS top_VSS: 0.994% at peak (share 1.9%)
+    PASS sum_VSS: 1.733% at 1.25 x peak (at most 3.0%)
+    conservative VDD x1: partition 0.289%, top 1.566%, sum 1.855%
+    conservative VSS x1: partition 0.319%, top 1.720%, sum 2.039%
+    IR PEAK PASS
+
+Not run or not judged
+---------------------
+
+- The top is not signed off: its verdict is SIGNOFF OPEN on the command's drop (above).
+- The command's DRC runs on sampled windows only, at both levels (seeds in DRC with further seeds, below).
+- Timing, power and drop that rest on the SRAM macros are estimates, since their views are typical only.
+- The 1.0 configurations were not run by the command in this run; ``make signoff-1.0`` runs them, and the
+  run of release 1.0 is :doc:`2026-12-26-release-1.0`.
+
+Earlier attempts
+----------------
+
+The attempt at ``da3527d`` ran the same command from 10:53:41 the same day and built the same layouts. It
+did not release 1.1, for two faults of the project's bookkeeping and build that ``bf9f79b`` fixes. Its
+full figures follow. The sign-off command passed the partition and failed the top, on a stale pending row
+(Top, below); every own check passed. The last stage, the drop, was stopped at 14:12,
 because it had begun to build the ECO's partition again from its synthesis with release 1.0's layout rules
 (Drop stage, below). Release 1.1 is therefore not released by this run. Its figures are those of the ECO's
-layouts, which the run built and judged, and the fixes of both faults are in the commit after it.
+layouts, which the run built and judged, and the fixes of both faults are in the commits after it.
 
 Release 1.0's routed DEFs of both levels came out byte for byte equal to those of the release 1.0 run, so
 ``make partition top`` still builds release 1.0. The ECO's DEFs came out byte for byte equal to the ones built
@@ -34,7 +152,7 @@ Every other check of that attempt had passed, and its sign-off run of the partit
 it had reached when it was stopped.
 
 Partition
----------
+~~~~~~~~~
 
 The command's last lines::
 
@@ -65,7 +183,7 @@ Mutants: 26 of 30 caught over all modules and 17 of 20 in control logic, with th
 (11, 16, 18 and 28 over all modules, 95, 96 and 103 in control logic, :doc:`2026-12-26-mutants`).
 
 Top
----
+~~~
 
 The command's last lines::
 
@@ -109,7 +227,7 @@ counts each partition's current into the top's grid at one M1 node at the partit
 The project's own analysis with the partitions' current at their pin straps stands in (Own checks).
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every own check passed, on the ECO's databases and netlists (``build/eco``):
 
@@ -164,7 +282,7 @@ Every own check passed, on the ECO's databases and netlists (``build/eco``):
        partition; the three bad cases fail (a stale partition power list, a single bump, 2.100% on VSS at the peak)
 
 Drop stage
-----------
+~~~~~~~~~~
 
 The drop comes last in ``make signoff``, in the patched copy of the tree, since its conservative case reads
 the power lists of both sign-off runs. Its recipe starts a make of its own for the partition's and the top's
@@ -214,7 +332,7 @@ writes the ECO's views and hand-off files again. It costs minutes and changes no
 is.
 
 DRC with further seeds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Beside the release run, the command's drc ran on the working checkout's ECO GDS of both levels, whose DEFs
 equal the release's:
@@ -231,11 +349,3 @@ its stock markers are the same in number and rule. At the top seeds 0 and 1 have
 layout. At the partition seeds 0 and 4 ran on it, and seeds 1 to 3 on the partition's ECO layout of an earlier
 working build that morning (partition-eco-1), built by the same scripts from the same start but not compared with this one byte
 for byte.
-
-Not run or not judged
----------------------
-
-- The command's DRC runs on sampled windows only, at both levels.
-- Timing, power and drop that rest on the SRAM macros are estimates, since their views are typical only.
-- The 1.0 configurations were not run by the command in this run; ``make signoff-1.0`` runs them, and the
-  run of release 1.0 is :doc:`2026-12-26-release-1.0`.

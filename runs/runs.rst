@@ -472,3 +472,17 @@ names the last check it passed.
      - 28
      - +10.3, +6.1
      - :doc:`2026-12-27-release-1.1`
+   * - 12
+     - lhe_partition_eco
+     - ``bf9f79b``, ECO on partition-12, release 1.1
+     - PASS
+     - 29
+     - +6.5, +9.1
+     - :doc:`2026-12-27-release-1.1`
+   * - 13
+     - lhe_top_eco
+     - ``bf9f79b``, ECO on top-16, release 1.1
+     - OPEN (ir, a fault of the command)
+     - 29
+     - +10.3, +6.1
+     - :doc:`2026-12-27-release-1.1`

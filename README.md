@@ -9,8 +9,8 @@ is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.r
 
 ![lhe_top after routing](doc/images/lhe_top.png)
 
-`lhe_top` after routing (layout of release 1.1, commit `da3527d`, drawn from the ECO's routed DEF by `make
-BUILD=build/eco pictures`): the four partitions in a row along the south edge over their event pins, and
+`lhe_top` after routing (layout of release 1.1, drawn by `make BUILD=build/eco pictures` from the ECO's
+routed DEF of a working build, which is byte for byte that of the release run at `bf9f79b`): the four partitions in a row along the south edge over their event pins, and
 the spine along the north edge with its standard cells gathered round the two export buffers
 (`u_packer.g_buffer[0]` and `[1]`) at its centre. The supply mesh and the signal wiring are not drawn. The
 routed partition of the same build, with its flow table, eight outstanding-table SRAMs and 16 banks, is in
@@ -18,14 +18,14 @@ routed partition of the same build, with its flow table, eight outstanding-table
 
 ## Status
 
-Release 1.1 adds the per-macro MBIST fail register `MBIST_FAILS` (specification, section *Per-macro fail
-register*) to release 1.0 as an ECO on release 1.0's routed databases. It is **not released yet**: its
-clean-checkout `make signoff` (commit `da3527d`, run record
-[runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)) signed off the partition, and judged
-the top with no miss of the design but failed it on a stale open-items row; its last stage, the drop, was
-stopped because a sub-make began to rebuild the ECO's partition, and was run again by hand. Both faults
-are fixed in the commits after it, and the release needs one more such run. The figures below are those of
-that run, on the ECO's layouts.
+Release 1.1 is commit `bf9f79b`. It adds the per-macro MBIST fail register `MBIST_FAILS` (specification,
+section *Per-macro fail register*) to release 1.0 as an ECO on release 1.0's routed databases. Its
+clean-checkout `make signoff` (a fresh clone of `bf9f79b` with an empty `build/`, 3 h 48 min, status 0,
+run record [runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)) signed off the partition
+(SIGNOFF PASS) and left the top SIGNOFF OPEN on one row, the command's drop, a fault of the command. Every
+own check passed. **The top is therefore not signed off.** The figures below are those of that run. An
+earlier attempt at `da3527d` built the same layouts and failed on two faults of the project's own
+bookkeeping and build, fixed since (same record).
 
 - What changed against 1.0: the TAP instruction `MBIST_FAILS` (code 1010, 102 bits, bit 25p + k); after its
   drain the MBIST run reads the 102 collar flags out over the existing MBIST bus and `bist_fail` ports, so
@@ -38,9 +38,8 @@ that run, on the ECO's layouts.
   every released cell held ([runs/2026-12-27-eco1-layout.rst](runs/2026-12-27-eco1-layout.rst));
   `signoff/lhe_partition_eco.toml` and `signoff/lhe_top_eco.toml` sign it off with frozen tables and the
   ECO's own goals (cells added, removed, moved and resized, and 1.0's margins).
-- Release 1.0, commit `04a61fd`, stays the last release
-  ([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)). It is not signed off as a whole
-  either: the partition gave SIGNOFF PASS and the top SIGNOFF OPEN on `lhe_top:ir`, a fault of the command.
+- Release 1.0, commit `04a61fd` ([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)), is
+  not signed off as a whole either: the partition gave SIGNOFF PASS and the top SIGNOFF OPEN on `lhe_top:ir`, a fault of the command.
   `make partition top` still build its databases bit for bit (the 1.1 run's release 1.0 DEFs equal those of
   the 1.0 run), and `make signoff-1.0` signs off its configurations.
 - Partition (ECO): SIGNOFF PASS, 29 checks, among them LVS and DRC on its final GDS, the drop (0.285%), gate
@@ -50,9 +49,7 @@ that run, on the ECO's layouts.
   setup +10.32 ps, hold +6.05 ps), crossings with the qualified `MBIST_FAILS` capture, the frozen check
   (831 cells added, 162 removed, 8 moved, 1 resized, each listed with its reason), electrical, levels on the
   partition's passing run, LVS, gate simulation 24 of 24, the bench 16 of 16, coverage and mutants (27 of 30,
-  17 of 20 in control logic). The deck found no DRC violation on the 578 windows of seed 0, nor on those of
-  seed 1. The verdict was SIGNOFF FAIL only because `signoff/pending` still listed the DRC miss of the first
-  ECO GDS, and the command fails a row under which nothing fails; the row is removed.
+  17 of 20 in control logic) and DRC with no violation on the 578 windows of seed 0 (seed 1 passes too).
 - Open at the top: the command's drop, `lhe_top_eco:ir` in [signoff/pending](signoff/pending), a `tool:` row
   as `lhe_top:ir` of release 1.0. The command feeds each partition's current into the top's grid at one M1
   node at its centre and reads 5.482% on VDD. `make top-drop` stands in, with each partition's current at
@@ -64,7 +61,7 @@ that run, on the ECO's layouts.
   (+6.10 ps setup, +7.73 ps hold), power (idle 6.98% of full load), gate-level MBIST (5,164 cycles), its
   fault cases, the bench's `MBIST_FAILS` run, the 14 single-macro cases and the collar flag unload, and
   every bad case of these checks fails as it must. The drop at the peak of each level and of both together
-  (1.526% on VDD and 1.733% on VSS at 1.25 times the peak) passes in the stage run by hand.
+  (1.526% on VDD and 1.733% on VSS at 1.25 times the peak) passes.
 - The flow's own `check_setup` lists three endpoints that the timer does time (the first stages of the
   reset synchronizers, bounded by `set_max_delay` from the board resets with +604 ps to spare at SS, and
   the forwarded clock's port `axil_clk_out`); the row `lhe_top_check_setup` names them for the flow gate, and
@@ -103,10 +100,9 @@ partition and 283,509 for the top, inside the locked goals. Every run is listed 
 
 ## Targets and results
 
-Figures of the release 1.1 run (`make signoff` from a fresh clone of commit `da3527d` with an empty
+Figures of the release 1.1 run (`make signoff` from a fresh clone of commit `bf9f79b` with an empty
 `build/`, run record [runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)), on the ECO's
-layouts; the drop comes from its last stage, run again by hand in the same build. Release 1.0's figures are
-in its run record.
+layouts. Release 1.0's figures are in its run record.
 
 | target | limit | measured | check |
 |---|---|---|---|
