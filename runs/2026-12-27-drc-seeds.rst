@@ -138,10 +138,31 @@ was run again on them (:doc:`2026-12-27-top-drop-edge`, section *Redraw at 2 um*
 top's drc passes with seed 0 (the release 1.1 run) and with seed 1 (the same 578 windows as above, 1,564,181
 stock markers and no M9.W.5), and the partition's with seed 4 (:doc:`2026-12-27-release-1.1`).
 
+Seeds 1 to 3 on the release layout
+----------------------------------
+
+The partition's seeds 1 to 3 above ran on partition-eco-1, built from the same start by the same scripts as
+the release's ECO partition, but not compared with it byte for byte. After the release 1.1 run (commit
+``bf9f79b``) they ran again on that run's GDS (SHA-256 ``1163c8a26a78...``, written from the DEF that is byte
+for byte the release's), three runs side by side with 4 cores each::
+
+    signoff run signoff/lhe_partition_eco.toml --only drc --seed N -j 4 --out build/signoff/drc_partition_seedN
+
+==========  ======  ============  ======  ================================  ==========
+level       seed    windows       drc     stock markers                     time
+==========  ======  ============  ======  ================================  ==========
+partition   1       84 of 416     PASS    63,684 in 12 rules                22 min
+partition   2       84 of 416     PASS    62,517 in 12 rules                22 min
+partition   3       84 of 416     PASS    63,588 in 12 rules                22 min
+==========  ======  ============  ======  ================================  ==========
+
+Each count of stock markers equals that of the same seed on partition-eco-1. Seeds 0 to 4 of the partition
+and seeds 0 and 1 of the top have now passed on the release layout.
+
 Not run or not judged
 ---------------------
 
-- Only one seed ran at the top. Seed 0 at the top has not run on the ECO GDS.
+- At the top, seeds 0 (the release runs) and 1 ran on the ECO GDS.
 - Each draw covers a fifth of the die, and four partition draws together cover 48.6% of it. The command
   never runs the deck on the whole die. The seven partition squares with ECO cells that no draw reached,
   and the three top squares with ECO cells that seed 1 did not reach, are unchecked.

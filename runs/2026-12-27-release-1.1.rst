@@ -346,6 +346,8 @@ partition   4       84 of 416     PASS    63,281 in 12 stock rules              
 
 Seed 1 at the top draws the windows of the run that failed on M9.W.5 (:doc:`2026-12-27-drc-seeds`), and
 its stock markers are the same in number and rule. At the top seeds 0 and 1 have now run on the release's
-layout. At the partition seeds 0 and 4 ran on it, and seeds 1 to 3 on the partition's ECO layout of an earlier
-working build that morning (partition-eco-1), built by the same scripts from the same start but not compared with this one byte
-for byte.
+layout. At the partition seeds 0 and 4 ran on it, and seeds 1 to 3 ran first on the partition's ECO layout
+of an earlier working build that morning (partition-eco-1), built by the same scripts from the same start
+but not compared with this one byte for byte. After the release run at ``bf9f79b`` seeds 1 to 3 ran again
+on its partition GDS and passed, with the same stock markers as before (:doc:`2026-12-27-drc-seeds`, section
+*Seeds 1 to 3 on the release layout*).
