@@ -123,7 +123,7 @@ $(BUILD)/%/views.done: $(BUILD)/%/6_final.odb $(BUILD)/%/views.inputs
 $(BUILD)/%/views.stamp: $(BUILD)/%/views.done
 	@scripts/stamp.sh $@ $(call level_views,$*)
 
-# Parasitics of each corner in a session of its own, and the constraints of each mode
+# Parasitics of each corner and the constraints of each mode, each in a session of its own
 $(BUILD)/%/handoff.inputs: FORCE
 	@scripts/stamp.sh $@ flow/handoff.tcl $(FLOW_SCRIPTS) constraints/$*.sdc
 
@@ -131,6 +131,10 @@ $(BUILD)/%/handoff.done: $(BUILD)/%/6_final.odb $(BUILD)/%/handoff.inputs
 	for corner in $(HANDOFF_CORNERS); do \
 	  LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_CORNER=$$corner $(LEVEL_ENV_$*) $(LAYOUT) flow/handoff.tcl \
 	      > $(BUILD)/$*/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  LHE_LEVEL=$* LHE_OUT=$(BUILD)/$* LHE_VIEW_MODE=$$mode $(LEVEL_ENV_$*) $(LAYOUT) flow/handoff.tcl \
+	      > $(BUILD)/$*/handoff_$$mode.log 2>&1 || exit 1; \
 	done
 	touch $@
 
@@ -188,6 +192,53 @@ unload-table-bad: $(UNLOAD_PARTITION_CHAINS) $(UNLOAD_TOP_CHAINS) scripts/unload
 	grep -qxF "FAIL collar flag of u_part1/g_bank[3].u_bank.u_sram found 0 times in $(BUILD)/unload_bad/$(TOP).chains, expected once" \
 	    $(BUILD)/unload_bad/table.log
 	test ! -e $(BUILD)/unload_bad/$(TOP).unload
+
+# HAND-OFF CONSTRAINTS
+# Each mode's hand-off SDC must equal what a session that reads the constraints in that mode alone writes, and
+# the top's shift SDC, read as chip integration reads it, must time every partition chain output to its
+# scan_out port at SS and FF. The bad case writes the four modes in one session, as release 1.1 did, and must
+# fail both.
+SDC_CHECK := $(BUILD)/handoff_sdc
+sdc_read = mkdir -p $(2) && for mode in $(HANDOFF_MODES); do \
+	  LHE_LEVEL=$(1) LHE_OUT=$(BUILD)/$(1) LHE_VIEW_MODE=$$mode LHE_SDC_FOLDER=$(2) $(LEVEL_ENV_$(1)) \
+	      $(LAYOUT) flow/handoff.tcl > $(2)/$(1)_$$mode.log 2>&1 || exit 1; \
+	done
+sdc_compare = status=0; for mode in $(HANDOFF_MODES); do \
+	  if diff $(2)/$(1)_$$mode.sdc $(3)/$(1)_$$mode.sdc > $(4)/$(1)_$$mode.diff 2>&1; then \
+	    echo "PASS $(1) $$mode: equal to a single-mode read"; \
+	  else echo "FAIL $(1) $$mode: differs from a single-mode read"; head -4 $(4)/$(1)_$$mode.diff; status=1; fi; \
+	done; test $$status = 0
+sdc_chains = status=0; for corner in SS FF; do \
+	  LHE_LEVEL=$(TOP) LHE_OUT=$(BUILD)/$(TOP) LHE_CORNER=$$corner LHE_SDC_FILE=$(1) $(LEVEL_ENV_$(TOP)) \
+	      $(LAYOUT) flow/handoff_check.tcl > $(2)/chains_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL )?chain outputs|^CHAIN OUTPUTS" $(2)/chains_$$corner.log || status=1; \
+	  grep -qx "CHAIN OUTPUTS PASS" $(2)/chains_$$corner.log || status=1; \
+	done; test $$status = 0
+
+.PHONY: handoff-sdc handoff-sdc-bad
+handoff-sdc: $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)/handoff.stamp) flow/handoff_check.tcl
+	rm -rf $(SDC_CHECK)
+	$(call sdc_read,$(PARTITION),$(SDC_CHECK)/read)
+	$(call sdc_read,$(TOP),$(SDC_CHECK)/read)
+	status=0; \
+	($(call sdc_compare,$(PARTITION),$(BUILD)/$(PARTITION)/handoff,$(SDC_CHECK)/read,$(SDC_CHECK))) || status=1; \
+	($(call sdc_compare,$(TOP),$(BUILD)/$(TOP)/handoff,$(SDC_CHECK)/read,$(SDC_CHECK))) || status=1; \
+	($(call sdc_chains,$(BUILD)/$(TOP)/handoff/$(TOP)_shift.sdc,$(SDC_CHECK))) || status=1; \
+	echo "HANDOFF SDC $$(test $$status = 0 && echo PASS || echo FAIL)"; test $$status = 0
+
+handoff-sdc-bad: $(BUILD)/$(TOP)/handoff.stamp flow/handoff_check.tcl tests/cases/handoff_sdc_one_session.tcl
+	rm -rf $(SDC_CHECK)_bad
+	mkdir -p $(SDC_CHECK)_bad/one_session
+	$(call sdc_read,$(TOP),$(SDC_CHECK)_bad/read)
+	LHE_LEVEL=$(TOP) LHE_OUT=$(BUILD)/$(TOP) LHE_SDC_FOLDER=$(SDC_CHECK)_bad/one_session $(LEVEL_ENV_$(TOP)) \
+	    $(LAYOUT) tests/cases/handoff_sdc_one_session.tcl > $(SDC_CHECK)_bad/one_session.log 2>&1
+	! ($(call sdc_compare,$(TOP),$(SDC_CHECK)_bad/one_session,$(SDC_CHECK)_bad/read,$(SDC_CHECK)_bad)) \
+	    > $(SDC_CHECK)_bad/compare.log
+	cat $(SDC_CHECK)_bad/compare.log
+	grep -qx "FAIL $(TOP) shift: differs from a single-mode read" $(SDC_CHECK)_bad/compare.log
+	! ($(call sdc_chains,$(SDC_CHECK)_bad/one_session/$(TOP)_shift.sdc,$(SDC_CHECK)_bad)) > $(SDC_CHECK)_bad/chains.log
+	cat $(SDC_CHECK)_bad/chains.log
+	grep -q "^FAIL chain outputs SS max: no path" $(SDC_CHECK)_bad/chains.log
 
 # FLAT TIMING
 # The top's netlist with the partitions' netlists and parasitics, at each corner and in each mode.
@@ -417,7 +468,7 @@ picture-zoom:
 # the rest; the target fails at the end if any failed. signoff-1.0 signs off release 1.0 as before.
 SIGNOFF_FLAGS ?= -j 8
 SIGNOFF_STATUS = $(BUILD)/signoff_status
-SIGNOFF_CHECKS = handoff handoff-bad check-layout check-bumps xcheck xcheck-period-bad xcheck-reset-bad \
+SIGNOFF_CHECKS = handoff handoff-bad handoff-sdc handoff-sdc-bad check-layout check-bumps xcheck xcheck-period-bad xcheck-reset-bad \
 	scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power \
 	power-bad mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad unload-table-bad mbist-gate-unload \
 	mbist-gate-unload-bad
