@@ -336,8 +336,9 @@ $(ECO)/$(TOP)/1_synth.v: $(ECO)/$(TOP)/synth.inputs $(ECO)/$(PARTITION)/views.st
 	LHE_SDC=$(ECO_SRC)/constraints/$(TOP).sdc $(SYNTHESIS) > $(ECO)/$(TOP)/1_synth.log 2>&1
 
 # The cones that changed, against the released synthesis
-$(ECO)/%/eco_patch.tcl: $(ECO)/%/1_synth.v $(BUILD)/%/1_synth.v scripts/eco_diff.py
+$(ECO)/%/eco_patch.tcl: $(ECO)/%/1_synth.v $(BUILD)/%/1_synth.v $(BUILD)/%/6_final.odb scripts/eco_diff.py
 	python3 scripts/eco_diff.py --old $(BUILD)/$*/1_synth.v --new $(ECO)/$*/1_synth.v --top $* \
+	    --released $(BUILD)/$*/6_final.v \
 	    --lef $(ECO_CELL_LEFS) $(ECO_MACRO_LEFS_$*) --lib $(ECO_CELL_LIBS) --macro $(ECO_MACROS_$*) $(ECO_BLOCKS_$*) \
 	    --output $(ECO)/$*/eco_patch.json --tcl $@ > $(ECO)/$*/eco_diff.log
 	head -1 $(ECO)/$*/eco_diff.log
@@ -367,6 +368,12 @@ eco-partition: $(ECO)/$(PARTITION)/6_final.gds $(ECO)/$(PARTITION)/views.stamp
 eco-top: $(ECO)/$(TOP)/6_final.gds
 eco-handoff: eco-partition eco-top
 	$(ECO_MAKE) handoff
+
+# Any target of the copy on the ECO's databases, such as make eco-run ECO_TARGETS=equiv-lhe_top
+ECO_TARGETS ?=
+.PHONY: eco-run
+eco-run: eco-partition eco-top
+	$(ECO_MAKE) $(ECO_TARGETS)
 
 # FROZEN CELLS
 # The except lists of the ECO's frozen tables, written from the start and final databases with the ECO's own

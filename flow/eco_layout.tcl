@@ -57,7 +57,7 @@ proc patch_net {source} {
                 set net [odb::dbNet_create $block [lindex $source 1]]
             }
         }
-        register - macro {
+        register - macro - cell {
             set inst [$block findInst [lindex $source 1]]
             if {$inst eq "NULL"} {
                 error "eco: [lindex $source 1] is not in the database"
@@ -690,12 +690,19 @@ proc repair_new_paths {setup_margin hold_margin} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin
-    # Shift mode: the new scan links take hold buffers where the chains were cut again.
+    # Shift mode: the new scan links take hold buffers where the chains were cut again. The constraints
+    # hold the partitions' chain outputs at 0 outside shift, so that is lifted here as well.
     unset_case_analysis [get_ports {test_mode scan_en}]
     set_case_analysis 1 [get_ports {test_mode scan_en}]
+    if {$::level eq "lhe_top"} {
+        unset_case_analysis [get_pins u_part*/scan_out*]
+    }
     repair_timing -hold -hold_margin $hold_margin
     unset_case_analysis [get_ports {test_mode scan_en}]
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+    if {$::level eq "lhe_top"} {
+        set_case_analysis 0 [get_pins u_part*/scan_out*]
+    }
     unset_dont_touch $cells
     unset_dont_touch $nets
     report_worst_slack -max

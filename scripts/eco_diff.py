@@ -6,6 +6,7 @@ import gzip
 import hashlib
 import json
 import re
+import subprocess
 import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
@@ -186,7 +187,7 @@ class Cones:
 
     WIDTH = 16384
 
-    def __init__(self, netlist, directions, macros, functions):
+    def __init__(self, netlist, directions, macros, functions, leaf_bits):
         self.netlist = netlist
         self.directions = directions
         self.macros = macros
@@ -194,6 +195,8 @@ class Cones:
         self.mask = (1 << self.WIDTH) - 1
         self.values = {}
         self.compiled = {}
+        self.leaf_bits = leaf_bits
+        self.supports = {}
 
     def leaf(self, net):
         if net in self.netlist.inputs:
@@ -257,6 +260,103 @@ class Cones:
             stack.pop()
         return self.values[net]
 
+    def support(self, net):
+        """The leaves that a net's cone reads, as a bit set over leaf_bits shared by both netlists."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.supports[current] = 1 << self.leaf_bits.setdefault(leaf, len(self.leaf_bits))
+                stack.pop()
+                continue
+            name, pin = self.netlist.drivers[current]
+            master, connections = self.netlist.cells[name]
+            names, _ = self.function(master, pin)
+            inputs = [] if names is None else [connections[p] for p in names]
+            waiting = [n for n in inputs if n not in self.supports]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            bits = 0
+            for n in inputs:
+                bits |= self.supports[n]
+            self.supports[current] = bits
+            stack.pop()
+        return self.supports[net]
+
+
+class Term:
+    """An SMT-LIB Boolean term, built by evaluating a cell's Liberty function on terms."""
+
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {other.text})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {other.text})")
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+
+def cone_definitions(cones, net, prefix, leaf_bits, lines, defined):
+    """SMT-LIB definitions of every net of a cone, leaves first, named by prefix; returns the net's term."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in defined:
+            stack.pop()
+            continue
+        leaf = cones.leaf(current)
+        if leaf is not None:
+            defined[current] = f"leaf{leaf_bits.setdefault(leaf, len(leaf_bits))}"
+            stack.pop()
+            continue
+        name, pin = cones.netlist.drivers[current]
+        master, connections = cones.netlist.cells[name]
+        if master.startswith("TIEHI") or master.startswith("TIELO"):
+            defined[current] = "true" if master.startswith("TIEHI") else "false"
+            stack.pop()
+            continue
+        expression = cones.functions[master][pin]
+        names = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)))
+        waiting = [connections[p] for p in names if connections[p] not in defined]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        term = eval(compile(expression, master, "eval"), {}, {p: Term(defined[connections[p]]) for p in names})
+        symbol = f"{prefix}{len(defined)}"
+        lines.append(f"(define-fun {symbol} () Bool {term.text})")
+        defined[current] = symbol
+        stack.pop()
+    return defined[net]
+
+
+def cones_equal(old_cones, old_net, new_cones, new_net, leaf_bits):
+    """Proof by the SMT solver that two cones compute the same function of the same leaves. Anything but an
+    answer of unsat counts as a change."""
+    lines = []
+    old_term = cone_definitions(old_cones, old_net, "old", leaf_bits, lines, {})
+    new_term = cone_definitions(new_cones, new_net, "new", leaf_bits, lines, {})
+    leaves = sorted(set(re.findall(r"\bleaf\d+\b", " ".join(lines + [old_term, new_term]))))
+    query = [f"(declare-const {leaf} Bool)" for leaf in leaves] + lines
+    query += [f"(assert (not (= {old_term} {new_term})))", "(check-sat)"]
+    try:
+        result = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(query), capture_output=True, text=True,
+                                timeout=90)
+    except (OSError, subprocess.TimeoutExpired):
+        return False
+    return result.stdout.strip() == "unsat"
+
 
 def sinks(netlist, directions, macros):
     """Every register data pin, macro input and output port, keyed by RTL-stable names."""
@@ -284,7 +384,7 @@ def tcl_word(text):
 def tcl_source(source):
     if "net" in source and "leaf" not in source:
         return "{net " + tcl_word(source["net"]) + "}"
-    if source["leaf"] in ("register", "macro"):
+    if source["leaf"] in ("register", "macro", "cell"):
         return "{" + source["leaf"] + " " + tcl_word(source["instance"]) + " " + tcl_word(source["pin"]) + "}"
     return "{" + source["leaf"] + " " + tcl_word(source["net"]) + "}"
 
@@ -322,6 +422,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--tcl", help="the same patch as Tcl lists, for the layout tool")
+    parser.add_argument("--released", required=True,
+                        help="the released routed netlist, whose nets are the only ones a new cone may reuse")
     options = parser.parse_args()
 
     directions = read_pin_directions(options.lef)
@@ -334,8 +436,9 @@ def main():
         raise SystemExit("eco_diff: the ports differ, which this ECO does not handle")
 
     functions = read_functions(options.lib)
-    old_cones = Cones(old, directions, macros, functions)
-    new_cones = Cones(new, directions, macros, functions)
+    leaf_bits = {}
+    old_cones = Cones(old, directions, macros, functions, leaf_bits)
+    new_cones = Cones(new, directions, macros, functions, leaf_bits)
     old_sinks = sinks(old, directions, macros)
     new_sinks = sinks(new, directions, macros)
 
@@ -368,6 +471,8 @@ def main():
             frontier.extend(n for p, n in connections.items() if directions[master][p] == "OUTPUT")
 
     changed = []
+    by_support = []
+    proved_equal = []
     for key, net in sorted(new_sinks.items()):
         if key[0] == "cell" and key[1] in added:
             changed.append(key)
@@ -378,6 +483,14 @@ def main():
             changed.append(key)
         elif net in reads_added:
             changed.append(key)
+        # A change that only a rare case reaches (a condition ANDed in from a register that the old cone did not
+        # read) escapes the patterns, but its cone reads other leaves.
+        elif new_cones.support(net) != old_cones.support(old_sinks[key]):
+            if cones_equal(old_cones, old_sinks[key], new_cones, net, leaf_bits):
+                proved_equal.append(key)
+            else:
+                changed.append(key)
+                by_support.append(key)
 
     # COPIED CELLS
     # The new cone of each changed sink, back to its leaves. Leaves keep their place in the routed database.
@@ -391,9 +504,36 @@ def main():
             net = connections["A"]
         return net
 
+    # A net inside a new cone that the released netlist already computes is taken as it stands: the same
+    # patterns and leaves, proved equal by the solver, and driven by a cell that is not a buffer. The roots of
+    # the changed sinks are always copied.
+    # Repair renames nothing but may move inverters, so a released net's function is read from the routed
+    # netlist, not from the synthesis that named it.
+    released = Netlist(options.released, options.top)
+    released.link(directions)
+    released_cones = Cones(released, directions, macros, functions, leaf_bits)
+    released_by_value = {}
+    for net, (name, pin) in released.drivers.items():
+        master = released.cells[name][0]
+        if released_cones.leaf(net) is not None or BUFFER.match(master) or master.startswith(("TIEHI", "TIELO")):
+            continue
+        if master not in functions or pin not in functions[master]:
+            continue
+        released_by_value.setdefault(released_cones.value(net), []).append(net)
+
+    def released_equal(net):
+        for candidate in released_by_value.get(new_cones.value(net), [])[:3]:
+            if released_cones.support(candidate) != new_cones.support(net):
+                continue
+            if cones_equal(released_cones, candidate, new_cones, net, leaf_bits):
+                return candidate
+        return None
+
     copied = {}
     leaves = {}
+    reused = 0
     stack = [resolve(new_sinks[key]) for key in changed]
+    roots = set(stack)
     while stack:
         net = stack.pop()
         if net in leaves:
@@ -402,6 +542,12 @@ def main():
         if leaf is not None:
             leaves[net] = leaf
             continue
+        if net not in roots and new.drivers[net][0] not in copied:
+            candidate = released_equal(net)
+            if candidate is not None:
+                leaves[net] = ("cell",) + released.drivers[candidate]
+                reused += 1
+                continue
         name, _ = new.drivers[net]
         if name in copied:
             continue
@@ -428,8 +574,8 @@ def main():
         if leaf[0] == "register":
             instance = old_registers.get(leaf[1], new_registers.get(leaf[1]))
             return {"leaf": "register", "instance": instance, "pin": leaf[2], "added": leaf[1] in added}
-        if leaf[0] == "macro":
-            return {"leaf": "macro", "instance": leaf[1], "pin": leaf[2]}
+        if leaf[0] in ("macro", "cell"):
+            return {"leaf": leaf[0], "instance": leaf[1], "pin": leaf[2]}
         return {"leaf": leaf[0], "net": leaf[1]}
 
     # CLOCK TEMPLATES
@@ -489,7 +635,10 @@ def main():
     if options.tcl:
         write_tcl(patch, options.tcl, options)
     print(f"eco_diff: {len(changed)} changed sinks, {len(added)} added and {len(removed)} removed registers, "
-          f"{len(copied)} cells copied, {len(leaves)} leaves")
+          f"{len(copied)} cells copied, {len(leaves)} leaves, {len(by_support)} sinks found by their leaves alone, "
+          f"{len(proved_equal)} with other leaves proved equal, {reused} released nets reused")
+    for kind, key, pin in by_support:
+        print(f"  by leaves {kind} {key} {pin}")
     for kind, key, pin in changed[:60]:
         print(f"  changed {kind} {key} {pin}")
     return 0
