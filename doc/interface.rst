@@ -322,7 +322,11 @@ MBIST against traffic
   sweep due in that time waits until the walk has ended. A sweep or export
   already running goes on to its end with ``exp_tlast`` as usual, but what it
   reads after the start carries no meaning, and software discards that
-  interval.
+  interval. The packer counts a partition's records as the sweep writes them,
+  and the march can change the words before they are read back. The block then
+  still carries ``exp_tlast`` on exactly one beat, its last: the beat that
+  reaches the count, or, where fewer records are read back, the last word's
+  beat, which can hold four empty slots.
 
 MBIST against configuration
   From the rise of ``bist_active`` until the walk has ended, partition
