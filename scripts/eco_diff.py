@@ -4,6 +4,7 @@ and writes the cells that the new cones need, as an ECO patch for the routed dat
 import argparse
 import gzip
 import hashlib
+import itertools
 import json
 import re
 import subprocess
@@ -349,10 +350,14 @@ def cones_equal(old_cones, old_net, new_cones, new_net, leaf_bits):
     new_term = cone_definitions(new_cones, new_net, "new", leaf_bits, lines, {})
     leaves = sorted(set(re.findall(r"\bleaf\d+\b", " ".join(lines + [old_term, new_term]))))
     query = [f"(declare-const {leaf} Bool)" for leaf in leaves] + lines
-    query += [f"(assert (not (= {old_term} {new_term})))", "(check-sat)"]
+    return unsatisfiable(query + [f"(assert (not (= {old_term} {new_term})))"])
+
+
+def unsatisfiable(query):
+    """True only where the solver answers unsat; an error, a time-out or any other answer is False."""
     try:
-        result = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(query), capture_output=True, text=True,
-                                timeout=90)
+        result = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(query + ["(check-sat)"]),
+                                capture_output=True, text=True, timeout=90)
     except (OSError, subprocess.TimeoutExpired):
         return False
     return result.stdout.strip() == "unsat"
@@ -529,10 +534,101 @@ def main():
                 return candidate
         return None
 
+    # RECTIFIED SINKS
+    # Where a changed sink's new function reads at most three leaves that its released cone does not, and for
+    # every value of those leaves equals the released cone, 0 or 1, the released cone is kept and a few gates
+    # select it. A condition ANDed in then costs those gates, not a copy of the whole cone and the new
+    # wiring to all its leaves.
+    released_sinks = sinks(released, directions, macros)
+    bit_leaves = {}
+
+    def leaf_of(bit):
+        if bit not in bit_leaves:
+            bit_leaves.update({number: leaf for leaf, number in leaf_bits.items()})
+        return bit_leaves[bit]
+
+    rectify_cells = []
+
+    def leaf_source(leaf):
+        if leaf[0] == "register":
+            return {"leaf": "register", "instance": old_registers.get(leaf[1], new_registers.get(leaf[1])),
+                    "pin": leaf[2]}
+        if leaf[0] == "macro":
+            return {"leaf": "macro", "instance": leaf[1], "pin": leaf[2]}
+        if leaf[0] == "port":
+            return {"leaf": "port", "net": leaf[1]}
+        return None
+
+    def gate(master, inputs):
+        name = f"{options.prefix}rectify_{len(rectify_cells)}"
+        output = {"net": f"{options.prefix}rectify_net_{len(rectify_cells)}"}
+        pins = dict(zip("ABCD", inputs))
+        pins["Y"] = output
+        rectify_cells.append({"name": name, "master": master, "pins": pins})
+        return output
+
+    def rectify(key):
+        new_net = new_sinks[key]
+        released_net = released_sinks.get(key)
+        if released_net is None or key[1] in added:
+            return None
+        extra = new_cones.support(new_net) & ~released_cones.support(released_net)
+        bits = [bit for bit in range(extra.bit_length()) if extra >> bit & 1]
+        if not 1 <= len(bits) <= 3 or any(leaf_source(leaf_of(bit)) is None for bit in bits):
+            return None
+        lines = []
+        new_term = cone_definitions(new_cones, new_net, "new", leaf_bits, lines, {})
+        released_term = cone_definitions(released_cones, released_net, "old", leaf_bits, lines, {})
+        names = sorted(set(re.findall(r"\bleaf\d+\b", " ".join(lines + [new_term, released_term]))))
+        query = [f"(declare-const {leaf} Bool)" for leaf in names] + lines
+        terms = []
+        for values in itertools.product((0, 1), repeat=len(bits)):
+            fixed = [f"(assert (= leaf{bit} {'true' if value else 'false'}))" for bit, value in zip(bits, values)]
+            if unsatisfiable(query + fixed + [f"(assert (not (= {new_term} {released_term})))"]):
+                terms.append((values, True))
+            elif unsatisfiable(query + fixed + [f"(assert {new_term})"]):
+                continue
+            elif unsatisfiable(query + fixed + [f"(assert (not {new_term}))"]):
+                terms.append((values, False))
+            else:
+                return None
+        if not 1 <= len(terms) <= 3:
+            return None
+        released_leaf = released_cones.leaf(released_net)
+        if released_leaf is not None:
+            released_source = leaf_source(released_leaf)
+            if released_source is None:
+                return None
+        else:
+            released_source = {"leaf": "cell", "instance": released.drivers[released_net][0],
+                               "pin": released.drivers[released_net][1]}
+        inverted = {}
+        products = []
+        for values, selects in terms:
+            inputs = [released_source] if selects else []
+            for bit, value in zip(bits, values):
+                if value:
+                    inputs.append(leaf_source(leaf_of(bit)))
+                else:
+                    if bit not in inverted:
+                        inverted[bit] = gate("INVx1_ASAP7_75t_R", [leaf_source(leaf_of(bit))])
+                    inputs.append(inverted[bit])
+            master = {1: None, 2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}[len(inputs)]
+            products.append(inputs[0] if master is None else gate(master, inputs))
+        if len(products) == 1:
+            return products[0]
+        return gate({2: "OR2x2_ASAP7_75t_R", 3: "OR3x1_ASAP7_75t_R"}[len(products)], products)
+
+    rectified = {}
+    for key in changed:
+        source = rectify(key)
+        if source is not None:
+            rectified[key] = source
+
     copied = {}
     leaves = {}
     reused = 0
-    stack = [resolve(new_sinks[key]) for key in changed]
+    stack = [resolve(new_sinks[key]) for key in changed if key not in rectified]
     roots = set(stack)
     while stack:
         net = stack.pop()
@@ -617,6 +713,7 @@ def main():
             "name": name, "master": master, "template": template(key),
             "pins": {pin: local(net) for pin, net in connections.items() if pin not in CLOCK_PINS},
         })
+    patch["cells"].extend(rectify_cells)
     for name, (master, connections) in sorted(copied.items()):
         patch["cells"].append({
             "name": options.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name), "master": master,
@@ -625,8 +722,10 @@ def main():
     for kind, key, pin in changed:
         if kind == "cell" and key in added:
             continue
-        net = resolve(new_sinks[(kind, key, pin)])
-        entry = {"kind": kind, "pin": pin, "source": local(net)}
+        if (kind, key, pin) in rectified:
+            entry = {"kind": kind, "pin": pin, "source": rectified[(kind, key, pin)]}
+        else:
+            entry = {"kind": kind, "pin": pin, "source": local(resolve(new_sinks[(kind, key, pin)]))}
         entry["name"] = old_registers.get(key, key) if kind == "cell" else key
         patch["sinks"].append(entry)
 
@@ -636,7 +735,8 @@ def main():
         write_tcl(patch, options.tcl, options)
     print(f"eco_diff: {len(changed)} changed sinks, {len(added)} added and {len(removed)} removed registers, "
           f"{len(copied)} cells copied, {len(leaves)} leaves, {len(by_support)} sinks found by their leaves alone, "
-          f"{len(proved_equal)} with other leaves proved equal, {reused} released nets reused")
+          f"{len(proved_equal)} with other leaves proved equal, {reused} released nets reused, "
+          f"{len(rectified)} sinks rectified with {len(rectify_cells)} gates")
     for kind, key, pin in by_support:
         print(f"  by leaves {kind} {key} {pin}")
     for kind, key, pin in changed[:60]:
