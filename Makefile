@@ -8,6 +8,7 @@ include tools/scan.mk
 include tools/xcheck.mk
 include tools/power.mk
 include tools/mbist.mk
+include tools/bench.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LHE_THREADS ?= 8
@@ -266,11 +267,12 @@ flat-bad: $(FLAT_INPUTS) tests/cases/flat_slow_boundary.tcl
 	cat $(BUILD)/flat_bad/check.log
 	grep -q "FAIL SS func top_to_partition max" $(BUILD)/flat_bad/check.log
 
-# ECO 1: PER-MACRO MBIST FAIL REGISTER
+# ECO ON RELEASE 1.0
 # The released RTL, constraints and scripts stay as they are, so that the targets above build release 1.0. The
-# ECO's changes are the patches listed in eco/series, applied to a copy of the tree under $(ECO_SRC), and its
-# layout stages start from each level's released routed database. The copy holds this Makefile and every
-# script beside the patched sources, so the hand-off and the project's own checks of release 1.1 run there,
+# ECO's changes are the patches listed in eco/series (ECO 1, the per-macro MBIST fail register, then ECO 2, the
+# export framing under MBIST and the partition's idle flag during its walk), applied to a copy of the tree under
+# $(ECO_SRC), and its layout stages start from each level's released routed database. The copy holds this
+# Makefile and every script beside the patched sources, so the hand-off and the project's own checks of the ECO run there,
 # on the ECO's databases, as they run here on release 1.0's; the inner make is told that the ECO's layout
 # files are made, so that it never lays out a level again.
 ECO := $(BUILD)/eco
@@ -289,16 +291,18 @@ ECO_MACRO_LEFS_$(PARTITION) = $(ECO_MACROS_$(PARTITION):%=$(ECO_PLATFORM_LEF)/%.
 ECO_MACRO_LEFS_$(TOP) = $(ECO_MACROS_$(TOP):%=$(ECO_PLATFORM_LEF)/%.lef) $(ECO)/$(PARTITION)/views/$(PARTITION).lef
 ECO_BLOCKS_$(TOP) = $(PARTITION)
 LEVEL_ENV_ECO_$(PARTITION) = $(LEVEL_ENV_$(PARTITION))
+# The ECO's own session reads the top's event inputs into the partitions about 0.8 ps above the sign-off
+# command, so a floor of 12 ps there keeps them above release 1.0's 10.15 ps in sign-off.
 LEVEL_ENV_ECO_$(TOP) = LHE_SCAN_CHAINS=4 LHE_SCAN_FIRST=48 LHE_DENSITY=0.60 LHE_TOP_LAYER=M7 \
 	LHE_BLOCK_LEF=$(ECO_ABS)/$(PARTITION)/views/$(PARTITION).lef \
-	LHE_BLOCK_LIB=$(ECO_ABS)/$(PARTITION)/views/$(PARTITION)_SS.lib
+	LHE_BLOCK_LIB=$(ECO_ABS)/$(PARTITION)/views/$(PARTITION)_SS.lib LHE_ECO_EVENT_FLOOR=12
 ECO_MADE = 1_synth.v synth.inputs floorplan.inputs 2_floorplan.odb place.inputs 3_place.odb cts.inputs 4_cts.odb \
 	route.inputs eco.inputs 5_route.odb final.inputs 6_final.odb 6_final.gds
 ECO_OLD = $(foreach level,$(PARTITION) $(TOP),$(foreach file,$(ECO_MADE),-o $(ECO_ABS)/$(level)/$(file)))
 # The ECO's layout files must never be made again by release 1.0's rules in the copy. Make does not pass -o
 # down to a sub-make, so the inner make also gets the list as OLD_FLAGS, which every make that a recipe
 # starts adds.
-ECO_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(ECO_ABS) $(ECO_OLD) OLD_FLAGS="$(ECO_OLD)"
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(ECO_ABS) ECO_PATCH_DIR=$(abspath eco) $(ECO_OLD) OLD_FLAGS="$(ECO_OLD)"
 OLD_FLAGS ?=
 
 .PHONY: eco-src eco-partition eco-top eco-handoff eco-frozen eco-frozen-bad
@@ -344,7 +348,14 @@ $(ECO)/%/eco_patch.tcl: $(ECO)/%/1_synth.v $(BUILD)/%/1_synth.v $(BUILD)/%/6_fin
 	head -1 $(ECO)/$*/eco_diff.log
 
 # The patch on the released routed database, then the released final stage, both run in the copy
-$(ECO)/%/5_route.odb: $(ECO)/%/eco_patch.tcl $(BUILD)/%/6_final.odb flow/eco_layout.tcl
+# The level's settings, rewritten only when they change
+$(ECO)/%/layout.env: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(LEVEL_ENV_ECO_$*)' > $@.new
+	@cmp -s $@.new $@ || cp $@.new $@
+	@rm -f $@.new
+
+$(ECO)/%/5_route.odb: $(ECO)/%/eco_patch.tcl $(BUILD)/%/6_final.odb flow/eco_layout.tcl $(ECO)/%/layout.env
 	cd $(ECO_SRC) && LHE_LEVEL=$* LHE_OUT=$(ECO_ABS)/$* LHE_START=$(abspath $(BUILD))/$*/6_final.odb \
 	LHE_PATCH=$(ECO_ABS)/$*/eco_patch.tcl LHE_SDC=constraints/$*.sdc LHE_CORNERS="SS FF" $(LEVEL_ENV_ECO_$*) \
 	$(LAYOUT) flow/eco_layout.tcl > $(ECO_ABS)/$*/5_route.log 2>&1
@@ -380,10 +391,11 @@ eco-run: eco-partition eco-top
 # records, must equal the committed ones. A start database with one more cell moved must fail the script.
 ECO_KEEP_$(PARTITION) = outline ports pins placement clock_tree
 ECO_KEEP_$(TOP) = outline ports pins pin_order placement
-ECO_FROZEN_REASON_$(PARTITION) = ECO 1 adds the per-macro fail read-out; the partition keeps its outline, ports, pins, clock tree and every released cell but those listed
-ECO_FROZEN_REASON_$(TOP) = ECO 1 adds the per-macro fail register; the top keeps its outline, ports, pins and every released cell but those listed
+ECO_FROZEN_REASON_$(PARTITION) = ECO 1 adds the per-macro fail read-out and ECO 2 holds the idle flag through the walk; the partition keeps its outline, ports, pins, clock tree and every released cell but those listed
+ECO_FROZEN_REASON_$(TOP) = ECO 1 adds the per-macro fail register and ECO 2 ends each export block by position; the top keeps its outline, ports, pins and every released cell but those listed
 eco_frozen = python3 scripts/eco_frozen.py --start $(2) --final $(ECO)/$(1)/6_final.def \
-	--removed $(ECO)/$(1)/eco_removed.txt --moved $(ECO)/$(1)/eco_moved.txt --start-name $(BUILD)/$(1)/6_final.def \
+	--removed $(ECO)/$(1)/eco_removed.txt --moved $(ECO)/$(1)/eco_moved.txt --resized $(ECO)/$(1)/eco_resized.txt \
+	--start-name $(BUILD)/$(1)/6_final.def \
 	--keep $(ECO_KEEP_$(1)) --reason "$(ECO_FROZEN_REASON_$(1))" --output $(3)
 
 eco-frozen: $(ECO)/$(PARTITION)/6_final.odb $(ECO)/$(TOP)/6_final.odb scripts/eco_frozen.py
@@ -467,7 +479,7 @@ picture-zoom:
 	    $(if $(ZOOM_CONGESTION),--congestion $(ZOOM_CONGESTION))
 
 # SIGN-OFF
-# Release 1.1: every level from its sources to GDS (release 1.0, then the ECO on it), the sign-off command on the
+# Release 1.2: every level from its sources to GDS (release 1.0, then the ECO on it), the sign-off command on the
 # ECO's configurations, partition first, and the project's own checks on the ECO's databases and netlists, run
 # in the patched copy of the tree. Under make -j 2 the command's runs and the checks go side by side. The checks
 # run one at a time, since each bad case reads the files of the check before it. The drop at the peak comes
@@ -479,7 +491,8 @@ SIGNOFF_CHECKS = handoff handoff-bad handoff-sdc handoff-sdc-bad check-layout ch
 	scan-$(PARTITION) scan-$(TOP) scan-broken scan-ungated equiv-$(PARTITION) equiv-$(TOP) flat-timing flat-bad power \
 	power-bad mbist-gate mbist-gate-fault mbist-gate-bad mbist-gate-fault-bad unload-table-bad mbist-gate-unload \
 	mbist-gate-unload-bad
-SIGNOFF_CHECKS_ECO = mbist-gate-fails mbist-gate-fails-bad mbist-gate-macros mbist-gate-macros-bad
+SIGNOFF_CHECKS_ECO = mbist-gate-fails mbist-gate-fails-bad mbist-gate-macros mbist-gate-macros-bad bench-export \
+	bench-export-bad partition-idle partition-idle-bad
 SIGNOFF_DROP = drop-peak drop-peak-bad top-drop-bad ir-peak-bad
 ECO_SIGNOFF_RUNS = DROP_PARTITION_RUN=$(abspath $(BUILD))/signoff/$(PARTITION)_eco \
 	DROP_TOP_RUN=$(abspath $(BUILD))/signoff/$(TOP)_eco

@@ -305,9 +305,9 @@ Sleep handshake
 
 When ``pwr_sleep`` is 1, the partition drops both ready outputs and lets every
 pipeline drain (skids, front end, lane FIFOs, crossbar and banks). It then
-raises ``pwr_idle``. It does not raise ``pwr_idle`` while the walk runs. When
-``pwr_sleep`` falls, ``pwr_idle`` falls, and the ready outputs may rise the
-next cycle. The top sends configuration requests only while ``pwr_sleep`` and
+raises ``pwr_idle``. It does not raise ``pwr_idle`` during MBIST or while the
+walk runs. When ``pwr_sleep`` falls, ``pwr_idle`` falls, and the ready outputs
+may rise the next cycle. The top sends configuration requests only while ``pwr_sleep`` and
 ``pwr_idle`` are both 0. Sweep beats do not wait for the handshake, because
 the sweep port and banks take them in any power state once the root gate is
 open.

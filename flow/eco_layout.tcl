@@ -793,6 +793,61 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $hold_buffers hold buffers at the ends that repair left under $hold_margin ps"
 report_worst_slack -min
+
+# RELEASED EVENT PATHS
+# The partition's ECO changes its timing views by up to a picosecond, through the load that its rerouted nets
+# add beside its clock trunk, and the top's event inputs into the partitions hold the least setup margin of the
+# released paths. Where one of them reads under LHE_ECO_EVENT_FLOOR ps here, its hold buffers are taken down
+# to BUFx2 one at a time, each kept only while the partition pin holds 20 ps of hold.
+set resized_cells {}
+if {[info exists ::env(LHE_ECO_EVENT_FLOOR)]} {
+    set paths [find_timing_paths -path_delay max -from [get_ports ev*] -to [get_pins u_part*/ev_*] \
+        -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] > 0} {
+        set path [lindex $paths 0]
+        puts [format "eco: worst released event input %s at %.2f ps setup" \
+            [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach path $paths {
+        if {[get_property $path slack] >= $::env(LHE_ECO_EVENT_FLOOR)} {
+            break
+        }
+        set endpoint [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name [get_property $pin instance]]
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            if {![string match hold* $name] || ![regexp {^BUFx[34]_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+                continue
+            }
+            replace_cell $name BUFx2_ASAP7_75t_$flavor
+            if {[get_property $endpoint slack_min] < 20} {
+                replace_cell $name $master
+                continue
+            }
+            lappend resized_cells [list $name $master "setup of the released event input [get_full_name $endpoint]"]
+            dict set fresh $name 1
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+            if {[get_property $endpoint slack_max] >= $::env(LHE_ECO_EVENT_FLOOR)} {
+                break
+            }
+        }
+        puts [format "eco: released event input %s now %.2f ps setup, %.2f ps hold" [get_full_name $endpoint] \
+            [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+    }
+}
+set handle [open $out/eco_resized.txt w]
+foreach entry $resized_cells {
+    puts $handle [join $entry "\t"]
+}
+close $handle
+puts "eco: [llength $resized_cells] released hold buffers downsized on event inputs"
 note_new_cells
 detailed_placement
 set changed 0

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--removed", required=True, help="the ECO's record of the cells it removed")
     parser.add_argument("--moved", required=True, help="the ECO's record of the released cells it moved")
+    parser.add_argument("--resized", required=True, help="the ECO's record of the released cells it resized in place")
     parser.add_argument("--start-name", required=True, help="the start database as the configuration names it")
     parser.add_argument("--keep", nargs="+", required=True)
     parser.add_argument("--reason", required=True)
@@ -51,6 +52,7 @@ def main():
     final = components(options.final)
     removed_records = records(options.removed)
     moved_records = records(options.moved)
+    resized_records = records(options.resized)
 
     entries = []
     problems = []
@@ -61,10 +63,12 @@ def main():
             reason = removed_records.get(name)
             kind = "removed"
         elif final[name][0] != master:
-            # Only the released cells that the ECO moved were open to repair.
+            # Only the released cells that the ECO moved were open to repair, beside those it resized itself.
             reason = moved_records.get(name)
             if reason is not None:
                 reason += "; resized by the repair of its new paths"
+            elif final[name][1] == place:
+                reason = resized_records.get(name)
             kind = f"{'moved and ' if final[name][1] != place else ''}resized from {master} to {final[name][0]}"
         elif final[name][1] != place:
             reason = moved_records.get(name)

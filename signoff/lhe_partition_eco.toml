@@ -1,4 +1,4 @@
-# Release 1.1: ECO 1 on the partition's release 1.0 database. The frozen table's except list is written by
+# Release 1.2: ECO 1 and ECO 2 on the partition's release 1.0 database. The frozen table's except list is written by
 # scripts/eco_frozen.py from both databases and the ECO's own records.
 include = ["signoff/lhe_partition.limits.toml", "signoff/lhe_partition.common.toml", "signoff/lhe_partition_eco.frozen.toml"]
 design = "build/eco/designs/lhe_partition.json"
@@ -25,9 +25,11 @@ name = "mbist"
 sdc = ["constraints/lhe_partition.sdc"]
 
 # ECO GOALS
-# The change, counted from scripts/eco_diff.py: the new cones of the three bist_fail registers take 40 cells,
-# and repair may add as many buffers again. Only the old cones of those registers may go (31 cells at the
-# first ECO layout), no released cell may move or change size, and release 1.0's sign-off margins stay, as recorded in runs/signoff.csv.
+# The change, counted from scripts/eco_diff.py: the three bist_fail registers of ECO 1 and pwr_idle of ECO 2
+# take 23 copied cells and 13 gates that select a released cone (36 cells; 40 for ECO 1 alone before the
+# finder kept released cones), and repair may add as many buffers again. Only the old cones of those registers
+# may go (13 cells at this layout, 31 at the first ECO 1 layout), no released cell may move or change size,
+# and release 1.0's sign-off margins stay, as recorded in runs/signoff.csv.
 [[goal]]
 figure = "cells_added"
 max = 80

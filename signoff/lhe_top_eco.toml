@@ -1,4 +1,4 @@
-# Release 1.1: ECO 1 on the top's release 1.0 database, over the partition's ECO. The frozen table's except
+# Release 1.2: ECO 1 and ECO 2 on the top's release 1.0 database, over the partition's ECO. The frozen table's except
 # list is written by scripts/eco_frozen.py from both databases and the ECO's own records.
 include = ["signoff/lhe_top.limits.toml", "signoff/lhe_top.bumps.toml", "signoff/lhe_top.common.toml", "signoff/lhe_top_eco.frozen.toml"]
 design = "build/eco/designs/lhe_top.json"
@@ -43,11 +43,13 @@ from = ["u_mbist.fails"]
 reason = "Capture-DR of MBIST_FAILS loads the flags only while the synchronized valid flag is 1, and the flags hold still from well before it rises until after it falls"
 
 # ECO GOALS
-# The change, counted from scripts/eco_diff.py: 208 registers (104 core flops, 102 data and 2 synchronizer
-# flops on tck), 580 cells of the new cones and 12 clock buffers, 800 cells, and repair may add a quarter
-# more. Only the old cones of the 43 changed released registers may go (158 cells at the first ECO layout),
-# with the hold buffers of the scan links that the chains' new cuts replace (4); only the 8 chain tail cells
-# may move or change size; release 1.0's sign-off margins stay.
+# The change, counted from scripts/eco_diff.py: 209 registers (104 core flops and 102 data and 2 synchronizer
+# flops on tck for ECO 1, the packer's block end flag for ECO 2), 553 cells of the new cones and 12 clock
+# buffers, 774 cells, and repair may add a quarter more. Only the old cones of the changed released registers
+# may go (138 cells at this layout, 158 at the first ECO 1 layout), with the hold buffers of the scan links
+# that the chains' new cuts replace (4); only the 8 chain tail cells may move; they and the hold buffers that
+# the ECO takes down on a released event input under its floor may change size; release 1.0's sign-off
+# margins stay.
 [[goal]]
 figure = "cells_added"
 max = 1000
