@@ -56,6 +56,9 @@ def main():
 
     entries = []
     problems = []
+    # A cell resized where it stands keeps its placement, so the sign-off command's frozen check does not count
+    # it as a change and an except entry for it would match nothing; it must still have the ECO's record.
+    resized_in_place = []
     for name, (master, place) in sorted(start.items()):
         if PHYSICAL.match(master):
             continue
@@ -69,6 +72,9 @@ def main():
                 reason += "; resized by the repair of its new paths"
             elif final[name][1] == place:
                 reason = resized_records.get(name)
+                if reason is not None:
+                    resized_in_place.append(f"{name} from {master} to {final[name][0]}: {reason}")
+                    continue
             kind = f"{'moved and ' if final[name][1] != place else ''}resized from {master} to {final[name][0]}"
         elif final[name][1] != place:
             reason = moved_records.get(name)
@@ -104,6 +110,8 @@ def main():
         counts[why] = counts.get(why, 0) + 1
     print(f"eco_frozen: {len(entries)} released cells excepted: "
           + ", ".join(f"{count} {why}" for why, count in sorted(counts.items())))
+    for line in resized_in_place:
+        print(f"eco_frozen: resized in place, not a placement change: {line}")
     return 0
 
 
