@@ -329,6 +329,26 @@ macro area over the core, from ``scripts/check_layout.py``.
      - 0
      - 60.3%
      - :doc:`2026-12-27-eco1-layout`
+   * - partition-eco-2
+     - lhe_partition
+     - ECO 1 and 2 on partition-12, released cones kept behind select gates
+     - +12.05
+     - 0
+     - +27.22
+     - 0
+     - 0
+     - 64.8%
+     - :doc:`2026-12-28-eco2-layout`
+   * - top-eco-3
+     - lhe_top
+     - ECO 1 and 2 on top-16, one event input's hold buffer downsized
+     - +6.05
+     - 0
+     - +24.07
+     - 0
+     - 0
+     - 60.3%
+     - :doc:`2026-12-28-eco2-layout`
 
 Whole sign-off runs
 -------------------
@@ -486,3 +506,17 @@ names the last check it passed.
      - 29
      - +10.3, +6.1
      - :doc:`2026-12-27-release-1.1`
+   * - 14
+     - lhe_partition_eco
+     - ``beb9299``, partition-eco-2, release 1.2
+     - PASS
+     - 28
+     - +6.0, +9.1
+     - :doc:`2026-12-28-release-1.2`
+   * - 15
+     - lhe_top_eco
+     - ``beb9299``, top-eco-3, release 1.2
+     - FAIL (frozen: an except entry that matched no change); OPEN (ir, a fault of the command)
+     - 27
+     - +11.0, +5.9
+     - :doc:`2026-12-28-release-1.2`
