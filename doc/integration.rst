@@ -352,6 +352,12 @@ layout:
 - SPEF at each corner,
 - the SDC of each of the four modes.
 
+Each mode's SDC is written from a session that reads the constraints in that
+mode alone. The shift SDC therefore times the 48 chain outputs of the
+partitions through the top to ``scan_out[0]`` to ``scan_out[47]``, which the
+other modes hold at 0. The shift SDC of release 1.1 still held them at 0 and
+should be replaced. ``make handoff-sdc`` checks both points.
+
 The files of each view are listed in *Patna-LHE latency histogram engine*,
 section *Hand-off views*. Timing that rests on the SRAM macros is an estimate,
 because their views are typical only and are derated by 10% instead.
