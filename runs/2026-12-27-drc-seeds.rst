@@ -159,10 +159,27 @@ partition   3       84 of 416     PASS    63,588 in 12 rules                22 m
 Each count of stock markers equals that of the same seed on partition-eco-1. Seeds 0 to 4 of the partition
 and seeds 0 and 1 of the top have now passed on the release layout.
 
+Seed 1 on the release 1.2 layout
+--------------------------------
+
+After the release 1.2 run (commit ``beb9299``, :doc:`2026-12-28-release-1.2`), seed 1 ran at both levels on
+that run's GDS (partition SHA-256 ``e7680dc9d068...``, top ``89105fef50a1...``), side by side with 4 and 8 cores. Seed 0
+passed in the release run itself.
+
+==========  ======  ============  ======  ================================  ==========
+level       seed    windows       drc     stock markers                     time
+==========  ======  ============  ======  ================================  ==========
+partition   1       84 of 416     PASS    63,691 in 12 rules                21 min
+top         1       578 of 2889   PASS    1,563,275 in 16 rules             57 min
+==========  ======  ============  ======  ================================  ==========
+
+Seeds 2 to 4 of the partition were not run again on the release 1.2 layout.
+
 Not run or not judged
 ---------------------
 
-- At the top, seeds 0 (the release runs) and 1 ran on the ECO GDS.
+- At the top, seeds 0 (the release runs) and 1 ran on the ECO GDS of release 1.1, and again on that of
+  release 1.2.
 - Each draw covers a fifth of the die, and four partition draws together cover 48.6% of it. The command
   never runs the deck on the whole die. The seven partition squares with ECO cells that no draw reached,
   and the three top squares with ECO cells that seed 1 did not reach, are unchecked.

@@ -88,8 +88,8 @@ partition and 283,509 for the top, inside the locked goals. Every run is listed 
 
 - Figures that rest on the SRAM macros (timing into and out of them, power and drop) are estimates, since
   their views are typical only; the top's drop also rests on an assumed 16 um bump pad.
-- The command's DRC runs on sampled windows: at the top seeds 0 and 1 (two draws of 578 of 2,889 windows), at
-  the partition seeds 0 to 4 (84 of 416 each) ([runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst)).
+- The command's DRC runs on sampled windows: on the release 1.2 layouts seeds 0 and 1 at both levels (578 of
+  2,889 windows at the top, 84 of 416 at the partition each draw); on release 1.1's, partition seeds 0 to 4 ([runs/2026-12-27-drc-seeds.rst](runs/2026-12-27-drc-seeds.rst)).
 - The edge straps stand 1 um inside the die edge, which the chip's wiring on M8 and M9 beside the block must
   keep clear. Current density in the straps was not judged.
 - The sign-off command reads the partition's setup 6 ps worse than the flow's own final report (+5.9 ps
