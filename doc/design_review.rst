@@ -324,7 +324,7 @@ E4 also in the ECO's RTL, scripts and configurations.
      - ``bist_fail`` "holds the flag from edge e + 2 on" held for one cycle only: partition 3 gave flag 23 at
        edge 14714, flag 24 at 14715 and the group ORs again at 14716.
      - minor
-     - Stated for the cycle after edge e + 2, with the groups back one edge after the last request.
+     - Stated for the cycle after edge e + 2, with the groups loaded again at edge e + 3 of the last request.
      - the reviewer's bench at every read-out return
    * - F4
      - Two rows of the capture table could not be reached: after ``trst_n`` the TAP selects IDCODE, so a

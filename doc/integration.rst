@@ -145,10 +145,11 @@ reset              minimum low time                        effect
 ``trst_n`` must rise no later than 16 ns after a rising edge of ``tck``, or
 while ``tck`` is stopped. After a ``rst_core_n`` release, counted from the
 first ``core_clk`` edge R that samples it high, ``axil_rst_n_out`` rises at
-R + 16 and the master's first transfer can be at the ``axil_clk_out`` edge
-R + 18. The event ready outputs stay low until R + 273, and an MBIST start
-earlier than about R + 12 is lost. The full sequence is in *Patna-LHE
-specification*, section *Resets*.
+R + 16. A master's first valid can be sampled at the ``axil_clk_out`` edge
+R + 18 at the earliest, and its first handshake is at R + 20 at the earliest.
+The event ready outputs rise at R + 266, so the first event can be accepted
+at R + 267. An MBIST start earlier than about R + 12 is lost. The full
+sequence is in *Patna-LHE specification*, section *Resets*.
 
 Port budgets
 ------------

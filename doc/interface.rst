@@ -103,7 +103,9 @@ port                dir   width  description
 ``rst_n``           in    1      synchronous, registered in the top
 ``ev_cmd_valid``    in    1      as the top's ``evN_cmd_valid``
 ``ev_cmd_ready``    out   1      low in reset, in the walk, in MBIST, while ``pwr_sleep`` is
-                                 high and while a lane stops the front end
+                                 high and while a lane stops the front end; loaded low
+                                 at edge e + 1 for an edge e that samples ``rst_n`` low
+                                 or ``pwr_sleep`` high, at e + 2 for ``bist_active`` high
 ``ev_cmd_data``     in    192
 ``ev_cpl_valid``    in    1
 ``ev_cpl_ready``    out   1      as ``ev_cmd_ready``
@@ -111,14 +113,19 @@ port                dir   width  description
 ``swp_valid``       in    1      one sweep beat, at most one every 8 cycles
 ``swp_group``       in    2      banks 4g to 4g + 3
 ``swp_word``        in    7      word ``{flow, cls}``
-``swp_rvalid``      out   1      loaded at edge s + 3 for a beat sampled at edge s
+``swp_rvalid``      out   1      loaded at edge s + 3 for a beat sampled at edge s; a
+                                 beat in flight when ``rst_n`` is sampled low may go
+                                 unanswered
 ``swp_rdata``       out   256    ``[32j+31:32j]`` is bin 8g + j, with ``swp_rvalid``
 ``cfg_valid``       in    1      one-cycle request, no new one before ``cfg_ack``
 ``cfg_write``       in    1      1 write, 0 read
 ``cfg_addr``        in    8      word address
 ``cfg_wdata``       in    32
-``cfg_ack``         out   1      one cycle, loaded 2 to 8 cycles after the request
-``cfg_err``         out   1      with ``cfg_ack``: initializing, MBIST or unmapped address
+``cfg_ack``         out   1      one cycle, loaded 1 to 8 cycles after the request
+``cfg_err``         out   1      with ``cfg_ack``: initializing, MBIST or unmapped address;
+                                 a request sampled at the edge e that samples
+                                 ``bist_active`` high, or at e + 1, is carried out, and
+                                 one from e + 2 on ends with ``cfg_err``
 ``cfg_rdata``       out   32     with ``cfg_ack``, 0 on a write or an error
 ``bist_active``     in    1      MBIST running, the collars own every macro
 ``bist_valid``      in    1      one march operation this cycle; with ``bist_active`` 0 a
@@ -130,7 +137,7 @@ port                dir   width  description
 ``bist_fail``       out   3      sticky: [0] flow table, [1] outstanding table, [2] banks;
                                  after a read-out request sampled at edge e, the flag in [0]
                                  and 0 in [2:1] for the cycle after edge e + 2; the groups
-                                 return one edge after the last request
+                                 are loaded again at edge e + 3 of the last request
 ``pwr_sleep``       in    1      drain and stop accepting
 ``pwr_idle``        out   1      drained, the root gate may close
 ``test_mode``       in    1
@@ -157,7 +164,8 @@ address                name         access reset           content
 0x0008                 INTERVAL     RW     1,400,000,000   cycles between ticks, values below 4 x SLOT act
                                                            as 4 x SLOT and read back as written
 0x000C                 SLOT         RW     8,192           cycles between partitions' sweep starts, writes
-                                                           below 4,096 are taken as 4,096
+                                                           below 4,096 after the byte merge are taken as
+                                                           4,096
 0x0010                 IDLE_TIME    RW     1,024           cycles without a wake cause before a root gate
                                                            closes
 0x0014                 STATUS       RO     0               [3:0] ``init`` (partition initializing or in
@@ -172,6 +180,10 @@ address                name         access reset           content
 RC means that a read returns the value and clears it. The counters saturate
 at 2^32 - 1. An increment in the same cycle as the clearing read is kept, so
 the reads add up to the total.
+
+A new value of ``INTERVAL``, ``SLOT`` or ``IDLE_TIME`` takes effect at the
+next load of its count: the next tick, the next partition's slot, or the next
+wake cause. The count under way ends at the old value.
 
 The reset value of INTERVAL is 0x5372_4E00. ``STATUS.init[p]`` is 1 from reset,
 or from the start of MBIST, until partition p's walk has ended. Once software has
@@ -316,8 +328,9 @@ Sweep against packer on the buffers
   previous partition.
 
 MBIST against traffic
-  From the rise of ``bist_active`` until the walk after it has ended, the event
-  ready outputs are low. Events inside a partition at the start are lost, and
+  From the fifth edge after ``bist_active`` rises until the walk after it has
+  ended, the event ready outputs are low. Events accepted at the first four
+  edges are lost, as are the others inside the partition at the start, and
   the counters of the current interval are lost with the bank contents. A
   sweep due in that time waits until the walk has ended. A sweep or export
   already running goes on to its end with ``exp_tlast`` as usual, but what it

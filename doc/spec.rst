@@ -125,7 +125,9 @@ model and the testbench. ``rotl32(x, n)`` rotates a 32-bit word left by n.
 As a map of q, (``qidx``, ``qchk``) is one to one. The only queue pair with
 equal ``qidx`` is q and q ^ 12'h801, and its ``qchk`` values differ in bits 10
 and 0, so two commands with one key and one tag on different queues never
-share an entry.
+match each other's entry. The pair q, q ^ 12'h801 uses one entry: the second
+command overwrites the first (``OVERWRITE``), and the first's completion is
+an orphan.
 
 Front end
 ~~~~~~~~~
@@ -278,7 +280,7 @@ Configuration port
 ~~~~~~~~~~~~~~~~~~
 
 The top reaches the partition's registers through a request and acknowledge
-bus. One request is outstanding at a time, and it is answered 2 to 8 cycles
+bus. One request is outstanding at a time, and it is answered 1 to 8 cycles
 later. The register map is in *Patna-LHE ports and registers*, section
 *Partition configuration space*.
 
@@ -305,12 +307,14 @@ Sleep handshake
 
 When ``pwr_sleep`` is 1, the partition drops both ready outputs and lets every
 pipeline drain (skids, front end, lane FIFOs, crossbar and banks). It then
-raises ``pwr_idle``. It does not raise ``pwr_idle`` during MBIST or while the
-walk runs. When ``pwr_sleep`` falls, ``pwr_idle`` falls, and the ready outputs
-may rise the next cycle. The top sends configuration requests only while ``pwr_sleep`` and
-``pwr_idle`` are both 0. Sweep beats do not wait for the handshake, because
-the sweep port and banks take them in any power state once the root gate is
-open.
+raises ``pwr_idle``. ``pwr_idle`` is low during MBIST and while the walk
+runs. Otherwise, once risen, it stays high while ``pwr_sleep`` stays high,
+except that a sweep beat sampled at edge s loads it low at edges s + 2 to
+s + 4. For an edge e that samples ``pwr_sleep`` low, ``pwr_idle`` is loaded
+low at e + 1, and the ready outputs may rise at e + 1. The top sends
+configuration requests only while ``pwr_sleep`` and ``pwr_idle`` are both 0.
+Sweep beats do not wait for the handshake, because the sweep port and banks
+take them in any power state once the root gate is open.
 
 MBIST collars
 ~~~~~~~~~~~~~
@@ -327,8 +331,9 @@ with ``bist_valid`` 1 and ``bist_active`` 0 is a read-out request for flag
 ``bist_addr``. The march never issues it, and every collar ignores
 ``bist_valid`` while ``bist_active`` is 0. For a request sampled at the
 partition's inputs at edge e, ``bist_fail`` holds that flag in bit 0, with
-bits 2:1 at 0, for the cycle after edge e + 2. The three ORed groups return
-one edge after the last request. Flag k is macro k of the partition:
+bits 2:1 at 0, for the cycle after edge e + 2. The three ORed groups are
+loaded again at edge e + 3 of the last request. Flag k is macro k of the
+partition:
 
 ===== =====================================================
 k     macro
@@ -345,7 +350,9 @@ the partition keeps its ports and pins.
 The march data of word a is the background XOR ``bist_invert``. The solid
 background is all zeros. The checkerboard has bit j of word a equal to
 ``(a ^ j) & 1``. A collar with fewer than 256 words ignores the addresses above
-its depth. The flags are cleared when ``bist_active`` rises.
+its depth. The flags are cleared when ``bist_active`` rises, and ``bist_fail``
+is loaded with the cleared flags at edge e + 3 for the edge e that samples
+``bist_active`` high.
 
 While ``bist_active`` is 1 the collars own every macro. How MBIST meets traffic
 and configuration is set out in *Patna-LHE ports and registers*, section
@@ -418,30 +425,37 @@ active. The wake causes of partition p are:
 
 After ``IDLE_TIME`` cycles without any wake cause, the top raises
 ``pwr_sleep[p]``, waits for ``pwr_idle[p]`` and closes the gate. A wake cause
-at any point opens the gate, clears ``pwr_sleep[p]`` and waits for
-``pwr_idle[p]`` to fall before it sends a sweep or configuration request. When an
-event is held valid at a port of a sleeping partition, the ready output rises
-within 16 cycles of valid rising. ``STATUS.asleep[p]`` is 1 while the gate is closed.
+at any point opens the gate and clears ``pwr_sleep[p]``. The top waits for
+``pwr_idle[p]`` to fall before it sends a configuration request; a sweep's
+beats follow its lead cycles whatever the handshake. When an event is held
+valid at a port of a sleeping partition, the ready output rises within 16
+cycles of valid rising. ``STATUS.asleep[p]`` is 1 while the gate is closed.
 
 Sweep schedule
 ~~~~~~~~~~~~~~
 
 A tick starts one sweep of each partition. Ticks come every ``INTERVAL``
 cycles while ``CTRL.sweep_enable`` is 1, counted from the previous tick or from
-the write that set the enable, and a write of 1 to ``CTRL.sweep_now`` makes a
-tick at once. Values of ``INTERVAL`` below 4 x ``SLOT`` act as 4 x ``SLOT``,
-and the register reads back the value written. A tick that falls due while a
-sweep sequence is still running waits for it to end. All ticks that wait that
-way start one sequence, and ``INTERVALS`` counts the ticks that start a
+the edge at which the write that set the enable takes effect, and a write of 1
+to ``CTRL.sweep_now`` makes a tick at once. Values of ``INTERVAL`` below
+4 x ``SLOT`` act as 4 x ``SLOT``, and the register reads back the value
+written. A sweep sequence runs from its tick until the last response of
+partition 3 is in the buffers, while ``STATUS.sweep_busy`` is 1. A tick that
+falls due while a sequence is running waits for it to end. All ticks that wait
+that way start one sequence, and ``INTERVALS`` counts the ticks that start a
 sequence, so merged ticks count once. A periodic tick and a ``sweep_now``
 write in the same cycle are one tick. Clearing the enable lets a running
-sequence finish.
+sequence finish, and a tick that is waiting then still starts its sequence.
 
 Partition p's sweep is scheduled at tick + p x ``SLOT``. It starts at that
 time, or later if one of these holds:
 
 - The packer has not finished the previous partition. The sweep starts when it
-  has, and ``LATE_SWEEPS`` counts one.
+  has, and ``LATE_SWEEPS`` counts one. The packer has finished a partition
+  when its last beat has been taken. With records to send, that is after it
+  has read all 512 buffer words, about 1,030 cycles after the last response at
+  full ``exp_tready`` however few records it sends; with none, it is once the
+  header beat is taken.
 - The partition is asleep. This does not delay the sweep. Its wake request
   opens the root gate during the lead cycles before the first beat, and it
   does not count as late.
@@ -457,9 +471,8 @@ lead. The beat's response goes to buffer ``n[1]`` at address
 ``{n[8:2], n[0]}``. Buffer 0 thus holds bins 0 to 15 and buffer 1 bins 16 to
 31.
 
-``STATUS.sweep_busy`` is 1 from a tick until the last response of partition 3
-is in the buffers. ``STATUS.packer_busy`` is 1 while the packer holds records
-of a partition that the export port has not yet taken.
+``STATUS.packer_busy`` is 1 from the start of a partition's sweep until the
+packer has finished that partition.
 
 The reset value of ``SLOT`` is 8,192 and its minimum is 4,096. Partition
 p + 1 cannot start before the packer has finished partition p, which takes,
@@ -637,8 +650,8 @@ pins, and the bus is idle after the drain while the collar flags hold still.
   flops have no reset and change only during a read-out.
 
 The register is in the core domain and does not get a synchronizer for each
-bit. ``fails valid`` reaches ``tck`` through a two-flop synchronizer, cleared
-by ``trst_n``. Capture-DR of ``MBIST_FAILS`` loads the 102 bits only while the
+bit. ``fails valid`` reaches ``tck`` through a two-flop synchronizer.
+Capture-DR of ``MBIST_FAILS`` loads the 102 bits only while the
 synchronized flag is 1, and zeros otherwise. Data and flag change in the same
 core cycle when a read-out ends. The data next changes in the read-out of the
 next run, which a start must precede. That read-out writes its first bit 5,140
@@ -785,10 +798,12 @@ R + 9        the top's core domain and the registered partition resets rise,
              and the cycle counter has count 0 (``T_RESET``)
 R + 10       each partition's own reset register rises, and the walk starts
 R + 14       the AXI4-Lite slave leaves reset
-R + 16       ``axil_rst_n_out`` rises, so the master's first transfer can be at
-             the ``axil_clk_out`` edge R + 18
-R + 273      ``STATUS.init`` clears, after the walk has ended, and the event
-             ready outputs may rise
+R + 16       ``axil_rst_n_out`` rises, so a master's first valid can be
+             sampled at the ``axil_clk_out`` edge R + 18 at the earliest, and
+             its first handshake is at R + 20 at the earliest
+R + 266      the walk ends and the event ready outputs rise; the first event
+             can be accepted at R + 267
+R + 273      ``STATUS.init`` clears
 ============ ==================================================================
 
 The core domain thus leaves reset after three ``axil_clk`` edges with the

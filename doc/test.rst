@@ -280,9 +280,9 @@ bits   field            content
 [23:8] ``MBIST_CYCLES`` ``core_clk`` cycles of the last run, from the lead to the read-out
 ====== ================ ===============================================================
 
-The core reset clears all four fields. The status synchronizer is cleared by
-``trst_n``, so MBIST_STATUS reads 0 until two TCK cycles after ``trst_n``
-rises, while the controller itself goes on.
+The core reset clears all four fields. The status reaches TCK through a
+two-flop synchronizer, so a capture shows it as of two TCK cycles before.
+``trst_n`` leaves the controller running.
 
 Every DR scan passes Update-DR unless ``trst_n`` resets the TAP during it, so
 a scan of MBIST_CTRL always acts on the bits shifted in. To read the register
