@@ -9,6 +9,7 @@ include tools/xcheck.mk
 include tools/power.mk
 include tools/mbist.mk
 include tools/bench.mk
+include tools/reset.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LHE_THREADS ?= 8
@@ -418,6 +419,13 @@ eco-frozen-bad: $(ECO)/$(PARTITION)/6_final.odb scripts/eco_frozen.py tests/case
 test:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench --out $(BUILD)/signoff/test_$(PARTITION)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_$(TOP)
+	$(MAKE) reset-checks reset-checks-bad reset-checks-eco
+
+# The reset benches on release 1.2's RTL, in the ECO's patched copy. Their bad cases change release 1.0's RTL,
+# which is where the two faults were drawn.
+.PHONY: reset-checks-eco
+reset-checks-eco: $(ECO_SRC)/applied
+	$(ECO_MAKE) reset-checks
 
 # Floorplan and scan targets on the placed and routed layouts; the bad case must fail.
 check-layout: $(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/6_final.odb

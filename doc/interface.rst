@@ -139,7 +139,9 @@ port                dir   width  description
                                  and 0 in [2:1] for the cycle after edge e + 2; the groups
                                  are loaded again at edge e + 3 of the last request
 ``pwr_sleep``       in    1      drain and stop accepting
-``pwr_idle``        out   1      drained, the root gate may close
+``pwr_idle``        out   1      drained, the root gate may close; loaded low at edge e + 1
+                                 for an edge e that samples ``rst_n`` low, and at every edge
+                                 up to the first that samples ``rst_n`` high
 ``test_mode``       in    1
 ``scan_en``         in    1
 ``scan_in``         in    12

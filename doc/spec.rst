@@ -307,8 +307,8 @@ Sleep handshake
 
 When ``pwr_sleep`` is 1, the partition drops both ready outputs and lets every
 pipeline drain (skids, front end, lane FIFOs, crossbar and banks). It then
-raises ``pwr_idle``. ``pwr_idle`` is low during MBIST and while the walk
-runs. Otherwise, once risen, it stays high while ``pwr_sleep`` stays high,
+raises ``pwr_idle``. ``pwr_idle`` is low in reset, during MBIST and while the
+walk runs. Otherwise, once risen, it stays high while ``pwr_sleep`` stays high,
 except that a sweep beat sampled at edge s loads it low at edges s + 2 to
 s + 4. For an edge e that samples ``pwr_sleep`` low, ``pwr_idle`` is loaded
 low at e + 1, and the ready outputs may rise at e + 1. The top sends

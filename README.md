@@ -109,6 +109,10 @@ partition and 283,509 for the top, inside the locked goals. Every run is listed 
   final netlists are tied to it by the equivalence proofs alone. In its interrupted sweeps the scoreboard
   checks the framing and the headers but does not decode the records. The partition's unit bench of the
   idle flag also runs at RTL only.
+- The reset benches show a lost reset of the upper half of `LATE_SWEEPS` only from the start state (the
+  four-state start and two of the three random starts): a count reaches that half after 65,536 late sweeps,
+  about 2.7e8 cycles, which no run reaches. They run at RTL only, outside the sign-off command's bench runs,
+  so the command's mutant check does not use them.
 - The top's frozen check has not passed in a whole run of the command: the release 1.2 run failed it on
   an except entry for a cell resized in place, and it passed in a run of its own after the fix, on the same
   build.
@@ -159,7 +163,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the sign-off command's lock, design and bench checks at both levels, mutants and coverage at the top |
+| `make test` | the test command: the sign-off command's lock, design and bench checks at both levels, mutants and coverage at the top, and the reset benches with their bad cases |
+| `make reset-checks`, `make reset-checks-eco`, `make reset-checks-bad` | the reset benches ([tests/reset/README.rst](tests/reset/README.rst)): the partition's `pwr_idle` in reset at `LANES` 2 and 4, and the top's registers after reset from four starts; on release 1.0's RTL, on release 1.2's in the ECO's copy, and the two bad cases, copies of release 1.0's RTL with the reset of `pwr_idle` or of the upper half of `LATE_SWEEPS` taken out |
 | `make partition`, `make top` | the flow at full size to GDS, each level with its routed repair stage |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels (table below), written from the final databases, and the bad case of their check |
 | `make handoff-sdc`, `make handoff-sdc-bad` | each mode's hand-off SDC against a session that reads the constraints in that mode alone, and the top's shift SDC timing all 48 partition chain outputs to `scan_out` at SS and FF; the bad case writes the four modes in one session, as release 1.1 did |
@@ -219,7 +224,7 @@ eco-handoff` (and by `make signoff`), have the same paths under `build/eco/`.
 |---|---|
 | `rtl/`, `models/` | the RTL, one module per file, and behavioural models of the SRAM macros |
 | `model/` | the reference model: scoreboard package and throughput model |
-| `tb/`, `tests/` | the top-level testbench, unit benches, test cases |
+| `tb/`, `tests/` | the top-level testbench, unit benches, reset benches, test cases |
 | `constraints/` | SDC of each level, by clock and interface, for the four modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, routed repair, views, flat timing, power |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
