@@ -92,14 +92,18 @@ module partition_reset_tb;
   int    errors = 0;
   string first_error = "";
 
+  bit case_reported;     // the case's first error has been printed
+
+  // The first error of each case is printed, and the first 12 of the run.
   function automatic void fail(string message);
     errors++;
     if (first_error == "") begin
       first_error = message;
     end
-    if (errors <= 12) begin
+    if (errors <= 12 || !case_reported) begin
       $display("ERROR %s", message);
     end
+    case_reported = 1'b1;
   endfunction
 
   // RESET
@@ -135,6 +139,7 @@ module partition_reset_tb;
     name = $sformatf("LANES %0d, rst_n low for %0d edges, pwr_sleep %s", LANES, length,
                      sleep_low ? "dropped with rst_n" : "held high");
     case_errors = errors;
+    case_reported = 1'b0;
     cases++;
 
     // Drain until pwr_idle is 1
@@ -175,6 +180,7 @@ module partition_reset_tb;
   initial begin
     // From the start state: rst_n is already low before the first edge.
     cases++;
+    case_reported = 1'b0;
     rst_n = 1'b0;
     reset_and_check($sformatf("LANES %0d, reset from the start state", LANES), POWER_UP_CYCLES, 1'b0);
     if (errors != 0) begin
