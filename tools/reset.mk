@@ -38,8 +38,8 @@ reset-checks:
 	  test "$$(tail -1 $(RESET_ROOT)/current/top_$$start.log)" = "PASS: 32 checks" || exit 1; \
 	done
 
-# pwr_idle without its reset must fail all 13 cases at both LANES, the 12 that start with pwr_idle at 1 among
-# them. The upper half of LATE_SWEEPS without its reset must fail the four-state run on that register alone,
+# pwr_idle without its reset must fail all 13 cases at both LANES, and each of the 12 that start with pwr_idle
+# at 1 first at edge e + 1, on pwr_idle still 1. The upper half of LATE_SWEEPS without its reset must fail the four-state run on that register alone,
 # and at least one of the random starts on it. A random start can also clear that half before the reset
 # acts, since the reset synchronizer starts drawn too, and such a run passes; its line is printed.
 reset-checks-bad:
@@ -54,6 +54,8 @@ reset-checks-bad:
 	  ! $(call reset_partition,$(RESET_ROOT)/bad_front,$$lanes) || exit 1; \
 	  grep -E "^(PASS|FAIL) " $(RESET_ROOT)/bad_front/partition_$$lanes.log; \
 	  grep -q "^FAIL LANES $$lanes: 13 of 13 cases failed" $(RESET_ROOT)/bad_front/partition_$$lanes.log || exit 1; \
+	  test $$(grep -c "^ERROR LANES $$lanes, rst_n low for [0-9]* edges, .*: pwr_idle 1 at edge e + 1 " \
+	      $(RESET_ROOT)/bad_front/partition_$$lanes.log) -eq 12 || exit 1; \
 	done
 	$(call reset_lists,$(RESET_ROOT)/bad_sweep,$(RESET_ROOT)/bad_sweep/rtl)
 	grep -qx "$(RESET_ROOT)/bad_sweep/rtl/lhe_sweep.sv" $(RESET_ROOT)/bad_sweep/top.f
