@@ -76,6 +76,12 @@ those of that run.
   reset synchronizers, bounded by `set_max_delay` from the board resets with +604 ps to spare at SS, and
   the forwarded clock's port `axil_clk_out`); the row `lhe_top_check_setup` names them for the flow gate, and
   [runs/2026-12-26-top-spine.rst](runs/2026-12-26-top-spine.rst) shows why the report is wrong for them.
+- The test command also runs the reset benches ([tests/reset/README.rst](tests/reset/README.rst)): the
+  partition's `pwr_idle` in reset at `LANES` 2 and 4, and the top's registers after reset from four starts.
+  They pass on release 1.0's RTL and on release 1.2's, and fail on copies of release 1.0's RTL with the reset
+  of `pwr_idle` or of the upper half of `LATE_SWEEPS` taken out. `make test` passed at `1a2b6f0` in a fresh
+  clone ([runs/2026-12-28-reset-benches.rst](runs/2026-12-28-reset-benches.rst)). They change no RTL,
+  constraint or layout.
 
 RTL freeze is declared at commit `96bfe91`; since then the RTL has changed only in its simulation-only
 assertion code (commits `657b2b0` and `5c91636`), and the RTL changes of releases 1.1 and 1.2 are the ECO's
